@@ -93,6 +93,7 @@ module rcp_front_end_record_queue
   // room is judged a cycle late from the two pointers, so it is kept for
   // two more cycles of two records each
   logic [1:0] produced;
+  logic [RECORD_W-1:0] head_entry;
   logic [RECORD_W-1:0] used;
   logic [RECORD_W:0] used_difference;
 
@@ -113,7 +114,6 @@ module rcp_front_end_record_queue
   // record store
   logic [1:0][RECORD_W-1:0] lane_read_entry;
   stored_t [1:0] lane_read;
-  logic [RECORD_W-1:0] head_entry;
   stored_t [1:0] head_read;
 
   rcp_front_end_record_store #(

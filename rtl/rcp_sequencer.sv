@@ -1619,7 +1619,7 @@ module rcp_sequencer
   );
 
   // each record is delivered, parked or dropped once, with its expected SSN present
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         assert (!(deliver[lane] && park[lane]));

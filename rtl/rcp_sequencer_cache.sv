@@ -270,7 +270,7 @@ module rcp_sequencer_cache
   end
 
   // an expected SSN only moves forward
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int port = 0; port < 3; port++) begin
         if (write_enable[port]) begin

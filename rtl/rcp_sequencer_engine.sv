@@ -775,7 +775,7 @@ module rcp_sequencer_engine
   end
 
   // every entry is in use, in the prefetch buffer or on the free list
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && state != STATE_INIT) begin
       assert (entries_used <= (ENTRY_W + 1)'(ENTRIES));
       assert (list_valid || entries_used + (ENTRY_W + 1)'(buffer_count) == (ENTRY_W + 1)'(ENTRIES));

@@ -73,7 +73,7 @@ module rcp_sequencer_output #(
   assign count_descriptor = {1'b0, pop & (desc_data[63:62] != 2'b10)};
 
   // a delivery descriptor stays inside its packet, and names a chunk unless it finishes the tag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       if (desc_valid && desc_data[63:62] == 2'b00) begin
         assert ({1'b0, desc_data[45:39]} + {1'b0, desc_data[38:32]} <= 8'd73);

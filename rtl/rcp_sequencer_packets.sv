@@ -152,7 +152,7 @@ module rcp_sequencer_packets
   assign read_done = row_done[read_index];
 
   // no tag is handed out while a row holds it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && tag_available) begin
       for (int p = 0; p < ROWS; p++) begin
         assert (!(row_valid[p] && row_tag[p] == tag_next));
