@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/views.mk
 -include protocol/model.mk
 -include tools/bench.mk
 
