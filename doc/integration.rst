@@ -9,33 +9,59 @@ in doc/specification.rst.
 Views
 -----
 
-``make finish`` builds the hand-off views under ``build/rcp/``:
+``make views`` writes the hand-off views of the finished layout, after
+metal fill, to ``build/rcp/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - layout
      - ``rcp.gds``
-     - the kit's cell and SRAM layouts merged in
+     - the block with the kit's cell and SRAM layouts merged in
    * - abstract
      - ``rcp.lef``
-     - pins, obstructions on Metal1 to TopMetal1
-   * - timing
-     - ``rcp_<corner>.lib``
-     - one per corner, each written with that corner alone loaded and from
-       constraints without the driving-cell lines
+     - signal pins on Metal2 to Metal5, the VDD and VSS trunks on
+       TopMetal1, and Metal1 to TopMetal1 obstructed over the whole block
    * - netlist
-     - ``final.v``
-     - with scan flops and chains
+     - ``rcp.v``
+     - logical netlist with scan flops and chains, without fill cells, for
+       simulation, timing and equivalence
+   * - netlist with supplies
+     - ``rcp_pg.v``
+     - every cell including fill, with VDD and VSS pins, for LVS
    * - parasitics
-     - ``rcp_<corner>.spef``
-     -
+     - ``rcp_slow.spef``, ``rcp_fast.spef``, ``rcp_typ.spef``
+     - extracted with the kit's OpenRCX rules
+   * - timing
+     - ``rcp_slow.lib``, ``rcp_fast.lib``, ``rcp_typ.lib``
+     - functional mode, one corner each
    * - constraints
-     - ``constraints/rcp_<mode>.sdc``
-     - one per mode: ``func``, ``mbist``, ``shift``
+     - ``rcp_func.sdc``, ``rcp_mbist.sdc``, ``rcp_shift.sdc``
+     - the block's constraints by mode, as read on the finished layout
+
+The corners are slow (1.08 V, 125 C), fast (1.32 V, -40 C, SRAMs -55 C)
+and typical (1.2 V, 25 C). Each timing view is written in a session that
+loads only its own corner, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the
+chip level. The views are written from the functional constraints without
+``set_driving_cell``, so that no input arc contains the delay of the
+block's assumed driver. They include the block's clock tree latency.
+Memory BIST has the same constraints as the functional mode, and no model
+is written for scan shift.
+
+The kit's extraction rules hold one RC model, so the three SPEF files carry
+the same parasitics and the corners differ in their cell libraries only.
+The abstract obstructs TopMetal1 over the whole block, including the
+supply trunks, which has not been tried against a chip-level grid.
+
+The SDC files are written by the timer from the constraints in
+``constraints/``, so they carry no comments. Clocks are propagated, and
+every port budget is referred to the clock pin of the register nearest the
+mean clock arrival (``-reference_pin``), so the files fit only this
+netlist. They name only ports and leaf pins and need no helper script.
 
 Boundary
 --------
@@ -84,3 +110,7 @@ and ``test_mode`` high. In operation ``test_mode`` and ``scan_en`` must be held
 at 0. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
 disabled. The memory BIST is started by a configuration packet
 (doc/interface.rst, Memory BIST) and needs no test pin.
+
+``make scan-flush`` traces every chain in the final netlist and shifts a
+pattern through all of them from an unknown start, without timing. It
+tests neither shift timing nor capture.
