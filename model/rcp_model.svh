@@ -1210,6 +1210,31 @@ class rcp_model;
     return 0;
   endfunction
 
+  // A lone packet's SACK under a short delayed-ACK time is awaited too, although it is not yet owed.
+  function bit expecting();
+    if (frames.size() > 0 || east_packet != null || early.size() > 0 || controls.size() > 0 || requests.size() > 0)
+      return 1;
+    if (south_busy || sacks_owed())
+      return 1;
+    foreach (open_packets[i]) begin
+      rcp_packet_record p = open_packets[i];
+      if (!p.done && (p.epoch.finished || p.settled()))
+        return 1;
+    end
+    foreach (active[k]) begin
+      rcp_epoch e = active[k];
+      if (e.finished)
+        continue;
+      if (e.due.size() > 0 && delayed_ack <= SHORT_DELAYED_ACK)
+        return 1;
+      foreach (e.streams[g])
+        foreach (e.streams[g].waiting[i])
+          if (deliverable(e.streams[g].waiting[i], e.streams[g]))
+            return 1;
+    end
+    return 0;
+  endfunction
+
   function void check_quiet(string when = "after traffic stopped");
     release_words();
     settle(packet_seq + 1, when);

@@ -21,6 +21,10 @@ package rcp_model_pkg;
   localparam int COMMIT_LIMIT = 8;
   localparam int SACK_LIMIT = 200;
 
+  // bench waits
+  localparam int BRIEF_REST = 24;
+  localparam int SHORT_DELAYED_ACK = 20000;
+
   // configuration opcodes
   localparam byte unsigned OP_SET_CONTEXT = 8'h01;
   localparam byte unsigned OP_INVALIDATE = 8'h02;

@@ -94,14 +94,24 @@ module rcp_tb;
   int south_ready_percent = 100;
   int west_bubble_percent = 0;
 
+  // Runs of the core alone clock tx_clk with clk and in phase, so that both share every simulator
+  // step, which nearly halves the time per cycle. The pass-through is still checked in those runs.
   initial begin
+    string name = "workload";
+    real tx_phase_ns;
+    void'($value$plusargs("test=%s", name));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.0;
     tx_period_ns = period_ns * 0.8;
+    tx_phase_ns = period_ns * 0.3;
+    if (!(name inside {"workload", "resets", "random"})) begin
+      tx_period_ns = period_ns;
+      tx_phase_ns = 0.0;
+    end
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
-        #(period_ns * 0.3);
+        #(tx_phase_ns);
         forever #(tx_period_ns / 2.0) tx_clk = ~tx_clk;
       end
     join

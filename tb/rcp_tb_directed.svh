@@ -382,6 +382,23 @@
     body[3] = 8'hBD;
     send(raw(a.assoc, body, 1, "1,481 bytes"));
 
+    // more than 63 beats, and a chunk Length far past the end
+    body.delete();
+    for (int i = 0; i < 2088; i++)
+      body.push_back(8'h00);
+    body[0] = TYPE_HEARTBEAT;
+    body[2] = 8'h08;
+    body[3] = 8'h28;
+    packet = raw(a.assoc, body, 1, "2,100 bytes");
+    stalls = west_stalls;
+    stall_mark = cycle;
+    send(packet);
+    drain();
+    if (west_stalls != stalls)
+      model.error($sformatf("west_tready dropped for %0d cycles during a 2,100-byte packet, the first at cycle %0d",
+                            west_stalls - stalls, first_stall));
+    send(raw(a.assoc, chunk_bytes(TYPE_HEARTBEAT, 0, 65535, 20), 1, "Length 65,535"));
+
     // exactly 1,480 bytes passes
     list.delete();
     for (int i = 0; i < 72; i++)
@@ -422,7 +439,7 @@
     int total = 65;
     start(16000);
     for (int k = 0; k < total; k++) begin
-      rcp_peer peer = new(9'(100 + 6 * k), 32'hF111_0000 + k, 32'hF222_0000 + k, 32'd100, 16 * k, 4);
+      rcp_peer peer = new(9'(7 * k), 32'hF111_0000 + k, 32'hF222_0000 + k, 32'd100, 16 * k, 4);
       peers.push_back(peer);
       set_context(peer);
     end
@@ -499,6 +516,77 @@
     east_ready_percent = 100;
     desc_ready_percent = 100;
     south_ready_percent = 100;
+    recover(peers);
+
+    // each output held off for 400 cycles while traffic and a request go on
+    for (int held = 0; held < 3; held++) begin
+      east_ready_percent = held == 0 ? 0 : 100;
+      desc_ready_percent = held == 1 ? 0 : 100;
+      south_ready_percent = held == 2 ? 0 : 100;
+      for (int i = 0; i < 40; i++) begin
+        rcp_peer peer = peers[i % peers.size()];
+        if (i == 20)
+          send(rcp_packet::request(OP_READ_COUNTER, next_id(), 16'(CNT_DESCRIPTOR)));
+        if (i % 8 == 5)
+          send(with_controls(peer, TYPE_HEARTBEAT, 0, peer.local_tag, 1));
+        else if (i % 8 == 2)
+          send(messages(peer, 40, $urandom_range(7)));
+        else
+          send(messages(peer, $urandom_range(1, 3), $urandom_range(7)));
+      end
+      idle(400);
+      east_ready_percent = 100;
+      desc_ready_percent = 100;
+      south_ready_percent = 100;
+      quiet(100);
+    end
+
+    // sixteen streams open messages above a gap, continued by later packets
+    begin
+      rcp_peer wide = new(9'd250, 32'hBAC2_0001, 32'hBAC2_0002, 32'd60000, 3500, 16);
+      rcp_chunk lost;
+      rcp_chunk parts[16][$];
+      rcp_chunk list[$];
+      set_context(wide);
+      lost = wide.message(0);
+      for (int s = 0; s < 16; s++)
+        wide.fragments(s, 3, s % 4 == 3, parts[s]);
+      for (int piece = 0; piece < 3; piece++) begin
+        list.delete();
+        for (int s = 0; s < 16; s++)
+          list.push_back(parts[s][piece]);
+        send(wide.packet(list, "open messages above a gap"));
+      end
+      quiet(100);
+      send(wide.one(lost, "gap filled"));
+      peers.push_back(wide);
+    end
+
+    // Sixteen streams lose SSN 0 and 1 and park SSN 2 and 3 together, then SSN 1 parks ahead
+    // of them and SSN 0 releases all. The second round shifts the TSNs by eight.
+    for (int round = 0; round < 2; round++) begin
+      rcp_peer deep = new(9'(251 + round), 32'hBAC3_0001 + round, 32'hBAC3_0101 + round,
+                          32'd70000 + 32'(8 * round), 3600 + 16 * round, 16);
+      rcp_chunk chain[16][$];
+      rcp_chunk list[$];
+      set_context(deep);
+      for (int s = 0; s < 16; s++)
+        for (int i = 0; i < 4; i++)
+          chain[s].push_back(deep.message(s));
+      for (int s = 0; s < 16; s++) begin
+        list.delete();
+        list.push_back(chain[s][2]);
+        list.push_back(chain[s][3]);
+        send(deep.packet(list, "SSN 2 and 3"));
+      end
+      quiet(100);
+      for (int s = 0; s < 16; s++)
+        send(deep.one(chain[s][1], "SSN 1"));
+      quiet(100);
+      for (int s = 0; s < 16; s++)
+        send(deep.one(chain[s][0], "SSN 0"));
+      peers.push_back(deep);
+    end
     recover(peers);
     end_test();
   endtask
@@ -674,6 +762,7 @@
         model.error($sformatf("tag_pool_full_store: west_tready dropped for %0d cycles, the first at cycle %0d",
                               west_stalls - stalls, first_stall));
       quiet(model.quiet_cycles + 20);
+      await_still();
       foreach (pool[k])
         send(pool[k].one(chunks[k][0]));
       $display("tag_pool_full_store: %0d chunks refused so far", model.stat_refused);
@@ -699,6 +788,7 @@
       end
     end
     quiet(model.quiet_cycles + 20);
+    await_still();
     foreach (filled[k])
       probe(filled[k]);
     quiet(100);
@@ -717,6 +807,7 @@
     for (int i = 0; i < 70; i += 10)
       send(rows.packet(part(list, i, 10), "SSN 1 of 70 streams"));
     quiet(model.quiet_cycles + 20);
+    await_still();
     probe(rows);
     quiet(100);
     accepted = 0;
@@ -743,6 +834,7 @@
       for (int i = 0; i < 65; i += 13)
         send(opener.packet(part(firsts, i, 13), "first fragments above a gap"));
       quiet(model.quiet_cycles + 20);
+      await_still();
       probe(opener);
       quiet(100);
       accepted = 0;
@@ -862,6 +954,7 @@
     for (int i = 102; i <= 356; i++)
       send(messages(s, 1, 0));
     quiet(model.quiet_cycles + 20);
+    await_still();
     probe(s);
     quiet(100);
     check_last_sack(s.assoc, 356, 0, "stale_offset after TSN 356");
@@ -1061,6 +1154,27 @@
         false_gaps++;
     if (false_gaps > 0)
       model.error($sformatf("%0d SACKs showed a gap behind in-order traffic", false_gaps));
+    quiet(300);
+
+    // the delayed-ACK time runs out while the association is invalidated, at a range of offsets
+    write_register(REG_DELAYED_ACK, 16);
+    begin
+      rcp_peer late = new(9'd75, 32'h5AC3_0001, 32'h5AC3_0002, 32'd2000, 200, 4);
+      rcp_peer busy = new(9'd76, 32'h5AC3_0011, 32'h5AC3_0012, 32'd3000, 210, 4);
+      set_context(busy);
+      for (int offset = 0; offset < 48; offset++) begin
+        set_context(late);
+        send(messages(late, 1));
+        drain();
+        idle(offset % 24);
+        invalidate(late.assoc);
+        if (offset >= 24) begin
+          send(messages(busy, 2));
+          send(messages(busy, 1));
+        end
+      end
+    end
+    write_register(REG_DELAYED_ACK, delay);
     quiet(300);
 
     // several associations due at once

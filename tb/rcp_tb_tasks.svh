@@ -78,12 +78,19 @@
     request(rcp_packet::request(OP_INVALIDATE, next_id(), 16'(assoc)));
   endtask
 
-  // the block may take its time to walk out parked chunks, so this waits for the outputs to rest
-  task automatic settle_outputs(int cycles);
+  // The block may take its time to walk out parked chunks, so this waits for the outputs to rest.
+  // Once the model expects no further output, a brief rest is enough, unless full is set.
+  task automatic settle_outputs(int cycles, bit full = 0);
     longint start = cycle;
+    longint from;
     drain();
-    idle(cycles);
-    while (cycle - last_output < cycles) begin
+    from = cycle;
+    forever begin
+      longint rested = cycle - (last_output > from ? last_output : from);
+      if (rested >= cycles)
+        return;
+      if (!full && rested >= BRIEF_REST && !model.expecting())
+        return;
       @(negedge clk);
       if (cycle - start > 20000) begin
         model.error("the outputs were still busy 20,000 cycles after the input stopped");
@@ -92,10 +99,16 @@
     end
   endtask
 
+  // a SACK shows the window exactly only once no new chunk has come for the model's quiet time
+  task automatic await_still();
+    while (cycle - model.last_west_cycle < model.quiet_cycles)
+      @(negedge clk);
+  endtask
+
   // A due SACK may leave SACK_LIMIT cycles after the commits behind it, so while the model
   // still expects one, the outputs rest for the model's quiet time before it is judged.
-  task automatic quiet(int cycles = 300);
-    settle_outputs(cycles);
+  task automatic quiet(int cycles = 300, bit full = 0);
+    settle_outputs(cycles, full);
     while (model.sacks_owed() && cycle - last_output < model.quiet_cycles)
       @(negedge clk);
     model.check_quiet();
@@ -193,6 +206,7 @@
       if (!pending)
         return;
       settle_outputs(model.quiet_cycles + 20);
+      await_still();
       foreach (peers[i])
         if (behind(peers[i]))
           probe(peers[i]);
@@ -276,10 +290,11 @@
 
   task automatic end_test();
     quiet(300);
+    await_still();
     probe_all();
     quiet(200);
     read_counters();
-    quiet(100);
+    quiet(100, 1);
     model.check_complete();
     finish();
   endtask
