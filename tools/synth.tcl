@@ -36,7 +36,10 @@ if {[info exists env(CONTEXT_ENTRIES)] && $env(CONTEXT_ENTRIES) ne ""} {
 read_rtl -top $env(TOP) {*}$parameters {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it
+# is. A folder from an earlier run is removed first.
+file delete -force $out/synth_stages
+synthesize -stages $out/synth_stages
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 write_netlist $out/synth.v

@@ -21,3 +21,5 @@ tools-check:
 	@missing=; for tool in $(SYNTH) $(PNR) poppy eqcheck signoff openroad klayout verilator; do \
 		command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
+
+include tools/equivalence.mk
