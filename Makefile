@@ -6,6 +6,7 @@ include flow/stages.mk
 include flow/views.mk
 -include protocol/model.mk
 -include tools/bench.mk
+include tools/reset_x.mk
 
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/rcp.toml

@@ -1,6 +1,6 @@
 source flow/load.tcl
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # metal fill
 density_fill -rules $build/fill.json

@@ -18,6 +18,11 @@ PLACE_DENSITY := 0.70
 CTS_MAX_SKEW := 0.3
 HOLD_MARGIN := 0.1
 
+# repair on the routed database
+# With extracted wires a margin of 0.1 ns put 6,660 hold buffers on the
+# first routed layout, whose worst hold slack was already +0.04 ns.
+ECO_HOLD_MARGIN := 0.05
+
 # extraction rules of the sign-off corners
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -27,7 +32,7 @@ CORE_WIDTH ?=
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS='$(RCP_MACROS)' \
 	TOP=$(RCP_TOP) BUILD_DIR=$(RCP_BUILD) SDC_FILE=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) \
 	PLACE_DENSITY=$(PLACE_DENSITY) PNR_THREADS=$(PNR_THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
-	HOLD_MARGIN=$(HOLD_MARGIN) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS)
+	HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS)
 
 # content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -45,7 +50,7 @@ define run_stage
 	@$(3) > $(RCP_BUILD)/$(1).log 2>&1 || { tail -30 $(RCP_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts route finish layout-image check-floorplan flow-force
+.PHONY: synth floorplan pdn place cts route eco finish layout-image check-floorplan check-route flow-force
 flow-force:
 
 LOAD_SCRIPTS := flow/load.tcl flow/dont_use.tcl flow/scan_cells.tcl
@@ -119,8 +124,18 @@ $(RCP_BUILD)/route.odb: $(RCP_BUILD)/route.stamp $(RCP_BUILD)/cts.odb
 
 route: $(RCP_BUILD)/route.odb
 
+# timing repair on the routed database
+$(RCP_BUILD)/eco.stamp: $(RCP_BUILD)/route.stamp flow-force
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/eco.tcl,$(ECO_HOLD_MARGIN) $(PNR_THREADS) $(RCX_RULES))
+
+$(RCP_BUILD)/eco.odb: $(RCP_BUILD)/eco.stamp $(RCP_BUILD)/route.odb
+	$(call run_stage,eco,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
+	@cat $(RCP_BUILD)/eco_slack.rpt
+
+eco: $(RCP_BUILD)/eco.odb
+
 # metal fill and GDS
-$(RCP_BUILD)/finish.stamp: $(RCP_BUILD)/route.stamp flow-force
+$(RCP_BUILD)/finish.stamp: $(RCP_BUILD)/eco.stamp flow-force
 	$(call content_stamp,$< flow/load.tcl flow/finish.tcl,)
 
 # The chip's TopMetal2 crosses the block with the supply taps, so the
@@ -130,7 +145,7 @@ $(RCP_BUILD)/fill.json: $(RCP_BUILD)/finish.stamp
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
 		json.dump(rules, open(sys.argv[2], "w"), indent=1)' $(PLATFORM_DIR)/fill.json $@
 
-$(RCP_BUILD)/finish.def: $(RCP_BUILD)/finish.stamp $(RCP_BUILD)/route.odb $(RCP_BUILD)/fill.json
+$(RCP_BUILD)/finish.def: $(RCP_BUILD)/finish.stamp $(RCP_BUILD)/eco.odb $(RCP_BUILD)/fill.json
 	$(call run_stage,finish,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/finish.tcl)
 
 $(RCP_BUILD)/klayout.lyt: $(RCP_BUILD)/finish.stamp
@@ -160,3 +175,8 @@ layout-image: $(RCP_BUILD)/place.odb
 # floorplan and scan targets
 check-floorplan: $(RCP_BUILD)/place.odb
 	$(FLOW_ENV) openroad -exit scripts/check_floorplan.tcl
+
+# routed design: router violations, wires on every net, and slack against
+# signoff/pending
+check-route: $(RCP_BUILD)/route.odb
+	$(FLOW_ENV) openroad -exit scripts/check_route.tcl

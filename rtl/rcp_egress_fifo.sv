@@ -16,7 +16,7 @@ module rcp_egress_fifo #(
 
   localparam int DEPTH = 1 << INDEX_W;
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
   logic [INDEX_W:0] count;
@@ -30,9 +30,14 @@ module rcp_egress_fifo #(
       .test_enable(gate_test_enable),
       .gated_clk(entry_clk)
     );
+
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= push_data;
+      value <= push_data;
     end
+
+    assign entries[entry] = value;
   end
 
   assign head = entries[read_index];

@@ -27,6 +27,10 @@ step function make function
 step place make place
 step early make early
 step floorplan make check-floorplan
+step route make route
+step routed make check-route
+step equivalence make equivalence
+step reset make reset-x
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -50,3 +50,8 @@ sources.VSS = [["TopMetal1", 427.54, 1416.34], ["TopMetal1", 1282.61, 1416.34], 
 
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "constant_output"
+names = ["east_tkeep[0]", "south_tkeep[0]"]
+reason = "an AXI4-Stream transfer always carries its first byte, so the low keep bit of both outputs is tied high"

@@ -1,0 +1,79 @@
+source flow/load.tcl
+set build $::env(BUILD_DIR)
+read_db $build/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/layout_sdc.tcl
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/dont_use.tcl
+source flow/report.tcl
+set_thread_count $::env(PNR_THREADS)
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# routed timing
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_clock_slacks $build/eco_before_slack.rpt
+
+# cells and nets before repair
+# a net is routed again when a pin on it changed or moved, so the
+# terminals and places of every net are kept for the comparison below.
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terminals [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                               [$inst getLocation] [$inst getOrient]]
+    }
+    lsort $terminals
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_terminals $net]
+}
+
+# repair on the routed database
+# hold is judged on extracted wires here, so it keeps a smaller margin than
+# the earlier stages, which worked from estimates.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# wires of the changed nets
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted changed nets taken off"
+global_route -end_incremental
+
+# detailed routing of the changed nets
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+check_antennas -report_file $build/eco_antenna.rpt
+
+# filler cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# reports
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_clock_slacks $build/eco_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/eco_hold.rpt
+report_design_area > $build/eco_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
