@@ -13,8 +13,11 @@ prints one ``CHECKED`` line with what it checked.
 Testbench
 ---------
 
-``clk`` has the period given by ``+period_ns`` (8.0 ns) and ``tx_clk`` 0.8
-times that (6.4 ns), started out of phase. Both resets are held low for eight
+``clk`` has the period given by ``+period_ns`` (8.0 ns). In the
+``workload``, ``resets`` and ``random`` runs ``tx_clk`` has 0.8 times that
+period (6.4 ns) and starts out of phase. The other runs clock ``tx_clk`` in
+phase with ``clk`` at the same period, which takes about 40% of the
+simulator's work away while the pass-through is still checked. Both resets are held low for eight
 cycles at the start. Inputs change on the falling edge of their clock and
 outputs are sampled on the rising edge. ``test_mode``, ``scan_en`` and
 ``scan_in`` are held at 0.
@@ -101,8 +104,7 @@ Checks
        streams was parked)
    * - deliverability
      - at every configuration reply with no later packet taken in, and once
-       the outputs have rested (no valid for a given number of cycles, at most
-       20,000 cycles after the input stopped), nothing that the rules allow is
+       the outputs have rested, nothing that the rules allow is
        left undelivered and every packet with nothing left has had its
        tag-done descriptor
    * - control chunks
@@ -161,8 +163,14 @@ reports one.
 Runs
 ----
 
-Every run ends by probing each valid association with a duplicate, so that its
-last SACK is judged exactly, and by reading all 16 counters.
+The outputs have rested when no valid has been high for 24 cycles and the
+model expects nothing more, or, while a frame, reply, SACK, tag-done
+descriptor or deliverable chunk is still owed, for the run's full rest time
+(at most 20,000 cycles after the input stopped). Before a SACK whose
+contents are judged exactly, the bench waits until the window has been
+still for 300 cycles. Every run ends by probing each valid association with
+a duplicate, so that its last SACK is judged exactly, and by reading all 16
+counters.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +208,8 @@ last SACK is judged exactly, and by reading all 16 counters.
        packets of 12 and 15 bytes, chunk Length 3, Length and header past the
        end, DATA Length 16; 1,480 bytes of 16-byte DATA chunks with good and
        bad CRC; 1,500 and 1,481 bytes, with no stall; exactly 1,480 bytes
-       passing; duplicate, beyond, the same TSN twice in a packet, an invalid
+       passing; a 2,100-byte packet of more than 63 beats; a chunk Length of
+       65,535; duplicate, beyond, the same TSN twice in a packet, an invalid
        stream, a last chunk without padding
      - finding 2 and the second reading's 16-byte chunk case
    * - ``config``
@@ -214,12 +223,16 @@ last SACK is judged exactly, and by reading all 16 counters.
      - 65 associations, more than any context file, each opening a
        three-fragment message at its point, then all middle and all last
        fragments, then a loss in each with chunks past it and the lost chunk
-       last. At least 25 misses per round.
+       last, with the association indexes spread over their range. At least
+       25 misses per round.
      - 65 open messages at the point (second reading); fills and evictions
        keep windows and open messages
    * - ``backpressure``
      - Four associations, 160 packets of 1 to 12 chunks with losses, unordered
-       chunks and control chunks, east ready 60%, descriptors 50%, south 40%
+       chunks and control chunks, east ready 60%, descriptors 50%, south 40%;
+       then each output held off for 400 cycles with traffic and a request
+       waiting; 16 streams with open messages above a gap; 16 streams where
+       SSN 1 parks ahead of a parked run, twice with the TSNs shifted by 8
      - nothing lost, reordered or duplicated
    * - ``reorder``
      - The second-gap, open-messages and overtake cases; a lost middle
@@ -246,7 +259,9 @@ last SACK is judged exactly, and by reading all 16 counters.
        its closing; five gaps (four blocks, nearest first); ``a_rwnd``;
        delayed-ACK time 16; a 73-chunk packet followed by three one-beat
        packets of the same association, three times; four associations due at
-       once. Each SACK is held to the bound of SACK timing.
+       once; 48 offsets at which the delayed-ACK time runs out while the
+       association is invalidated. Each SACK is held to the bound of SACK
+       timing.
      - no false gap (second reading)
    * - ``random``, ``+seed=1`` and ``+seed=2``
      - Six associations with random tags, points and stream counts; random DATA
@@ -509,6 +524,25 @@ The last two are one fault: the block holds an unordered message on a stream
 that has an ordered gap or an open ordered message. Which random seed shows it
 depends on the simulator's random numbers.
 
+Four-state reset simulation
+---------------------------
+
+``make reset-x`` runs ``rcp_reset_x_tb`` (tb/rcp_reset_x_tb.sv) on the RTL in
+the four-state simulator, with every register and memory unknown at the
+start. Both resets are asserted at 0.5 ns, as at power-up, for their minimum
+length of four cycles, and a register read is offered at the release. The
+core reset alone, the transmit reset alone and both together follow, each
+with a read. From the first reset on, ``west_tready``, ``east_tvalid``,
+``east_desc_valid``, ``south_tvalid`` and ``scan_out`` must never be unknown,
+the valids and ``west_tready`` must be low while ``rst_n`` is low, and
+``txbus_out`` must be 0 while ``tx_rst_n`` is low. ``east_tlast``,
+``south_tlast`` and the data are judged only while their valid is high, since
+the FIFO heads behind them have no reset. Each read must be answered. The run
+takes about 1,650 cycles and passes only with a zero exit and its
+``RESET-X PASS`` line. With a copy of the ingress unit whose reset no longer
+clears ``west_tready`` (``RESET_X_REPLACE`` names the copy), it failed with
+17 errors, the first in cycle 1.
+
 Limits
 ------
 
@@ -521,7 +555,11 @@ Limits
   conditions hold. When several associations have a SACK due at once, the
   bench asks only that the SACKs leave before the outputs have rested for 300
   cycles.
-- Scan and ``test_mode`` are not exercised here.
+- Scan and ``test_mode`` are not exercised here. ``make scan-flush`` shifts
+  through the chains of the final netlist (Integration notes, Test).
+- Most runs clock ``tx_clk`` in phase with ``clk``; the asynchronous
+  relation is exercised only in the ``workload``, ``resets`` and ``random``
+  runs.
 - The two simulators draw different random numbers from one seed, so a
   ``random`` run takes a different path in each.
 - Verilator 5.046 miscompiles a comparison with ``null`` inside ``&&`` or
