@@ -14,3 +14,4 @@ rtl-7,rtl 09:55,cts,-1.106,-4041.7,1.205,0.053,,,7771662,64,macro_clock_lead.rst
 rtl-8,rtl cda81f7,place,-1.401,-6223.9,1.386,-0.634,,,7588022,63,first_route.rst
 rtl-8,rtl cda81f7,cts,-1.271,-5591.8,1.307,0.085,,,7846955,65,first_route.rst
 rtl-8,rtl cda81f7,route,-0.769,-1025.5,1.398,0.038,4941,0,7885444,65,first_route.rst
+rtl-8-eco,rtl cda81f7,eco,-0.607,-971.5,1.398,0.100,,0,7935233,66,routed_repair.rst
