@@ -104,8 +104,10 @@ is dropped with no state change. A passed packet releases its records to the
 two commit lanes.
 
 - C1 (L+4): the slot chosen at lookup selects the context through the long
-  read mux into operand registers, and each TSN's offset from the cumulative
-  point is computed.
+  read mux into operand registers. Each TSN's offset from the cumulative
+  point is computed, and its upper 21 bits are compared with the point's, so
+  that C2 classes the TSN as in the window, further ahead, half the sequence
+  space away or behind from single bits.
 - C2 (L+5): the same-association update closes in one cycle. Both TSNs are set
   in the 256-TSN window, the cumulative point advances over the run of received
   TSNs, the bits behind it are cleared, and the result is written back. A pair
@@ -153,9 +155,11 @@ Sizes
      - Derivation
    * - record queue
      - 96 records
-     - a 1,480-byte packet holds at most (1,480 - 12) / 20 = 73 DATA chunks;
-       up to 8 more arrive during its verdict (4 cycles at 2 a beat); rounded
-       up so that the next packet's records also fit
+     - a 1,480-byte packet holds at most (1,480 - 12) / 20 = 73 DATA chunks.
+       Its records leave only as they are handed to the sequencer, from L+8
+       on a hit, and at most 14 records of the next packets arrive by then at
+       1.6 a beat. The room check runs a cycle late and keeps 5 entries
+       spare, so 92 entries are needed, rounded up to two banks of 48
    * - packet table
      - 32 packets
      - packets from first beat to release; one-beat packets live about 12
@@ -180,7 +184,8 @@ Memories
 --------
 
 All 24 are the kit's macros, each behind a wrapper of its type that holds the
-read-data register and the macro's BIST comparator. ``A_DLY`` and ``B_DLY`` are
+read-data register, the macro's BIST comparator and the BIST data background,
+registered once for every 16 data pins. ``A_DLY`` and ``B_DLY`` are
 tied to 1. Every read port feeds a register at the macro with no logic between,
 since the slow-corner clock-to-output is 5.3 to 6.7 ns of the 8 ns cycle; a read
 therefore has a latency of two cycles.
@@ -232,7 +237,9 @@ March C- runs through each macro's BIST port at 125 MHz. One pattern generator
 and each macro has its own comparator, so sharing never serializes response
 checking (Li and Cheung, "Exploiting Test Resource Optimization in Data Path
 Synthesis for BIST"; Feng and Malaiya, "Optimization of Test Parallelism with
-Limited Hardware Overhead"). The sessions are chosen so that the BIST draws
+Limited Hardware Overhead"). The generator's outputs are registered again for
+each macro group in the channel that the group faces, and the data background
+in each wrapper, so that no BIST net runs across the die to a whole group. The sessions are chosen so that the BIST draws
 less than the functional peak: session 1 tests the eight hold-buffer macros,
 session 2 the SSN table, output queue and reorder links, session 3 the context,
 bitmap and reorder-descriptor macros. Two-port macros are tested from port A,

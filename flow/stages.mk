@@ -26,8 +26,12 @@ ECO_HOLD_MARGIN := 0.05
 # extraction rules of the sign-off corners
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# The core width comes from the netlist's area unless it is given here.
-CORE_WIDTH ?=
+# outline
+# The core is 3:2 and was sized for 62% utilization from the placed area
+# of run rtl-8 (7,483,553 um2, giving 4,255.20 x 2,835.00 um). It is held
+# fixed, because the supply taps in signoff/rcp.toml stand at tenths of the
+# die's width. An empty value sizes the core from the netlist's own area.
+CORE_WIDTH ?= 4255.2
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS='$(RCP_MACROS)' \
 	TOP=$(RCP_TOP) BUILD_DIR=$(RCP_BUILD) SDC_FILE=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) \

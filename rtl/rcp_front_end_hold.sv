@@ -109,7 +109,7 @@ module rcp_front_end_hold
   assign packet_start = beat_first ? write_pointer : start_beat;
 
   // beats held per packet
-  logic [5:0] kept [PACKETS];
+  logic [PACKETS-1:0][5:0] kept;
   logic [5:0] kept_now;
   logic [9:0] buffer_used;
   logic [9:0] buffer_used_next;

@@ -94,6 +94,7 @@ module rcp_front_end_record_queue
   // two more cycles of two records each
   logic [1:0] produced;
   logic [RECORD_W-1:0] head_entry;
+  logic [RECORD_W-1:0] head_entry_next;
   logic [RECORD_W-1:0] used;
   logic [RECORD_W:0] used_difference;
 
@@ -112,7 +113,9 @@ module rcp_front_end_record_queue
   end
 
   // record store
-  logic [1:0][RECORD_W-1:0] lane_read_entry;
+  logic [RECORD_W-2:0] lane_even_index;
+  logic [RECORD_W-2:0] lane_odd_index;
+  logic lane_swap;
   stored_t [1:0] lane_read;
   stored_t [1:0] head_read;
 
@@ -125,9 +128,12 @@ module rcp_front_end_record_queue
     .write_valid(record_valid),
     .write_entry(tail_entry),
     .write_data({store(record[1]), store(record[0])}),
-    .lane_entry(lane_read_entry),
+    .lane_even_index(lane_even_index),
+    .lane_odd_index(lane_odd_index),
+    .lane_swap(lane_swap),
     .lane_data(lane_read),
     .head_entry(head_entry),
+    .head_entry_next(head_entry_next),
     .head_data(head_read)
   );
 
@@ -296,10 +302,15 @@ module rcp_front_end_record_queue
   // wrapping onto it
   logic [PACKET_W:0] rest_count;
   logic [PACKET_W:0] head_count;
+  logic [PACKET_W-1:0] head_packet;
+  logic head_finish;
   logic [PACKET_W-1:0] rest_packet;
   logic [RECORD_W-1:0] rest_entry;
+  logic [RECORD_W-1:0] rest_entry_one;
   logic [RECORD_W-1:0] rest_here;
+  logic [RECORD_W-1:0] rest_here_one;
   logic [6:0] rest_index;
+  logic rest_start;
   logic [6:0] rest_records;
   logic rest_done;
   logic rest_valid;
@@ -309,19 +320,73 @@ module rcp_front_end_record_queue
   logic rest_next;
   run_t rest_run;
 
+  // row of the walk's packet
+  // The walk reads its packet's row from registers, loaded with the row as
+  // it will stand in the next cycle, so that the table's read mux stays off
+  // the path into the lanes. The row's writes of this cycle are forwarded.
+  logic view_done;
+  logic view_long;
+  logic [6:0] view_records;
+  logic [RECORD_W-1:0] view_rest;
+  logic [RECORD_W-1:0] view_rest_one;
+  logic [SLOT_W-1:0] view_slot;
+  logic [ASSOC_W-1:0] view_assoc;
+  logic [1:0][PACKET_W-1:0] row_packet;
+  logic [1:0] row_written;
+  logic [1:0] row_done;
+  logic [1:0] row_long;
+  logic [1:0][6:0] row_records;
+  logic [1:0][RECORD_W-1:0] row_rest;
+  logic [1:0][RECORD_W-1:0] row_rest_one;
+  logic [1:0][SLOT_W-1:0] row_slot;
+  logic [1:0][ASSOC_W-1:0] row_assoc;
+
+  assign row_packet[0] = rest_packet;
+  assign row_packet[1] = rest_packet + 1'b1;
+
+  for (genvar option = 0; option < 2; option++) begin : g_view
+    assign row_written[option] = verdict_valid && verdict.packet == row_packet[option];
+    assign row_done[option] = (row_written[option] || table_done[row_packet[option]])
+                              && !(head_finish && head_packet == row_packet[option]);
+    assign row_records[option] = row_written[option] ? verdict.records : table_records[row_packet[option]];
+    assign row_long[option] = (row_written[option] ? verdict.pass : table_pass[row_packet[option]]) && row_records[option] > 7'd2;
+    assign row_rest[option] = row_written[option] ? verdict_rest_entry : table_rest[row_packet[option]];
+    assign row_rest_one[option] = entry_add(row_rest[option], 7'd1);
+    assign row_slot[option] = row_written[option] ? verdict.slot : table_slot[row_packet[option]];
+    assign row_assoc[option] = row_written[option] ? verdict.assoc : table_assoc[row_packet[option]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_done <= 1'b0;
+    end else begin
+      view_done <= row_done[rest_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    view_long <= row_long[rest_next];
+    view_records <= row_records[rest_next];
+    view_rest <= row_rest[rest_next];
+    view_rest_one <= row_rest_one[rest_next];
+    view_slot <= row_slot[rest_next];
+    view_assoc <= row_assoc[rest_next];
+  end
+
   assign rest_packet = rest_count[PACKET_W-1:0];
-  assign rest_records = table_records[rest_packet];
-  assign rest_done = table_done[rest_packet] && rest_count - head_count < (PACKET_W + 1)'(PACKETS);
-  assign rest_valid = rest_done && table_pass[rest_packet] && rest_records > 7'd2;
+  assign rest_records = view_records;
+  assign rest_done = view_done && rest_count - head_count < (PACKET_W + 1)'(PACKETS);
+  assign rest_valid = rest_done && view_long;
   assign rest_last_one = rest_index + 7'd1 == rest_records;
   assign rest_last_two = rest_index + 7'd2 == rest_records;
-  assign rest_here = rest_index == 7'd2 ? table_rest[rest_packet] : rest_entry;
+  assign rest_here = rest_start ? view_rest : rest_entry;
+  assign rest_here_one = rest_start ? view_rest_one : rest_entry_one;
   assign rest_run.order = rest_count;
   assign rest_run.packet = rest_packet;
   assign rest_run.first_entry = rest_here;
   assign rest_run.records = rest_records;
-  assign rest_run.slot = table_slot[rest_packet];
-  assign rest_run.assoc = table_assoc[rest_packet];
+  assign rest_run.slot = view_slot;
+  assign rest_run.assoc = view_assoc;
 
   // lane sources
   // a first pair of one record shares its cycle with the oldest remaining
@@ -330,10 +395,12 @@ module rcp_front_end_record_queue
   run_t pair_run;
   logic pair_valid;
   logic pair_two;
+  logic [RECORD_W-1:0] pair_entry_one;
 
   assign pair_run = first_valid[0] ? first_run[0] : verdict_run;
   assign pair_valid = first_valid[0] || verdict_chosen;
   assign pair_two = pair_run.records >= 7'd2;
+  assign pair_entry_one = first_valid[0] ? entry_add(first_run[0].first_entry, 7'd1) : entry_add(verdict_run.first_entry, 7'd1);
 
   // a packet's remaining records wait until its first pair has gone, that
   // is until every first pair still waiting belongs to a later packet
@@ -358,11 +425,11 @@ module rcp_front_end_record_queue
   assign rest_taken = lane_go ? rest_pick : 2'd0;
 
   // sums ahead of the late choice
-  logic [RECORD_W-1:0] rest_entry_one;
-  logic [RECORD_W-1:0] rest_entry_two;
+  logic [RECORD_W-1:0] rest_here_two;
+  logic [RECORD_W-1:0] rest_here_three;
 
-  assign rest_entry_one = entry_add(rest_here, 7'd1);
-  assign rest_entry_two = entry_add(rest_here, 7'd2);
+  assign rest_here_two = entry_add(rest_here, 7'd2);
+  assign rest_here_three = entry_add(rest_here, 7'd3);
 
   assign rest_next = (rest_done && !rest_valid)
                      || (rest_taken == 2'd1 && rest_last_one)
@@ -372,24 +439,57 @@ module rcp_front_end_record_queue
     if (!rst_n) begin
       rest_count <= '0;
       rest_entry <= '0;
+      rest_entry_one <= 7'd1;
       rest_index <= 7'd2;
+      rest_start <= 1'b1;
     end else if (rest_next) begin
       rest_count <= rest_count + 1'b1;
       rest_index <= 7'd2;
+      rest_start <= 1'b1;
     end else if (rest_taken == 2'd2) begin
-      rest_entry <= rest_entry_two;
+      rest_entry <= rest_here_two;
+      rest_entry_one <= rest_here_three;
       rest_index <= rest_index + 7'd2;
+      rest_start <= 1'b0;
     end else if (rest_taken == 2'd1) begin
-      rest_entry <= rest_entry_one;
+      rest_entry <= rest_here_one;
+      rest_entry_one <= rest_here_two;
       rest_index <= rest_index + 7'd1;
+      rest_start <= 1'b0;
     end
   end
 
   // lane registers
+  // The store is read at the even and odd entries of both sources, picked
+  // from registers, and only the choice between the sources waits for the
+  // pick. The lane registers load whenever they are free, since a lane that
+  // is not picked is not valid.
   run_t [1:0] lane_run;
   logic [1:0][6:0] lane_index;
+  logic [1:0][RECORD_W-1:0] lane_read_entry;
+  logic [1:0] lane_first;
+  logic [1:0] lane_last;
   logic [1:0] lane_pick;
   logic [1:0] lane_load;
+  logic pair_alone;
+  logic pair_mixed;
+  logic [RECORD_W-2:0] rest_even_index;
+  logic [RECORD_W-2:0] rest_odd_index;
+  logic [RECORD_W-2:0] pair_even_index;
+  logic [RECORD_W-2:0] pair_odd_index;
+
+  assign rest_even_index = rest_here[0] ? rest_here_one[RECORD_W-1:1] : rest_here[RECORD_W-1:1];
+  assign rest_odd_index = rest_here[0] ? rest_here[RECORD_W-1:1] : rest_here_one[RECORD_W-1:1];
+  assign pair_even_index = pair_run.first_entry[0] ? pair_entry_one[RECORD_W-1:1] : pair_run.first_entry[RECORD_W-1:1];
+  assign pair_odd_index = pair_run.first_entry[0] ? pair_run.first_entry[RECORD_W-1:1] : pair_entry_one[RECORD_W-1:1];
+
+  // the pair alone takes the lanes, or shares them with one remaining record
+  assign pair_alone = pair_valid && rest_pick == '0;
+  assign pair_mixed = pair_valid && rest_pick != '0;
+
+  assign lane_even_index = (pair_alone || (pair_mixed && rest_here[0])) ? pair_even_index : rest_even_index;
+  assign lane_odd_index = (pair_alone || (pair_mixed && !rest_here[0])) ? pair_odd_index : rest_odd_index;
+  assign lane_swap = pair_alone ? pair_run.first_entry[0] : rest_here[0];
 
   always_comb begin
     lane_run[0] = rest_run;
@@ -397,22 +497,27 @@ module rcp_front_end_record_queue
     lane_index[0] = rest_index;
     lane_index[1] = rest_index + 7'd1;
     lane_read_entry[0] = rest_here;
-    lane_read_entry[1] = rest_entry_one;
+    lane_read_entry[1] = rest_here_one;
+    lane_first = 2'b00;
+    lane_last = {rest_last_two, rest_last_one};
     lane_pick = {rest_pick == 2'd2, rest_pick != '0};
-    if (pair_valid) begin
+    if (pair_mixed) begin
       lane_run[1] = pair_run;
-      if (rest_pick != '0) begin
-        lane_index[1] = '0;
-        lane_read_entry[1] = pair_run.first_entry;
-        lane_pick = 2'b11;
-      end else begin
-        lane_run[0] = pair_run;
-        lane_index[0] = '0;
-        lane_index[1] = 7'd1;
-        lane_read_entry[0] = pair_run.first_entry;
-        lane_read_entry[1] = entry_add(pair_run.first_entry, 7'd1);
-        lane_pick = {pair_two, 1'b1};
-      end
+      lane_index[1] = '0;
+      lane_read_entry[1] = pair_run.first_entry;
+      lane_first[1] = 1'b1;
+      lane_last[1] = pair_run.records == 7'd1;
+      lane_pick = 2'b11;
+    end else if (pair_alone) begin
+      lane_run[0] = pair_run;
+      lane_run[1] = pair_run;
+      lane_index[0] = '0;
+      lane_index[1] = 7'd1;
+      lane_read_entry[0] = pair_run.first_entry;
+      lane_read_entry[1] = pair_entry_one;
+      lane_first = 2'b01;
+      lane_last = {pair_run.records == 7'd2, pair_run.records == 7'd1};
+      lane_pick = {pair_two, 1'b1};
     end
   end
 
@@ -427,14 +532,14 @@ module rcp_front_end_record_queue
   end
 
   always_ff @(posedge clk) begin
-    if (lane_load[0]) begin
+    if (lane_open) begin
       for (int port = 0; port < 2; port++) begin
         lane[port].chunk <= restore(lane_read[port], lane_index[port], lane_run[port].packet);
         lane[port].entry <= lane_read_entry[port];
         lane[port].slot <= lane_run[port].slot;
         lane[port].assoc <= lane_run[port].assoc;
-        lane[port].packet_first <= lane_index[port] == '0;
-        lane[port].packet_last <= lane_index[port] + 7'd1 == lane_run[port].records;
+        lane[port].packet_first <= lane_first[port];
+        lane[port].packet_last <= lane_last[port];
       end
     end
   end
@@ -493,9 +598,8 @@ module rcp_front_end_record_queue
 
   // handoff in queue order
   // the handoff never passes the walk, which has to skip the same packets
-  logic [PACKET_W-1:0] head_packet;
-  logic [RECORD_W-1:0] head_entry_next;
   logic [RECORD_W-1:0] head_entry_two;
+  logic [RECORD_W-1:0] head_entry_three;
   logic [RECORD_W-1:0] head_entry_skip;
   logic [6:0] head_index;
   logic [6:0] head_records;
@@ -505,11 +609,10 @@ module rcp_front_end_record_queue
   logic head_empty;
   logic head_skip;
   logic [1:0] handed;
-  logic head_finish;
 
   assign head_packet = head_count[PACKET_W-1:0];
-  assign head_entry_next = entry_add(head_entry, 7'd1);
   assign head_entry_two = entry_add(head_entry, 7'd2);
+  assign head_entry_three = entry_add(head_entry, 7'd3);
   assign head_records = table_records[head_packet];
   assign head_entry_skip = table_end[head_packet];
   assign head_last_one = head_index + 7'd1 == head_records;
@@ -530,11 +633,13 @@ module rcp_front_end_record_queue
                            || (handed == 2'd1 && head_last_one) || (handed == 2'd2 && head_last_two));
   assign head_done = head_finish;
 
+  // the entry after the head is kept in a register of its own, ahead of the store's read mux
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_count <= '0;
       head_index <= '0;
       head_entry <= '0;
+      head_entry_next <= 7'd1;
       table_done <= '0;
       resolved <= '0;
     end else begin
@@ -550,10 +655,13 @@ module rcp_front_end_record_queue
       end
       if (head_finish && head_skip) begin
         head_entry <= head_entry_skip;
+        head_entry_next <= entry_add(head_entry_skip, 7'd1);
       end else if (handed == 2'd2) begin
         head_entry <= head_entry_two;
+        head_entry_next <= head_entry_three;
       end else if (handed == 2'd1) begin
         head_entry <= head_entry_next;
+        head_entry_next <= head_entry_two;
       end
       for (int port = 0; port < 2; port++) begin
         if (result_valid[port]) begin
@@ -577,8 +685,10 @@ module rcp_front_end_record_queue
     end
   end
 
+  // the output registers load whenever they are free, since a port that is
+  // not handed is not valid
   always_ff @(posedge clk) begin
-    if (handed != '0) begin
+    if (head_open) begin
       for (int port = 0; port < 2; port++) begin
         sequenced[port].chunk <= restore(head_read[port], head_index + 7'(port), head_packet);
         sequenced[port].assoc <= table_assoc[head_packet];
@@ -620,7 +730,7 @@ module rcp_front_end_record_queue
     end
   end
 
-  assign queue_empty = used == '0 && !lane_valid[0] && !sequenced_valid[0]
+  assign queue_empty = tail_entry == head_entry && !lane_valid[0] && !sequenced_valid[0]
                        && first_valid == '0 && result_count == '0;
 
   // checks

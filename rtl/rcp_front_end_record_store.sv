@@ -11,9 +11,12 @@ module rcp_front_end_record_store
   input  logic [RECORD_W-1:0] write_entry,
   input  logic [1:0][WIDTH-1:0] write_data,
 
-  input  logic [1:0][RECORD_W-1:0] lane_entry,
+  input  logic [RECORD_W-2:0] lane_even_index,
+  input  logic [RECORD_W-2:0] lane_odd_index,
+  input  logic lane_swap,
   output logic [1:0][WIDTH-1:0] lane_data,
   input  logic [RECORD_W-1:0] head_entry,
+  input  logic [RECORD_W-1:0] head_entry_next,
   output logic [1:0][WIDTH-1:0] head_data
 );
 
@@ -108,25 +111,19 @@ module rcp_front_end_record_store
     assign odd_bank[index] = odd_value;
   end
 
-  // lane port
-  logic [BANK_W-1:0] lane_even_index;
-  logic [BANK_W-1:0] lane_odd_index;
+  // lane port, one entry of each bank, lane 0 from the odd bank when swapped
   logic [WIDTH-1:0] lane_even;
   logic [WIDTH-1:0] lane_odd;
 
-  assign lane_even_index = lane_entry[0][0] ? lane_entry[1][RECORD_W-1:1] : lane_entry[0][RECORD_W-1:1];
-  assign lane_odd_index = lane_entry[0][0] ? lane_entry[0][RECORD_W-1:1] : lane_entry[1][RECORD_W-1:1];
   assign lane_even = even_bank[lane_even_index];
   assign lane_odd = odd_bank[lane_odd_index];
-  assign lane_data[0] = lane_entry[0][0] ? lane_odd : lane_even;
-  assign lane_data[1] = lane_entry[0][0] ? lane_even : lane_odd;
+  assign lane_data[0] = lane_swap ? lane_odd : lane_even;
+  assign lane_data[1] = lane_swap ? lane_even : lane_odd;
 
   // head port, two neighbours
-  logic [RECORD_W-1:0] head_entry_next;
   logic [WIDTH-1:0] head_even;
   logic [WIDTH-1:0] head_odd;
 
-  assign head_entry_next = entry_next(head_entry);
   assign head_even = even_bank[head_entry[0] ? head_entry_next[RECORD_W-1:1] : head_entry[RECORD_W-1:1]];
   assign head_odd = odd_bank[head_entry[RECORD_W-1:1]];
   assign head_data[0] = head_entry[0] ? head_odd : head_even;

@@ -67,10 +67,10 @@ module rcp_front_end_verdict
   localparam logic [1:0] RULE_ZERO = 2'd2;
 
   // packets awaiting their verdict
-  logic [ASSOC_W-1:0] assoc [PENDING];
-  logic [31:0] packet_tag [PENDING];
-  logic [1:0] rule [PENDING];
-  logic [SLOT_W-1:0] slot [PENDING];
+  logic [PENDING-1:0][ASSOC_W-1:0] assoc;
+  logic [PENDING-1:0][31:0] packet_tag;
+  logic [PENDING-1:0][1:0] rule;
+  logic [PENDING-1:0][SLOT_W-1:0] slot;
   logic [PENDING-1:0] answered;
   logic [PENDING-1:0] assoc_valid;
   logic [PENDING-1:0] tag_ok;
@@ -79,10 +79,10 @@ module rcp_front_end_verdict
   logic [PENDING-1:0] malformed;
   logic [PENDING-1:0] has_data;
   logic [PENDING-1:0] has_control;
-  logic [6:0] records [PENDING];
-  logic [10:0] length [PENDING];
-  logic [RECORD_W-1:0] first_entry [PENDING];
-  logic [8:0] start [PENDING];
+  logic [PENDING-1:0][6:0] records;
+  logic [PENDING-1:0][10:0] length;
+  logic [PENDING-1:0][RECORD_W-1:0] first_entry;
+  logic [PENDING-1:0][8:0] start;
   logic [PENDING-1:0] crc_done;
   logic [PENDING-1:0] crc_ok;
 

@@ -26,6 +26,7 @@ module rcp_mbist_stage #(
   output logic       bist_write,
   output logic [8:0] bist_address,
   output logic       bist_data,
+  output logic       bist_data_load,
   output logic       bist_compare_a,
   output logic       bist_compare_b,
   output logic       bist_expected
@@ -59,18 +60,20 @@ module rcp_mbist_stage #(
   end
 
   // Address and data load only in this group's session, so the macro pins of the other
-  // groups stay quiet.
+  // groups stay quiet. The data background is registered in each wrapper, since one register
+  // here would drive the data pins of a whole group across the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_write <= 1'b0;
       bist_address <= 9'd0;
-      bist_data <= 1'b0;
     end else if (selected) begin
       bist_write <= write;
       bist_address <= address;
-      bist_data <= data;
     end
   end
+
+  assign bist_data = data;
+  assign bist_data_load = selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,6 +72,7 @@ module rcp_memories (
   logic       hold_write;
   logic [8:0] hold_address;
   logic       hold_data;
+  logic       hold_data_load;
   logic       hold_compare_a;
   logic       hold_compare_b;
   logic       hold_expected;
@@ -84,6 +85,7 @@ module rcp_memories (
   logic       sack_write;
   logic [8:0] sack_address;
   logic       sack_data;
+  logic       sack_data_load;
   logic       sack_compare_a;
   logic       sack_compare_b;
   logic       sack_expected;
@@ -96,6 +98,7 @@ module rcp_memories (
   logic       stream_write;
   logic [8:0] stream_address;
   logic       stream_data;
+  logic       stream_data_load;
   logic       stream_compare_a;
   logic       stream_compare_b;
   logic       stream_expected;
@@ -107,6 +110,7 @@ module rcp_memories (
   logic       association_write;
   logic [8:0] association_address;
   logic       association_data;
+  logic       association_data_load;
   logic       association_compare_a;
   logic       association_expected;
 
@@ -117,6 +121,7 @@ module rcp_memories (
   logic       reorder_write;
   logic [8:0] reorder_address;
   logic       reorder_data;
+  logic       reorder_data_load;
   logic       reorder_compare_a;
   logic       reorder_expected;
 
@@ -171,6 +176,7 @@ module rcp_memories (
     .bist_write      (hold_write),
     .bist_address    (hold_address),
     .bist_data       (hold_data),
+    .bist_data_load  (hold_data_load),
     .bist_compare_a  (hold_compare_a),
     .bist_compare_b  (hold_compare_b),
     .bist_expected   (hold_expected)
@@ -202,6 +208,7 @@ module rcp_memories (
     .bist_write      (sack_write),
     .bist_address    (sack_address),
     .bist_data       (sack_data),
+    .bist_data_load  (sack_data_load),
     .bist_compare_a  (sack_compare_a),
     .bist_compare_b  (sack_compare_b),
     .bist_expected   (sack_expected)
@@ -233,6 +240,7 @@ module rcp_memories (
     .bist_write      (stream_write),
     .bist_address    (stream_address),
     .bist_data       (stream_data),
+    .bist_data_load  (stream_data_load),
     .bist_compare_a  (stream_compare_a),
     .bist_compare_b  (stream_compare_b),
     .bist_expected   (stream_expected)
@@ -264,6 +272,7 @@ module rcp_memories (
     .bist_write      (association_write),
     .bist_address    (association_address),
     .bist_data       (association_data),
+    .bist_data_load  (association_data_load),
     .bist_compare_a  (association_compare_a),
     .bist_compare_b  (),
     .bist_expected   (association_expected)
@@ -295,6 +304,7 @@ module rcp_memories (
     .bist_write      (reorder_write),
     .bist_address    (reorder_address),
     .bist_data       (reorder_data),
+    .bist_data_load  (reorder_data_load),
     .bist_compare_a  (reorder_compare_a),
     .bist_compare_b  (),
     .bist_expected   (reorder_expected)
@@ -320,6 +330,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -345,6 +356,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -370,6 +382,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -395,6 +408,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -420,6 +434,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -445,6 +460,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -470,6 +486,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -495,6 +512,7 @@ module rcp_memories (
     .bist_write     (hold_write),
     .bist_address   (hold_address),
     .bist_data      (hold_data),
+    .bist_data_load (hold_data_load),
     .bist_compare_a (hold_compare_a),
     .bist_compare_b (hold_compare_b),
     .bist_expected  (hold_expected),
@@ -518,6 +536,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[8])
@@ -539,6 +558,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[9])
@@ -560,6 +580,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[10])
@@ -581,6 +602,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[11])
@@ -602,6 +624,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[12])
@@ -623,6 +646,7 @@ module rcp_memories (
     .bist_write     (association_write),
     .bist_address   (association_address),
     .bist_data      (association_data),
+    .bist_data_load (association_data_load),
     .bist_compare_a (association_compare_a),
     .bist_expected  (association_expected),
     .bist_fail      (bist_fail[13])
@@ -648,6 +672,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -673,6 +698,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -698,6 +724,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -723,6 +750,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -746,6 +774,7 @@ module rcp_memories (
     .bist_write     (reorder_write),
     .bist_address   (reorder_address),
     .bist_data      (reorder_data),
+    .bist_data_load (reorder_data_load),
     .bist_compare_a (reorder_compare_a),
     .bist_expected  (reorder_expected),
     .bist_fail      (bist_fail[18])
@@ -767,6 +796,7 @@ module rcp_memories (
     .bist_write     (reorder_write),
     .bist_address   (reorder_address),
     .bist_data      (reorder_data),
+    .bist_data_load (reorder_data_load),
     .bist_compare_a (reorder_compare_a),
     .bist_expected  (reorder_expected),
     .bist_fail      (bist_fail[19])
@@ -791,6 +821,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -815,6 +846,7 @@ module rcp_memories (
     .bist_write     (stream_write),
     .bist_address   (stream_address),
     .bist_data      (stream_data),
+    .bist_data_load (stream_data_load),
     .bist_compare_a (stream_compare_a),
     .bist_compare_b (stream_compare_b),
     .bist_expected  (stream_expected),
@@ -840,6 +872,7 @@ module rcp_memories (
     .bist_write     (sack_write),
     .bist_address   (sack_address),
     .bist_data      (sack_data),
+    .bist_data_load (sack_data_load),
     .bist_compare_a (sack_compare_a),
     .bist_compare_b (sack_compare_b),
     .bist_expected  (sack_expected),
@@ -864,6 +897,7 @@ module rcp_memories (
     .bist_write     (sack_write),
     .bist_address   (sack_address),
     .bist_data      (sack_data),
+    .bist_data_load (sack_data_load),
     .bist_compare_a (sack_compare_a),
     .bist_compare_b (sack_compare_b),
     .bist_expected  (sack_expected),

@@ -16,6 +16,7 @@ module rcp_sram_1p_512x64 (
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
   input  logic        bist_data,
+  input  logic        bist_data_load,
   input  logic        bist_compare_a,
   input  logic        bist_expected,
   output logic        bist_fail
@@ -23,6 +24,7 @@ module rcp_sram_1p_512x64 (
 
   logic        access;
   logic        bist_select;
+  logic [3:0]  bist_value;
   logic [63:0] bist_word;
   logic [63:0] macro_out;
   logic [63:0] read_data;
@@ -31,7 +33,18 @@ module rcp_sram_1p_512x64 (
   // port enables, all off in test mode
   assign access = en & ~bist_block & ~test_mode;
   assign bist_select = bist_a_access & ~test_mode;
-  assign bist_word = {64{bist_data}};
+  assign bist_word = {{16{bist_value[3]}}, {16{bist_value[2]}}, {16{bist_value[1]}}, {16{bist_value[0]}}};
+
+  // data background
+  // One register for every 16 data pins of the macro, so that each drives a
+  // short net along the pin edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_value <= '0;
+    end else if (bist_data_load) begin
+      bist_value <= {4{bist_data}};
+    end
+  end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

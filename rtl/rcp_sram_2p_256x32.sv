@@ -18,6 +18,7 @@ module rcp_sram_2p_256x32 (
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
   input  logic        bist_data,
+  input  logic        bist_data_load,
   input  logic        bist_compare_a,
   input  logic        bist_compare_b,
   input  logic        bist_expected,
@@ -29,7 +30,9 @@ module rcp_sram_2p_256x32 (
   logic        bist_in_range;
   logic        bist_a_select;
   logic        bist_b_select;
-  logic [31:0] bist_word;
+  logic [3:0]  bist_value;
+  logic [31:0] bist_a_word;
+  logic [31:0] bist_b_word;
   logic [1:0]  compare_in_range;
   logic [31:0] macro_a_out;
   logic [31:0] macro_b_out;
@@ -44,7 +47,19 @@ module rcp_sram_2p_256x32 (
   assign bist_in_range = ~bist_address[8];
   assign bist_a_select = bist_a_access & bist_in_range & ~test_mode;
   assign bist_b_select = bist_b_access & bist_in_range & ~test_mode;
-  assign bist_word = {32{bist_data}};
+  assign bist_a_word = {{16{bist_value[1]}}, {16{bist_value[0]}}};
+  assign bist_b_word = {{16{bist_value[3]}}, {16{bist_value[2]}}};
+
+  // data background
+  // One register for every 16 data pins of the macro, so that each drives a
+  // short net along the pin edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_value <= '0;
+    end else if (bist_data_load) begin
+      bist_value <= {4{bist_data}};
+    end
+  end
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -62,7 +77,7 @@ module rcp_sram_2p_256x32 (
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (~bist_write),
     .A_BIST_ADDR (bist_address[7:0]),
-    .A_BIST_DIN  (bist_word),
+    .A_BIST_DIN  (bist_a_word),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (read_access),
@@ -79,7 +94,7 @@ module rcp_sram_2p_256x32 (
     .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (~bist_write),
     .B_BIST_ADDR (bist_address[7:0]),
-    .B_BIST_DIN  (bist_word),
+    .B_BIST_DIN  (bist_b_word),
     .B_BIST_BM   ({32{1'b1}})
   );
 

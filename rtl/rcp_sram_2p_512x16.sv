@@ -18,6 +18,7 @@ module rcp_sram_2p_512x16 (
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
   input  logic        bist_data,
+  input  logic        bist_data_load,
   input  logic        bist_compare_a,
   input  logic        bist_compare_b,
   input  logic        bist_expected,
@@ -28,7 +29,9 @@ module rcp_sram_2p_512x16 (
   logic        read_access;
   logic        bist_a_select;
   logic        bist_b_select;
-  logic [15:0] bist_word;
+  logic [1:0]  bist_value;
+  logic [15:0] bist_a_word;
+  logic [15:0] bist_b_word;
   logic [15:0] macro_a_out;
   logic [15:0] macro_b_out;
   logic [15:0] port_a_data;
@@ -41,7 +44,19 @@ module rcp_sram_2p_512x16 (
   assign read_access = rd_en & ~bist_block & ~test_mode;
   assign bist_a_select = bist_a_access & ~test_mode;
   assign bist_b_select = bist_b_access & ~test_mode;
-  assign bist_word = {16{bist_data}};
+  assign bist_a_word = {16{bist_value[0]}};
+  assign bist_b_word = {16{bist_value[1]}};
+
+  // data background
+  // One register for every 16 data pins of the macro, so that each drives a
+  // short net along the pin edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_value <= '0;
+    end else if (bist_data_load) begin
+      bist_value <= {2{bist_data}};
+    end
+  end
 
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -59,7 +74,7 @@ module rcp_sram_2p_512x16 (
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (~bist_write),
     .A_BIST_ADDR (bist_address),
-    .A_BIST_DIN  (bist_word),
+    .A_BIST_DIN  (bist_a_word),
     .A_BIST_BM   ({16{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (read_access),
@@ -76,7 +91,7 @@ module rcp_sram_2p_512x16 (
     .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (~bist_write),
     .B_BIST_ADDR (bist_address),
-    .B_BIST_DIN  (bist_word),
+    .B_BIST_DIN  (bist_b_word),
     .B_BIST_BM   ({16{1'b1}})
   );
 

@@ -19,6 +19,7 @@ module rcp_sram_2p_512x32 (
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
   input  logic        bist_data,
+  input  logic        bist_data_load,
   input  logic        bist_compare_a,
   input  logic        bist_compare_b,
   input  logic        bist_expected,
@@ -29,7 +30,9 @@ module rcp_sram_2p_512x32 (
   logic        read_access;
   logic        bist_a_select;
   logic        bist_b_select;
-  logic [31:0] bist_word;
+  logic [3:0]  bist_value;
+  logic [31:0] bist_a_word;
+  logic [31:0] bist_b_word;
   logic [31:0] macro_a_out;
   logic [31:0] macro_b_out;
   logic [31:0] port_a_data;
@@ -42,7 +45,19 @@ module rcp_sram_2p_512x32 (
   assign read_access = rd_en & ~bist_block & ~test_mode;
   assign bist_a_select = bist_a_access & ~test_mode;
   assign bist_b_select = bist_b_access & ~test_mode;
-  assign bist_word = {32{bist_data}};
+  assign bist_a_word = {{16{bist_value[1]}}, {16{bist_value[0]}}};
+  assign bist_b_word = {{16{bist_value[3]}}, {16{bist_value[2]}}};
+
+  // data background
+  // One register for every 16 data pins of the macro, so that each drives a
+  // short net along the pin edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_value <= '0;
+    end else if (bist_data_load) begin
+      bist_value <= {4{bist_data}};
+    end
+  end
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -60,7 +75,7 @@ module rcp_sram_2p_512x32 (
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (~bist_write),
     .A_BIST_ADDR (bist_address),
-    .A_BIST_DIN  (bist_word),
+    .A_BIST_DIN  (bist_a_word),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (read_access),
@@ -77,7 +92,7 @@ module rcp_sram_2p_512x32 (
     .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (~bist_write),
     .B_BIST_ADDR (bist_address),
-    .B_BIST_DIN  (bist_word),
+    .B_BIST_DIN  (bist_b_word),
     .B_BIST_BM   ({32{1'b1}})
   );
 

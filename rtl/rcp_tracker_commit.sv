@@ -62,8 +62,13 @@ module rcp_tracker_commit
   logic [1:0][STREAM_W-1:0] read_stream_base;
   logic [1:0][STREAM_W:0] read_stream_count;
   logic [1:0][11:0] low_difference;
+  logic [1:0][20:0] high_decrement;
   logic [1:0] high_same;
   logic [1:0] high_next;
+  logic [1:0] high_half;
+  logic [1:0] high_half_next;
+  logic [1:0] high_at_least;
+  logic [1:0] high_greater;
   logic [1:0] near;
   logic [1:0][10:0] offset;
   logic [1:0][9:0] reference;
@@ -88,10 +93,19 @@ module rcp_tracker_commit
     assign read_stream_count[j] = file_stream_count[read_slot[j]];
     assign reference[j] = read_cumulative[j][9:0] + 10'd1;
 
-    // an offset of 1 to 2047 is found from the low bits and an equality test on the high bits, to keep a full subtraction out of C1
+    // Each TSN is compared with the cumulative point here, so that C2 works on offsets and single bits
+    // alone. The borrow of the low part chooses between the tests of the high part, and the TSN side
+    // is decremented, since it arrives ahead of the read mux.
     assign low_difference[j] = {1'b0, lane[j].chunk.tsn[10:0]} - {1'b0, read_cumulative[j][10:0]};
+    assign high_decrement[j] = lane[j].chunk.tsn[31:11] - 21'd1;
     assign high_same[j] = lane[j].chunk.tsn[31:11] == read_cumulative[j][31:11];
-    assign high_next[j] = lane[j].chunk.tsn[31:11] == (read_cumulative[j][31:11] + 21'd1);
+    assign high_next[j] = high_decrement[j] == read_cumulative[j][31:11];
+    assign high_half[j] = lane[j].chunk.tsn[31:11] == {~read_cumulative[j][31], read_cumulative[j][30:11]};
+    assign high_half_next[j] = {~high_decrement[j][20], high_decrement[j][19:0]} == read_cumulative[j][31:11];
+    assign high_at_least[j] = lane[j].chunk.tsn[30:11] >= read_cumulative[j][30:11];
+    assign high_greater[j] = lane[j].chunk.tsn[30:11] > read_cumulative[j][30:11];
+
+    // difference of 1 to 2047
     assign near[j] = (low_difference[j][11] ? high_next[j] : high_same[j]) & (low_difference[j][10:0] != '0);
     assign offset[j] = low_difference[j][10:0];
   end
@@ -101,6 +115,7 @@ module rcp_tracker_commit
   logic [1:0][SLOT_W-1:0] unit_slot;
   logic [1:0][255:0] unit_window;
   logic [1:0][9:0] unit_point;
+  logic [1:0][3:0] unit_lap;
   logic [1:0][9:0] unit_reference;
   logic [1:0][31:0] unit_cumulative;
   logic [1:0][STREAM_W-1:0] unit_stream_base;
@@ -108,8 +123,15 @@ module rcp_tracker_commit
   logic [1:0] operand_valid;
   logic operand_merged;
   logic [1:0] operand_near;
+  logic [1:0] operand_borrow;
+  logic [1:0] operand_high_zero;
+  logic [1:0] operand_high_half;
+  logic [1:0] operand_high_half_next;
+  logic [1:0] operand_high_at_least;
+  logic [1:0] operand_high_greater;
+  logic [1:0] operand_top_differs;
   logic [1:0][10:0] operand_offset;
-  logic [1:0][31:0] operand_tsn;
+  logic [1:0][8:0] operand_tsn;
   logic [1:0][RECORD_W-1:0] operand_entry;
   logic [1:0] operand_last;
 
@@ -142,38 +164,65 @@ module rcp_tracker_commit
   logic [1:0][STREAM_W:0] late_stream_count;
 
   // newest copy of each context
-  logic [1:0][1:0] bypass_hit;
-  logic [1:0][1:0] forward_hit;
-  logic [1:0][255:0] older_window;
+  // The slot compares that steer the window muxes are made once for each
+  // quarter of the window, from copies of the slot and valid registers, so
+  // that no select drives the whole window.
+  localparam int PARTS = 4;
+  localparam int PART_W = 256 / PARTS;
+
+  logic [1:0][PARTS-1:0] unit_valid_part;
+  logic [1:0][PARTS-1:0][SLOT_W-1:0] unit_slot_part;
+  logic [1:0][PARTS-1:0] late_valid_part;
+  logic [1:0][PARTS-1:0][SLOT_W-1:0] late_slot_part;
+  logic [1:0][PARTS-1:0][1:0] bypass_hit;
+  logic [1:0][PARTS-1:0][1:0] forward_hit;
   logic [1:0][9:0] older_point;
   logic [1:0][255:0] newest_window;
   logic [1:0][9:0] newest_point;
 
   for (genvar u = 0; u < 2; u++) begin : g_newest
-    for (genvar k = 0; k < 2; k++) begin : g_source
-      assign bypass_hit[u][k] = unit_valid[k] & (unit_slot[k] == lane[u].slot);
-      assign forward_hit[u][k] = late_unit_valid[k] & (late_unit_slot[k] == lane[u].slot);
+    for (genvar p = 0; p < PARTS; p++) begin : g_part
+      for (genvar k = 0; k < 2; k++) begin : g_source
+        assign bypass_hit[u][p][k] = unit_valid_part[k][p] & (unit_slot_part[k][p] == lane[u].slot);
+        assign forward_hit[u][p][k] = late_valid_part[k][p] & (late_slot_part[k][p] == lane[u].slot);
+      end
+
+      logic [PART_W-1:0] older_part;
+      logic [PART_W-1:0] newest_part;
+
+      always_comb begin
+        if (forward_hit[u][p][0]) begin
+          older_part = late_window[0][p * PART_W +: PART_W];
+        end else if (forward_hit[u][p][1]) begin
+          older_part = late_window[1][p * PART_W +: PART_W];
+        end else begin
+          older_part = read_window[u][p * PART_W +: PART_W];
+        end
+        if (bypass_hit[u][p][0]) begin
+          newest_part = next_window[0][p * PART_W +: PART_W];
+        end else if (bypass_hit[u][p][1]) begin
+          newest_part = next_window[1][p * PART_W +: PART_W];
+        end else begin
+          newest_part = older_part;
+        end
+      end
+
+      assign newest_window[u][p * PART_W +: PART_W] = newest_part;
     end
 
     always_comb begin
-      if (forward_hit[u][0]) begin
-        older_window[u] = late_window[0];
+      if (forward_hit[u][0][0]) begin
         older_point[u] = late_point[0];
-      end else if (forward_hit[u][1]) begin
-        older_window[u] = late_window[1];
+      end else if (forward_hit[u][0][1]) begin
         older_point[u] = late_point[1];
       end else begin
-        older_window[u] = read_window[u];
         older_point[u] = reference[u];
       end
-      if (bypass_hit[u][0]) begin
-        newest_window[u] = next_window[0];
+      if (bypass_hit[u][0][0]) begin
         newest_point[u] = next_point[0];
-      end else if (bypass_hit[u][1]) begin
-        newest_window[u] = next_window[1];
+      end else if (bypass_hit[u][0][1]) begin
         newest_point[u] = next_point[1];
       end else begin
-        newest_window[u] = older_window[u];
         newest_point[u] = older_point[u];
       end
     end
@@ -182,12 +231,16 @@ module rcp_tracker_commit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_valid <= '0;
+      unit_valid_part <= '0;
       operand_valid <= '0;
     end else if (clear_state) begin
       unit_valid <= '0;
+      unit_valid_part <= '0;
       operand_valid <= '0;
     end else begin
       unit_valid <= {take[1] & ~merged, take[0]};
+      unit_valid_part[0] <= {PARTS{take[0]}};
+      unit_valid_part[1] <= {PARTS{take[1] & ~merged}};
       operand_valid <= take;
     end
   end
@@ -195,8 +248,12 @@ module rcp_tracker_commit
   always_ff @(posedge clk) begin
     unit_slot[0] <= lane[0].slot;
     unit_slot[1] <= lane[1].slot;
+    unit_slot_part[0] <= {PARTS{lane[0].slot}};
+    unit_slot_part[1] <= {PARTS{lane[1].slot}};
     unit_window <= newest_window;
     unit_point <= newest_point;
+    unit_lap[0] <= {4{newest_point[0][8]}};
+    unit_lap[1] <= {4{newest_point[1][8]}};
     unit_reference <= reference;
     unit_cumulative <= read_cumulative;
     unit_stream_base <= read_stream_base;
@@ -204,28 +261,35 @@ module rcp_tracker_commit
     operand_merged <= merged;
     operand_near <= near;
     operand_offset <= offset;
-    operand_tsn[0] <= lane[0].chunk.tsn;
-    operand_tsn[1] <= lane[1].chunk.tsn;
+    for (int j = 0; j < 2; j++) begin
+      operand_borrow[j] <= low_difference[j][11];
+      operand_high_zero[j] <= low_difference[j][11] ? high_next[j] : high_same[j];
+      operand_high_half[j] <= high_half[j];
+      operand_high_half_next[j] <= high_half_next[j];
+      operand_high_at_least[j] <= high_at_least[j];
+      operand_high_greater[j] <= high_greater[j];
+      operand_top_differs[j] <= lane[j].chunk.tsn[31] ^ read_cumulative[j][31];
+    end
+    operand_tsn[0] <= lane[0].chunk.tsn[8:0];
+    operand_tsn[1] <= lane[1].chunk.tsn[8:0];
     operand_entry[0] <= lane[0].entry;
     operand_entry[1] <= lane[1].entry;
     operand_last[0] <= lane[0].packet_last;
     operand_last[1] <= lane[1].packet_last;
   end
 
-  // the remaining classes only choose between duplicate and beyond, so they are taken from registers in C2
+  // classes that only choose between duplicate and beyond
+  // difference of 2048 to 2^31 - 1 (far), 2^31 to 2^31 + 1023 (wrap), or else behind the point
+  logic [1:0] operand_sign;
   logic [1:0] operand_far;
   logic [1:0] operand_wrap;
   logic [1:0] operand_behind;
-  logic [1:0][9:0] wrap_offset;
 
   for (genvar j = 0; j < 2; j++) begin : g_class
-    logic [31:0] difference;
-
-    assign difference = operand_tsn[j] - unit_cumulative[j];
-    assign operand_far[j] = ~difference[31] & (difference[30:11] != '0);
-    assign operand_wrap[j] = difference[31] & (difference[30:10] == '0);
+    assign operand_sign[j] = operand_top_differs[j] ^ ~(operand_borrow[j] ? operand_high_greater[j] : operand_high_at_least[j]);
+    assign operand_far[j] = ~operand_sign[j] & ~operand_high_zero[j];
+    assign operand_wrap[j] = (operand_borrow[j] ? operand_high_half_next[j] : operand_high_half[j]) & ~operand_offset[j][10];
     assign operand_behind[j] = ~operand_near[j] & ~operand_far[j] & ~operand_wrap[j];
-    assign wrap_offset[j] = difference[9:0];
   end
 
   // reorder room
@@ -256,13 +320,14 @@ module rcp_tracker_commit
   ) u_pair (
     .window(unit_window[0]),
     .point(unit_point[0]),
+    .lap(unit_lap[0]),
     .reference(unit_reference[0]),
     .valid({operand_valid[1] & operand_merged, operand_valid[0]}),
     .near(operand_near),
     .behind(operand_behind),
     .far(operand_far),
     .offset(operand_offset),
-    .tsn({operand_tsn[1][8:0], operand_tsn[0][8:0]}),
+    .tsn(operand_tsn),
     .room_first(room_first),
     .room_second(room_second),
     .counted_before(1'b0),
@@ -283,13 +348,14 @@ module rcp_tracker_commit
   ) u_single (
     .window(unit_window[1]),
     .point(unit_point[1]),
+    .lap(unit_lap[1]),
     .reference(unit_reference[1]),
     .valid(operand_valid[1] & ~operand_merged),
     .near(operand_near[1]),
     .behind(operand_behind[1]),
     .far(operand_far[1]),
     .offset(operand_offset[1]),
-    .tsn(operand_tsn[1][8:0]),
+    .tsn(operand_tsn[1]),
     .room_first(room_first),
     .room_second(room_second),
     .counted_before(pair_counted[0]),
@@ -321,16 +387,19 @@ module rcp_tracker_commit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_unit_valid <= '0;
+      late_valid_part <= '0;
       late_valid <= '0;
       counted_last <= '0;
       counted_prior <= '0;
     end else if (clear_state) begin
       late_unit_valid <= '0;
+      late_valid_part <= '0;
       late_valid <= '0;
       counted_last <= '0;
       counted_prior <= '0;
     end else begin
       late_unit_valid <= unit_valid;
+      late_valid_part <= unit_valid_part;
       late_valid <= operand_valid;
       counted_last <= 2'(pair_counted[0]) + 2'(pair_counted[1]) + 2'(single_counted[0]);
       counted_prior <= counted_last;
@@ -339,6 +408,7 @@ module rcp_tracker_commit
 
   always_ff @(posedge clk) begin
     late_unit_slot <= unit_slot;
+    late_slot_part <= unit_slot_part;
     late_window <= next_window;
     late_point <= next_point;
     late_reference <= unit_reference;
@@ -349,7 +419,8 @@ module rcp_tracker_commit
     late_entry <= operand_entry;
     late_last <= operand_last;
     late_wrap <= operand_wrap;
-    late_wrap_offset <= wrap_offset;
+    late_wrap_offset[0] <= operand_offset[0][9:0];
+    late_wrap_offset[1] <= operand_offset[1][9:0];
     late_lane_point[0] <= unit_point[0];
     late_new[0] <= pair_new[0];
     late_at_point[0] <= pair_at_point[0];
@@ -375,19 +446,21 @@ module rcp_tracker_commit
 
   // c3 write-back
   logic [1:0][255:0] late_received;
+  logic [1:0] late_any;
 
   for (genvar k = 0; k < 2; k++) begin : g_write
     rcp_tracker_received u_received (
       .window(late_window[k]),
       .point(late_point[k]),
-      .received(late_received[k])
+      .received(late_received[k]),
+      .any(late_any[k])
     );
 
     assign write_valid[k] = late_unit_valid[k];
     assign write_slot[k] = late_unit_slot[k];
     assign write_window[k] = late_window[k];
     assign write_cumulative[k] = late_cumulative[k] + 32'(10'(late_point[k] - late_reference[k]));
-    assign write_nonzero[k] = |late_received[k];
+    assign write_nonzero[k] = late_any[k];
   end
 
   // c3 outcomes

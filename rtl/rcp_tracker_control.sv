@@ -98,6 +98,9 @@ module rcp_tracker_control
   localparam int INDEX_W = $clog2(CONTEXT_ENTRIES);
 
   state_t state;
+  state_t state_next;
+  logic evicting;
+  logic snap_filing;
   logic [ASSOCS-1:0] assoc_valid;
 
   // one-hot slot to index
@@ -267,50 +270,63 @@ module rcp_tracker_control
   assign probe_settled = |(probe_match & settled);
 
   // state sequence
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= STATE_IDLE;
-    end else if (clear_state) begin
-      state <= STATE_IDLE;
+  always_comb begin
+    state_next = state;
+    if (clear_state) begin
+      state_next = STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (context_request) begin
-            state <= STATE_CONTEXT;
+            state_next = STATE_CONTEXT;
           end else if (miss & victim_available) begin
-            state <= free[victim_next[INDEX_W-1:0]] ? STATE_FILL_READ : STATE_EVICT;
+            state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_READ : STATE_EVICT;
           end else if (snap_request) begin
-            state <= STATE_SNAP_LOOK;
+            state_next = STATE_SNAP_LOOK;
           end
         end
-        STATE_EVICT: state <= STATE_FILL_READ;
-        STATE_FILL_READ: state <= STATE_FILL_WAIT;
-        STATE_FILL_WAIT: state <= STATE_FILL_WRITE;
-        STATE_FILL_WRITE: state <= STATE_IDLE;
+        STATE_EVICT: state_next = STATE_FILL_READ;
+        STATE_FILL_READ: state_next = STATE_FILL_WAIT;
+        STATE_FILL_WAIT: state_next = STATE_FILL_WRITE;
+        STATE_FILL_WRITE: state_next = STATE_IDLE;
         STATE_SNAP_LOOK: begin
           if (~assoc_valid[snap_assoc]) begin
-            state <= STATE_SNAP_DONE;
+            state_next = STATE_SNAP_DONE;
           end else if (~probe_hit) begin
-            state <= STATE_SNAP_STORE;
+            state_next = STATE_SNAP_STORE;
           end else if (probe_settled) begin
-            state <= STATE_SNAP_FILE;
+            state_next = STATE_SNAP_FILE;
           end else if (miss & victim_available) begin
-            state <= STATE_IDLE;
+            state_next = STATE_IDLE;
           end
         end
-        STATE_SNAP_FILE: state <= STATE_SNAP_DONE;
-        STATE_SNAP_STORE: state <= STATE_SNAP_WAIT;
-        STATE_SNAP_WAIT: state <= STATE_SNAP_WORD;
-        STATE_SNAP_WORD: state <= STATE_SNAP_DONE;
-        STATE_SNAP_DONE: state <= STATE_IDLE;
-        STATE_CONTEXT: state <= STATE_CONTEXT_DONE;
+        STATE_SNAP_FILE: state_next = STATE_SNAP_DONE;
+        STATE_SNAP_STORE: state_next = STATE_SNAP_WAIT;
+        STATE_SNAP_WAIT: state_next = STATE_SNAP_WORD;
+        STATE_SNAP_WORD: state_next = STATE_SNAP_DONE;
+        STATE_SNAP_DONE: state_next = STATE_IDLE;
+        STATE_CONTEXT: state_next = STATE_CONTEXT_DONE;
         STATE_CONTEXT_DONE: begin
           if (~context_request) begin
-            state <= STATE_IDLE;
+            state_next = STATE_IDLE;
           end
         end
-        default: state <= STATE_IDLE;
+        default: state_next = STATE_IDLE;
       endcase
+    end
+  end
+
+  // The states that steer the wide read and window muxes are also decoded into registers of
+  // their own, so that no state decode lies ahead of those muxes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      evicting <= 1'b0;
+      snap_filing <= 1'b0;
+    end else begin
+      state <= state_next;
+      evicting <= state_next == STATE_EVICT;
+      snap_filing <= state_next == STATE_SNAP_FILE;
     end
   end
 
@@ -325,8 +341,8 @@ module rcp_tracker_control
   end
 
   // eviction and snapshots read an entry through the second lane port, while the lanes wait
-  assign borrow = (state == STATE_EVICT) | (state == STATE_SNAP_FILE);
-  assign borrow_slot = (state == STATE_EVICT) ? victim_slot : snap_slot;
+  assign borrow = evicting | snap_filing;
+  assign borrow_slot = evicting ? victim_slot : snap_slot;
   assign tag_slot = (state == STATE_EVICT) ? victim_slot : pin_slot;
 
   context_t evicted_context;
@@ -342,34 +358,33 @@ module rcp_tracker_control
     evicted_context.local_tag = tag_local;
   end
 
-  // received flags of a store word, or the window of a new context with nothing received
+  // received flags of a store word, and the window of a new context with nothing received
+  // The two have separate decoders, so that a context write never lies on the path into a fill.
   context_t store_context;
   logic [255:0] store_window;
-  logic [255:0] flags_window;
-  logic [31:0] flags_cumulative;
-  logic [9:0] flags_point;
-  logic [255:0] flags;
+  logic [9:0] store_point;
+  logic store_any;
+  logic [9:0] context_point;
+  logic [255:0] context_flags;
   context_t cleared_context;
 
   assign store_context = context_t'(as_rdata[$bits(context_t)-1:0]);
   assign store_window = as_rdata[383:128];
+  assign store_point = store_context.cumulative_tsn[9:0] + 10'd1;
+  assign context_point = context_value.cumulative_tsn[9:0] + 10'd1;
 
-  always_comb begin
-    if (state == STATE_CONTEXT) begin
-      flags_window = '0;
-      flags_cumulative = context_value.cumulative_tsn;
-    end else begin
-      flags_window = store_window;
-      flags_cumulative = store_context.cumulative_tsn;
-    end
-  end
+  rcp_tracker_received u_store_flags (
+    .window(store_window),
+    .point(store_point),
+    .received(),
+    .any(store_any)
+  );
 
-  assign flags_point = flags_cumulative[9:0] + 10'd1;
-
-  rcp_tracker_received u_flags (
-    .window(flags_window),
-    .point(flags_point),
-    .received(flags)
+  rcp_tracker_received u_context_flags (
+    .window('0),
+    .point(context_point),
+    .received(context_flags),
+    .any()
   );
 
   // fill of the victim entry
@@ -378,7 +393,7 @@ module rcp_tracker_control
   assign fill_assoc = look_assoc;
   assign fill_window = store_window;
   assign fill_context = store_context;
-  assign fill_nonzero = |flags;
+  assign fill_nonzero = store_any;
 
   // a new context starts without delivery parity or gap
   always_comb begin
@@ -410,7 +425,7 @@ module rcp_tracker_control
         as_en = context_set;
         as_we = 1'b1;
         as_addr = context_assoc;
-        as_wdata = {flags, 128'(cleared_context)};
+        as_wdata = {context_flags, 128'(cleared_context)};
       end
       default: begin
       end
@@ -442,8 +457,8 @@ module rcp_tracker_control
   logic [255:0] word_next_lap;
   logic [7:0] word_turn;
 
-  assign word_window = (state == STATE_SNAP_FILE) ? borrow_window : store_window;
-  assign word_cumulative = (state == STATE_SNAP_FILE) ? borrow_cumulative : store_context.cumulative_tsn;
+  assign word_window = snap_filing ? borrow_window : store_window;
+  assign word_cumulative = snap_filing ? borrow_cumulative : store_context.cumulative_tsn;
   assign word_rotated = 256'({word_window, word_window} >> word_cumulative[7:0]);
   assign word_turn = ~word_cumulative[7:0];
 

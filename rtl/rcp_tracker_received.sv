@@ -1,10 +1,12 @@
 module rcp_tracker_received (
   input  logic [255:0] window,
   input  logic [9:0] point,
-  output logic [255:0] received
+  output logic [255:0] received,
+  output logic any
 );
 
   logic [255:0] at_least;
+  logic [255:0] same_lap;
 
   rcp_tracker_thermometer u_point (
     .value(point[7:0]),
@@ -14,6 +16,10 @@ module rcp_tracker_received (
   );
 
   // positions below the point already hold the next lap
-  assign received = ~(window ^ {256{point[8]}} ^ ~at_least);
+  assign same_lap = window ^ at_least;
+  assign received = same_lap ^ {256{point[8]}};
+
+  // The lap bit is applied after the reduction, so that it drives one gate instead of 256.
+  assign any = point[8] ? ~&same_lap : |same_lap;
 
 endmodule

@@ -3,6 +3,7 @@ module rcp_tracker_update #(
 ) (
   input  logic [255:0] window,
   input  logic [9:0] point,
+  input  logic [3:0] lap,
   input  logic [9:0] reference,
   input  logic [LANES-1:0] valid,
   input  logic [LANES-1:0] near,
@@ -25,11 +26,9 @@ module rcp_tracker_update #(
 );
 
   logic [7:0] start;
-  logic lap;
   logic [9:0] advance;
 
   assign start = point[7:0];
-  assign lap = point[8];
 
   // advance since the offsets were taken in C1
   assign advance = point - reference;
@@ -51,7 +50,10 @@ module rcp_tracker_update #(
     .equal()
   );
 
-  assign missing = window ^ {256{lap}} ^ ~start_at_least;
+  // bit 8 of the point comes in four register copies, one for each quarter of the window
+  for (genvar part = 0; part < 4; part++) begin : g_missing
+    assign missing[64 * part +: 64] = window[64 * part +: 64] ^ {64{lap[part]}} ^ ~start_at_least[64 * part +: 64];
+  end
   assign missing_above = missing & start_greater;
   assign missing_below = missing & ~start_at_least;
 
