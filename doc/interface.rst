@@ -304,9 +304,12 @@ Reorder resources
 ~~~~~~~~~~~~~~~~~
 
 Parked chunks are held in a store of 1,024 entries. A run of consecutive
-chunks of one packet on one stream that park together takes one entry. At most
-64 streams may hold parked chunks or an open message above the cumulative point,
-and at most 64 packets may have parked chunks. The message whose fragments have
+chunks of one packet on one stream that park together takes one entry. Chunks
+parked above the cumulative point and messages open above it take stream rows,
+of which there are 64. A row holds the parked chunks of one stream and one
+open message of that stream, and every further unordered message of the stream
+that is open at the same time takes a row of its own. At most 64 packets may
+have parked chunks. The message whose fragments have
 been delivered up to the cumulative point is held per association and needs no
 stream row. When the store, the stream rows or the packet rows lack room for
 what the packets in flight could park, a new chunk is committed only if it is at

@@ -135,10 +135,16 @@ stalls one cycle. What cannot be delivered parks in the reorder store, ordered
 by SSN and then TSN, and a run of consecutive chunks of one packet on one stream
 parks as one entry. When a gap fills, the expected SSN advances to the next
 missing SSN or fragment and the released entries are walked out at one
-descriptor per cycle. The message whose fragments were delivered up to the
-cumulative point is held per association; the 64 stream rows hold the head,
-tail and open message of streams with parked chunks above the point, and the 64
-packet rows hold the buffer tags that parked chunks refer to.
+descriptor every two cycles. The message whose fragments were delivered up to
+the cumulative point is held per association. Above the point, the 64 stream
+rows hold the head and tail of each stream with parked chunks, and each open
+message. A stream's first row serves both, and an unordered message that opens
+while another of its stream is open takes a row of its own, found by its last
+delivered TSN. The 64 packet rows hold the buffer tags that parked chunks refer
+to. Each link bank holds a free list of its own entries, and the two lists take
+turns, so that a new parked run can take an entry in every cycle. The write
+ports of the SSN, reorder-descriptor and link macros are driven from
+registers.
 
 When the store, the stream rows or the packet rows lack room for what the
 packets in flight could park, the tracker commits only chunks at the cumulative

@@ -162,10 +162,20 @@ module rcp_sequencer
   logic [ASSOC_W-1:0] row_match_assoc;
   logic row_match_any;
   logic [ROW_W-1:0] row_match_index;
-  logic row_match_chain_valid;
-  logic row_match_unordered;
-  logic [ENTRY_W-1:0] row_match_head;
-  logic [ENTRY_W-1:0] row_match_tail;
+  logic row_lookup_unordered;
+  logic engine_pick;
+  logic engine_flushing;
+  logic park_same_key;
+  logic second_fresh;
+  logic second_ordered;
+  logic second_ssn_after_lane0;
+  logic second_ssn_cached;
+  logic second_tsn_after_lane0;
+  logic second_park_key;
+  logic second_extends_lane0;
+  logic second_extends_park;
+  logic second_breaks_held_run;
+  logic [2:0] push_total;
 
   logic engine_packet_count_write;
   logic [ROW_W-1:0] engine_packet_index;
@@ -230,6 +240,12 @@ module rcp_sequencer
   logic row_slot_valid;
   logic [TSN_LOW_W-1:0] row_slot_last;
   logic probe_hit;
+  logic [1:0][ROWS-1:0] slot_match;
+  logic row_continue_hit;
+  logic [ROW_W-1:0] row_continue_index;
+  logic row_alloc_primary;
+  logic [ROWS-1:0] row_alloc_onehot;
+  logic [ROWS-1:0] pick_onehot;
   logic rows_free_any;
   logic [ROW_W-1:0] rows_free_first;
   logic [ROW_W:0] rows_free_count;
@@ -260,6 +276,10 @@ module rcp_sequencer
   logic [ASSOC_W-1:0] slot_write_assoc;
   logic slot_write_valid;
   logic [TSN_LOW_W-1:0] slot_write_last;
+  logic slot_pending;
+  logic [ASSOC_W-1:0] slot_pending_assoc;
+  logic slot_pending_valid;
+  logic [TSN_LOW_W-1:0] slot_pending_last;
 
   // expected SSN cache
   logic [1:0] lookup_valid;
@@ -307,7 +327,6 @@ module rcp_sequencer
   logic [1:0] slot_capture_valid;
   logic [1:0][TSN_LOW_W-1:0] slot_capture_last;
   logic [1:0] slot_capture_ok;
-  logic probe_capture;
 
   logic [1:0] decide_valid;
   record_t [1:0] decide;
@@ -315,7 +334,12 @@ module rcp_sequencer
   logic [1:0] decide_slot_valid;
   logic [1:0][TSN_LOW_W-1:0] decide_slot_last;
   logic [1:0] decide_slot_ok;
-  logic decide_probe;
+  logic [1:0] decide_slot_now_valid;
+  logic [1:0][TSN_LOW_W-1:0] decide_slot_now_last;
+  logic [1:0] decide_slot_now_ok;
+  logic [1:0][ROWS-1:0] decide_match;
+  logic [1:0] slot_same_key;
+  logic second_same_key;
 
   // delivery run of the current packet
   logic run_valid;
@@ -346,6 +370,14 @@ module rcp_sequencer
   logic [6:0] park_last_index;
   logic [15:0] park_last_ssn;
   logic [TSN_LOW_W-1:0] park_last_tsn;
+  logic close_same_row;
+  logic start_chain_valid;
+  logic [ENTRY_W-1:0] start_head;
+  logic [ENTRY_W-1:0] start_tail;
+  logic start_append;
+  logic store_write;
+  logic link_write;
+  logic [ROW_W-1:0] walk_slot_row;
 
   // packet in the decision stage
   logic packet_row_valid;
@@ -376,13 +408,6 @@ module rcp_sequencer
   logic [1:0] park_next_extend;
   logic park_next_start;
   logic [ROW_W-1:0] park_next_row;
-  logic [STREAM_W-1:0] park_key_stream;
-  logic park_key_unordered;
-  logic [6:0] park_key_last_index;
-  logic [TSN_LOW_W-1:0] park_key_last_tsn;
-  logic [15:0] park_key_last_ssn;
-  logic park_key_complete;
-  logic park_key_current;
   logic [1:0] consume;
   logic close_now;
   logic decide_accept;
@@ -526,23 +551,27 @@ module rcp_sequencer
     slot_split = slot_need[0] & slot_need[1] & (slot_stage[0].assoc != slot_stage[1].assoc);
     for (int lane = 0; lane < 2; lane++) begin
       slot_taken[lane] = slot_stage[lane].assoc == slot_read_assoc;
-      if (slot_write && slot_write_assoc == slot_stage[lane].assoc) begin
-        slot_capture_valid[lane] = slot_write_valid;
-        slot_capture_last[lane] = slot_write_last;
-        slot_capture_ok[lane] = 1'b1;
-      end else begin
-        slot_capture_valid[lane] = slot_read_valid;
-        slot_capture_last[lane] = slot_read_last;
-        slot_capture_ok[lane] = slot_taken[lane];
-      end
+      slot_capture_valid[lane] = slot_read_valid;
+      slot_capture_last[lane] = slot_read_last;
+      slot_capture_ok[lane] = slot_taken[lane];
     end
   end
 
-  // a row allocated in this cycle counts for the probe
-  assign probe_capture = probe_hit
-                         | (row_alloc & (row_alloc_stream == slot_stage[1].stream) & (row_alloc_unordered == slot_stage[1].unordered));
+  // key of each lane against the row that lane 0 allocates in this cycle
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      slot_same_key[lane] = (slot_stage[lane].stream == decide[0].stream) & (slot_stage[lane].unordered == decide[0].unordered);
+    end
+    second_same_key = (decide[1].stream == decide[0].stream) & (decide[1].unordered == decide[0].unordered);
+    row_alloc_onehot = '0;
+    row_alloc_onehot[row_alloc_index] = row_alloc;
+    pick_onehot = '0;
+    pick_onehot[row_match_index] = 1'b1;
+  end
 
-  assign slot_advance = (slot_stage_valid != 2'b00) & decide_accept;
+  // During a flush the engine reads rows through the decision stage's lookup, so the stage
+  // takes no new records.
+  assign slot_advance = (slot_stage_valid != 2'b00) & decide_accept & ~engine_flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -586,6 +615,22 @@ module rcp_sequencer
     end
   end
 
+  // The slot write of the last cycle reaches the slot table only now, so a record in
+  // this stage takes it from the table's pending register.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (slot_pending && slot_pending_assoc == decide[lane].assoc) begin
+        decide_slot_now_valid[lane] = slot_pending_valid;
+        decide_slot_now_last[lane] = slot_pending_last;
+        decide_slot_now_ok[lane] = 1'b1;
+      end else begin
+        decide_slot_now_valid[lane] = decide_slot_valid[lane];
+        decide_slot_now_last[lane] = decide_slot_last[lane];
+        decide_slot_now_ok[lane] = decide_slot_ok[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_advance) begin
       decide <= slot_stage;
@@ -593,40 +638,55 @@ module rcp_sequencer
       decide_slot_valid <= slot_capture_valid;
       decide_slot_last <= slot_capture_last;
       decide_slot_ok <= slot_capture_ok;
-      decide_probe <= probe_capture;
-    end else begin
-      if (consume == 2'b01 && decide_valid[1]) begin
-        decide[0] <= decide[1];
-        decide_cache[0] <= decide_cache[1];
-        decide_slot_valid[0] <= decide_slot_valid[1];
-        decide_slot_last[0] <= decide_slot_last[1];
-        decide_slot_ok[0] <= decide_slot_ok[1];
-      end
-      // keep a waiting record's slot current
       for (int lane = 0; lane < 2; lane++) begin
-        int target;
-        target = (consume == 2'b01 && lane == 1) ? 0 : lane;
-        if (slot_write && slot_write_assoc == decide[lane].assoc && !(consume[lane] && !(consume == 2'b01 && lane == 1))) begin
-          decide_slot_valid[target] <= slot_write_valid;
-          decide_slot_last[target] <= slot_write_last;
-          decide_slot_ok[target] <= 1'b1;
-        end
+        decide_match[lane] <= (slot_match[lane] & ~row_alloc_onehot) | (row_alloc_onehot & {ROWS{slot_same_key[lane]}});
       end
+    end else if (consume == 2'b01 && decide_valid[1]) begin
+      decide[0] <= decide[1];
+      decide_cache[0] <= decide_cache[1];
+      decide_slot_valid[0] <= decide_slot_now_valid[1];
+      decide_slot_last[0] <= decide_slot_now_last[1];
+      decide_slot_ok[0] <= decide_slot_now_ok[1];
+      decide_match[0] <= (decide_match[1] & ~row_alloc_onehot) | (row_alloc_onehot & {ROWS{second_same_key}});
+    end else begin
+      decide_slot_valid <= decide_slot_now_valid;
+      decide_slot_last <= decide_slot_now_last;
+      decide_slot_ok <= decide_slot_now_ok;
+      decide_match[0] <= engine_pick ? pick_onehot : (decide_match[0] | row_alloc_onehot);
+      decide_match[1] <= (decide_match[1] & ~row_alloc_onehot) | (row_alloc_onehot & {ROWS{second_same_key}});
     end
   end
 
   assign cache_read_index = decide_cache;
 
-  // row of lane 0's key
-  logic [STREAM_W-1:0] lookup_key_stream;
-  logic lookup_key_unordered;
-
-  assign lookup_key_stream = decide[0].stream;
-  assign lookup_key_unordered = decide[0].unordered;
-
   // lane decisions
   logic [6:0] packet_count_now;
   logic space;
+
+  // lane 1 tests that need registers only
+  always_comb begin
+    record_t record;
+    record_t second;
+    record = decide[0];
+    second = decide[1];
+    second_fresh = second.fresh & second.stream_ok;
+    second_ordered = ~second.unordered;
+    second_ssn_after_lane0 = second.ssn == record.ssn + 16'd1;
+    second_ssn_cached = second.ssn == cache_read_ssn[1];
+    second_tsn_after_lane0 = second.tsn == record.tsn + TSN_LOW_W'(1);
+    second_park_key = (second.stream == park_stream) & (second.unordered == park_unordered);
+    second_extends_lane0 = second_same_key & (second.index == record.index + 7'd1) & second_tsn_after_lane0
+                           & (record.last ? (second.first & second_ordered & second_ssn_after_lane0)
+                                          : (~second.first & (~second_ordered | (second.ssn == record.ssn))));
+    second_extends_park = second_park_key & (second.index == park_last_index + 7'd1)
+                          & (second.tsn == park_last_tsn + TSN_LOW_W'(1))
+                          & (park_complete ? (second.first & second_ordered & (second.ssn == park_last_ssn + 16'd1))
+                                           : (~second.first & (~second_ordered | (second.ssn == park_last_ssn))));
+    second_breaks_held_run = run_valid & (second.index != run_first + run_count);
+  end
+
+  // The open run's row is the primary row of its key, so a key compare finds it.
+  assign park_same_key = (decide[0].stream == park_stream) & (decide[0].unordered == park_unordered);
 
   // lane 0 may use every table, lane 1 only where it needs no row of its own
   always_comb begin
@@ -646,7 +706,7 @@ module rcp_sequencer
     logic extend;
     logic new_row;
     logic new_packet_row;
-    logic [1:0] pushes;
+    logic [2:0] pushes;
     logic outstanding;
     logic [6:0] count_after;
     logic lane0_slot_written;
@@ -654,12 +714,8 @@ module rcp_sequencer
     logic [TSN_LOW_W-1:0] lane0_slot_last;
     logic lane0_cache_written;
     logic [15:0] lane0_expected_after;
-    logic second_fresh;
-    logic second_ordered;
-    logic [15:0] second_expected;
-    logic second_slot_ok;
-    logic second_slot_valid;
-    logic [TSN_LOW_W-1:0] second_slot_last;
+    logic second_ssn_ok;
+    logic second_continues;
     logic second_deliver;
     logic second_writes_slot;
     logic second_slot_valid_out;
@@ -667,9 +723,11 @@ module rcp_sequencer
     logic second_has_row;
     logic second_same_row;
     logic second_breaks_run;
-    logic second_walk;
-    logic [1:0] second_pushes;
     logic second_allowed;
+    logic second_walk;
+    logic parks;
+    logic close_needed;
+    logic close_alone;
 
     record = decide[0];
     second = decide[1];
@@ -688,8 +746,11 @@ module rcp_sequencer
     walk_row_slot_valid = row_slot_valid;
     queue_push = 2'b00;
     queue_data = '0;
-    pushes = 2'd0;
+    pushes = 3'd0;
     row_alloc = 1'b0;
+    row_alloc_primary = 1'b1;
+    walk_slot_row = row_index;
+    close_same_row = 1'b0;
     row_slot_enable = 1'b0;
     row_slot_index = row_index;
     row_slot_valid_in = 1'b0;
@@ -739,19 +800,22 @@ module rcp_sequencer
 
     fresh = record.fresh & record.stream_ok;
     ordered = ~record.unordered;
-    walk_ssn_after = record.last ? record.ssn + 16'd1 : cache_read_ssn[0];
+    // a walk follows a delivery, so the record's SSN is the expected one
+    walk_ssn_after = record.ssn + 16'(record.last);
     ssn_match = record.ssn == cache_read_ssn[0];
-    continues_assoc = decide_slot_ok[0] & decide_slot_valid[0] & (record.tsn == decide_slot_last[0] + TSN_LOW_W'(1));
-    continues_row = row_hit & row_slot_valid & (record.tsn == row_slot_last + TSN_LOW_W'(1));
+    continues_assoc = decide_slot_now_ok[0] & decide_slot_now_valid[0] & (record.tsn == decide_slot_now_last[0] + TSN_LOW_W'(1));
+    continues_row = row_continue_hit;
 
     // deliverable, and where an opened message is held
+    // An unordered message above the point whose stream row already holds another open
+    // message gets a row of its own, since its first fragment is delivered at once.
     if (fresh && record.first) begin
       if (!record.last) begin
         if (row_hit && (ordered || !row_slot_valid)) begin
           holder = HOLDER_ROW;
         end else if (record.at_cumulative) begin
           holder = HOLDER_ASSOC;
-        end else if (!row_hit) begin
+        end else begin
           holder = HOLDER_NEW_ROW;
         end
       end
@@ -768,28 +832,39 @@ module rcp_sequencer
       walk_head_ready = row_head_first | (~record.last & (row_head_key == record.tsn + TSN_LOW_W'(1)));
     end
     walk_needed = can_deliver & row_hit & row_chain_valid & walk_head_ready;
-    extend = park_open & park_current & row_hit & (park_row == row_index)
+    extend = park_open & park_current & park_same_key
              & (record.index == park_last_index + 7'd1)
              & (record.tsn == park_last_tsn + TSN_LOW_W'(1))
-             & (park_complete ? (record.first & (~ordered | (record.ssn == park_last_ssn + 16'd1)))
+             & (park_complete ? (record.first & ordered & (record.ssn == park_last_ssn + 16'd1))
                               : (~record.first & (~ordered | (record.ssn == park_last_ssn))));
-    new_row = (fresh & ~can_deliver & ~extend & ~row_hit) | (can_deliver & (holder == HOLDER_NEW_ROW));
-    new_packet_row = fresh & ~can_deliver & ~extend & ~(packet_row_valid & ~record.packet_first);
+    parks = fresh & ~can_deliver & ~extend;
+    new_row = (parks & ~row_hit) | (can_deliver & (holder == HOLDER_NEW_ROW));
+    new_packet_row = parks & ~(packet_row_valid & ~record.packet_first);
 
+    // The open run goes into its chain before a walk on its row or a new run. A new run
+    // starts in the same cycle unless the close has to search its chain.
+    close_needed = park_open & ((can_deliver & park_same_key) | parks);
+    close_alone = ~parks | (park_chain_valid & ~park_append);
     //------------------------------------------------------------------
     // lane 0
     if (decide_valid[0] && !engine_busy && space) begin
-      if (park_open && ((can_deliver && row_hit && park_row == row_index) || (fresh && !can_deliver && !extend))) begin
-        // the open run goes into its chain before a walk or a new run
+      if (close_needed && close_alone) begin
         close_now = 1'b1;
       end else if (new_row && !rows_free_any) begin
-      end else if (fresh && !can_deliver && !extend && (!entry_available || (new_packet_row && !packet_alloc_any))) begin
+        close_now = close_needed;
+      end else if (parks && (!entry_available || (new_packet_row && !packet_alloc_any))) begin
+        close_now = close_needed;
       end else begin
         consume[0] = 1'b1;
+        close_now = close_needed;
       end
     end else if (decide_valid == 2'b00 && !engine_busy && park_open && pipeline_empty) begin
       close_now = 1'b1;
     end
+    if (close_now) begin
+      park_next_open = 1'b0;
+    end
+    close_same_row = close_now & park_same_key;
 
     if (consume[0]) begin
       invalid_stream[0] = record.fresh & ~record.stream_ok;
@@ -817,6 +892,7 @@ module rcp_sequencer
             end
             HOLDER_NEW_ROW: begin
               row_alloc = 1'b1;
+              row_alloc_primary = ~row_hit;
               row_slot_enable = 1'b1;
               row_slot_index = rows_free_first;
               row_slot_valid_in = 1'b1;
@@ -829,6 +905,7 @@ module rcp_sequencer
         end else if (!record.first) begin
           if (matched == HOLDER_ROW) begin
             row_slot_enable = 1'b1;
+            row_slot_index = row_continue_index;
             row_slot_valid_in = ~record.last;
           end else if (ordered && row_hit && !record.last) begin
             // an ordered message moves into its stream's row, where a walk finds it
@@ -849,7 +926,7 @@ module rcp_sequencer
           if (run_next_valid) begin
             queue_push[pushes[0]] = 1'b1;
             queue_data[pushes[0]] = descriptor(run_next_tag, run_next_first, run_next_count, 1'b0, run_next_assoc);
-            pushes = pushes + 2'd1;
+            pushes = pushes + 3'd1;
           end
           run_next_valid = 1'b1;
           run_next_tag = record.tag;
@@ -863,6 +940,7 @@ module rcp_sequencer
           walk_valid = 1'b1;
           walk_expected = lane0_expected_after;
           walk_row_slot_valid = row_slot_enable ? row_slot_valid_in : row_slot_valid;
+          walk_slot_row = (!record.first && matched == HOLDER_ROW) ? row_continue_index : row_index;
           if (ordered || (record.first && !record.last && holder == HOLDER_ROW) || (!record.first && matched == HOLDER_ROW)) begin
             walk_owner = OWNER_ROW;
           end else if (!record.first && matched == HOLDER_ASSOC) begin
@@ -902,12 +980,12 @@ module rcp_sequencer
           queue_push[pushes[0]] = 1'b1;
           queue_data[pushes[0]] = descriptor(run_next_tag, run_next_first, run_next_count,
                                               record.packet_last & ~outstanding, run_next_assoc);
-          pushes = pushes + 2'd1;
+          pushes = pushes + 3'd1;
           run_next_valid = 1'b0;
         end else if (record.packet_last && !outstanding) begin
           queue_push[pushes[0]] = 1'b1;
           queue_data[pushes[0]] = descriptor(record.tag, 7'd0, 7'd0, 1'b1, record.assoc);
-          pushes = pushes + 2'd1;
+          pushes = pushes + 3'd1;
         end
       end
 
@@ -933,54 +1011,50 @@ module rcp_sequencer
 
     //------------------------------------------------------------------
     // lane 1
-    second_fresh = second.fresh & second.stream_ok;
-    second_ordered = ~second.unordered;
-    second_expected = (lane0_cache_written && decide_cache[1] == decide_cache[0]) ? lane0_expected_after : cache_read_ssn[1];
-
+    // Each test is made against both possible predecessors, lane 0 and the state before
+    // it, and the choice comes last.
+    second_ssn_ok = (lane0_cache_written && decide_cache[1] == decide_cache[0]) ? second_ssn_after_lane0
+                                                                               : second_ssn_cached;
     if (lane0_slot_written && record.assoc == second.assoc) begin
-      second_slot_ok = 1'b1;
-      second_slot_valid = lane0_slot_valid;
-      second_slot_last = lane0_slot_last;
+      second_continues = lane0_slot_valid & second_tsn_after_lane0;
     end else begin
-      second_slot_ok = decide_slot_ok[1];
-      second_slot_valid = decide_slot_valid[1];
-      second_slot_last = decide_slot_last[1];
+      second_continues = decide_slot_now_ok[1] & decide_slot_now_valid[1]
+                         & (second.tsn == decide_slot_now_last[1] + TSN_LOW_W'(1));
     end
 
-    second_has_row = decide_probe
-                     | (row_alloc & (second.stream == record.stream) & (second.unordered == record.unordered))
-                     | (park_next_open & (second.stream == park_key_stream) & (second.unordered == park_key_unordered));
+    second_has_row = probe_hit
+                     | (row_alloc & second_same_key)
+                     | (park_next_open & (park_next_start ? second_same_key : second_park_key));
 
     second_deliver = 1'b0;
     second_writes_slot = 1'b0;
     second_slot_valid_out = 1'b0;
     if (second_fresh && second.first) begin
-      second_deliver = (~second_ordered | (second.ssn == second_expected)) & (second.last | second.at_cumulative);
+      second_deliver = (~second_ordered | second_ssn_ok) & (second.last | second.at_cumulative);
       second_writes_slot = ~second.last;
       second_slot_valid_out = 1'b1;
     end else if (second_fresh) begin
-      second_deliver = second_slot_ok & second_slot_valid & (second.tsn == second_slot_last + TSN_LOW_W'(1))
-                       & (~second_ordered | (second.ssn == second_expected));
+      second_deliver = second_continues & (~second_ordered | second_ssn_ok);
       second_writes_slot = 1'b1;
       second_slot_valid_out = ~second.last;
     end
 
-    second_extend = park_next_open & park_key_current
-                    & (second.stream == park_key_stream) & (second.unordered == park_key_unordered)
-                    & (second.index == park_key_last_index + 7'd1)
-                    & (second.tsn == park_key_last_tsn + TSN_LOW_W'(1))
-                    & (park_key_complete ? (second.first & (~second_ordered | (second.ssn == park_key_last_ssn + 16'd1)))
-                                         : (~second.first & (~second_ordered | (second.ssn == park_key_last_ssn))));
+    if (park_next_start || park_next_extend[0]) begin
+      second_extend = park_next_open & second_extends_lane0 & ~record.packet_last;
+    end else begin
+      second_extend = park_next_open & second_extends_park & park_current
+                      & ~(consume[0] & (record.packet_last | record.packet_first));
+    end
 
-    second_breaks_run = second_deliver & run_next_valid & (second.index != run_next_first + run_next_count);
-    second_pushes = 2'(second.packet_last) + 2'(second_breaks_run);
+    // the pair's chunks are consecutive, so a delivered lane 0 leaves the run ending at lane 1
+    second_breaks_run = second_deliver & ~deliver[0] & second_breaks_held_run;
 
     // a complete chunk behind lane 0 on the same row needs no row write unless it starts a walk
-    second_same_row = row_hit & ~row_alloc & (second.stream == record.stream) & (second.unordered == record.unordered);
+    second_same_row = row_hit & ~row_alloc & second_same_key;
     second_walk = row_chain_valid & row_head_first
                   & (~second_ordered | (row_head_key == TSN_LOW_W'(second.ssn + 16'd1)));
 
-    second_allowed = decide_valid[1] & consume[0] & ~walk_valid & (pushes + second_pushes <= 2'd2);
+    second_allowed = decide_valid[1] & consume[0] & ~walk_valid;
     if (second_fresh) begin
       if (second_has_row) begin
         if (second_same_row && deliver[0] && !row_slot_enable && second.first && second.last && !second_walk) begin
@@ -1022,7 +1096,7 @@ module rcp_sequencer
           if (run_next_valid) begin
             queue_push[pushes[0]] = 1'b1;
             queue_data[pushes[0]] = descriptor(run_next_tag, run_next_first, run_next_count, 1'b0, run_next_assoc);
-            pushes = pushes + 2'd1;
+            pushes = pushes + 3'd1;
           end
           run_next_valid = 1'b1;
           run_next_tag = second.tag;
@@ -1040,12 +1114,12 @@ module rcp_sequencer
         if (run_next_valid) begin
           queue_push[pushes[0]] = 1'b1;
           queue_data[pushes[0]] = descriptor(run_next_tag, run_next_first, run_next_count, ~outstanding, run_next_assoc);
-          pushes = pushes + 2'd1;
+          pushes = pushes + 3'd1;
           run_next_valid = 1'b0;
         end else if (!outstanding) begin
           queue_push[pushes[0]] = 1'b1;
           queue_data[pushes[0]] = descriptor(second.tag, 7'd0, 7'd0, 1'b1, second.assoc);
-          pushes = pushes + 2'd1;
+          pushes = pushes + 3'd1;
         end
         if (packet_row_next_valid) begin
           if (outstanding) begin
@@ -1060,34 +1134,7 @@ module rcp_sequencer
         park_next_current = 1'b0;
       end
     end
-
-    if (close_now) begin
-      park_next_open = 1'b0;
-    end
-  end
-
-  // key of the open run after lane 0, for lane 1
-  always_comb begin
-    if (park_next_start) begin
-      park_key_stream = decide[0].stream;
-      park_key_unordered = decide[0].unordered;
-    end else begin
-      park_key_stream = park_stream;
-      park_key_unordered = park_unordered;
-    end
-    if (park_next_start || park_next_extend[0]) begin
-      park_key_last_index = decide[0].index;
-      park_key_last_tsn = decide[0].tsn;
-      park_key_last_ssn = decide[0].ssn;
-      park_key_complete = decide[0].last;
-      park_key_current = ~decide[0].packet_last;
-    end else begin
-      park_key_last_index = park_last_index;
-      park_key_last_tsn = park_last_tsn;
-      park_key_last_ssn = park_last_ssn;
-      park_key_complete = park_complete;
-      park_key_current = park_current & ~(consume[0] & (decide[0].packet_last | decide[0].packet_first));
-    end
+    push_total = pushes;
   end
 
   assign row_alloc_index = rows_free_first;
@@ -1111,10 +1158,6 @@ module rcp_sequencer
   assign close_last_tsn = park_last_tsn;
   assign close_word = {park_packet, park_first_index, park_count, park_ssn, park_span, park_tsn,
                        park_first, park_complete, 10'd0};
-
-  assign park_last_index = park_first_index + park_count - 7'd1;
-  assign park_last_ssn = park_ssn + 16'(park_span);
-  assign park_last_tsn = park_tsn + TSN_LOW_W'(park_count) - TSN_LOW_W'(1);
 
   // decision state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1165,16 +1208,54 @@ module rcp_sequencer
       park_tsn <= decide[0].tsn;
       park_first <= decide[0].first;
       park_complete <= park_next_extend[1] ? decide[1].last : decide[0].last;
-      park_chain_valid <= row_hit & row_chain_valid;
-      park_head <= row_head;
-      park_tail <= row_tail;
-      park_append <= tsn_after(decide[0].tsn, row_tail_tsn);
+      park_last_index <= park_next_extend[1] ? decide[1].index : decide[0].index;
+      park_last_tsn <= park_next_extend[1] ? decide[1].tsn : decide[0].tsn;
+      park_last_ssn <= park_next_extend[1] ? decide[1].ssn : decide[0].ssn;
+      park_chain_valid <= start_chain_valid;
+      park_head <= start_head;
+      park_tail <= start_tail;
+      park_append <= start_append;
     end else if (park_next_extend != 2'b00) begin
       park_count <= park_count + 7'(park_next_extend[0]) + 7'(park_next_extend[1]);
       if (!park_unordered) begin
         park_span <= 7'((park_next_extend[1] ? decide[1].ssn : decide[0].ssn) - park_ssn);
       end
       park_complete <= park_next_extend[1] ? decide[1].last : decide[0].last;
+      park_last_index <= park_next_extend[1] ? decide[1].index : decide[0].index;
+      park_last_tsn <= park_next_extend[1] ? decide[1].tsn : decide[0].tsn;
+      park_last_ssn <= park_next_extend[1] ? decide[1].ssn : decide[0].ssn;
+    end
+  end
+
+  // chain of a new run
+  // A run closed into the same row in this cycle is already that chain's tail.
+  always_comb begin
+    if (close_same_row) begin
+      start_chain_valid = 1'b1;
+      start_head = park_chain_valid ? row_head : park_entry;
+      start_tail = park_entry;
+      start_append = tsn_after(decide[0].tsn, park_last_tsn);
+    end else begin
+      start_chain_valid = row_hit & row_chain_valid;
+      start_head = row_head;
+      start_tail = row_tail;
+      start_append = tsn_after(decide[0].tsn, row_tail_tsn);
+    end
+  end
+
+  // A run's word is written to its entry in the cycle after the run starts or grows, and
+  // the link from the chain's tail in the cycle after it starts, so that the store and
+  // link ports are driven from registers. Nothing reads either before the run closes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+      link_write <= 1'b0;
+    end else if (engine_clear) begin
+      store_write <= 1'b0;
+      link_write <= 1'b0;
+    end else begin
+      store_write <= park_next_start | (park_next_extend != 2'b00);
+      link_write <= park_next_start & start_chain_valid & start_append;
     end
   end
 
@@ -1390,7 +1471,11 @@ module rcp_sequencer
     .write_enable(slots_write),
     .write_assoc(slots_write_assoc),
     .write_valid(slots_write_valid),
-    .write_last(slots_write_last)
+    .write_last(slots_write_last),
+    .pending_enable(slot_pending),
+    .pending_assoc(slot_pending_assoc),
+    .pending_valid(slot_pending_valid),
+    .pending_last(slot_pending_last)
   );
 
   rcp_sequencer_rows #(
@@ -1408,6 +1493,7 @@ module rcp_sequencer
     .alloc_stream(row_alloc_stream),
     .alloc_unordered(row_alloc_unordered),
     .alloc_assoc(decide[0].assoc),
+    .alloc_primary(row_alloc_primary),
     .chain_enable(row_chain_enable),
     .chain_index(row_chain_index),
     .chain_valid_in(row_chain_valid_in),
@@ -1425,10 +1511,13 @@ module rcp_sequencer
     .free_enable(engine_row_free),
     .free_index(engine_row_free_index),
     .hold(row_hold),
-    .lookup_stream(lookup_key_stream),
-    .lookup_unordered(lookup_key_unordered),
+    .search_stream({slot_stage[1].stream, slot_stage[0].stream}),
+    .search_unordered({slot_stage[1].unordered, slot_stage[0].unordered}),
+    .search_match(slot_match),
+    .lookup_keys(decide_match[0]),
     .lookup_hit(row_hit),
     .lookup_index(row_index),
+    .lookup_unordered(row_lookup_unordered),
     .lookup_chain_valid(row_chain_valid),
     .lookup_head(row_head),
     .lookup_head_first(row_head_first),
@@ -1437,20 +1526,40 @@ module rcp_sequencer
     .lookup_tail_tsn(row_tail_tsn),
     .lookup_slot_valid(row_slot_valid),
     .lookup_slot_last(row_slot_last),
-    .probe_stream(slot_stage[1].stream),
-    .probe_unordered(slot_stage[1].unordered),
+    .continue_last(decide[0].tsn - TSN_LOW_W'(1)),
+    .continue_hit(row_continue_hit),
+    .continue_index(row_continue_index),
+    .probe_keys(decide_match[1]),
     .probe_hit(probe_hit),
     .match_assoc(row_match_assoc),
     .match_any(row_match_any),
     .match_index(row_match_index),
-    .match_chain_valid(row_match_chain_valid),
-    .match_unordered(row_match_unordered),
-    .match_head(row_match_head),
-    .match_tail(row_match_tail),
     .free_any(rows_free_any),
     .free_first(rows_free_first),
     .free_count(rows_free_count)
   );
+
+  // A packet row is marked done or freed one cycle after the decision. Nothing reads the
+  // mark that early, since the engine is idle then, and a freed row only returns late.
+  logic packet_done_held;
+  logic [ROW_W-1:0] packet_done_index_held;
+  logic packet_free_held;
+  logic [ROW_W-1:0] packet_free_index_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_done_held <= 1'b0;
+      packet_free_held <= 1'b0;
+    end else begin
+      packet_done_held <= packet_done_enable & ~engine_clear;
+      packet_free_held <= packet_free & ~engine_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_done_index_held <= packet_done_index;
+    packet_free_index_held <= packet_free_index;
+  end
 
   // one count port: the decision stage adds a parked entry, the engine's walk removes one
   assign packets_count_enable = engine_packet_count_write | packet_increment;
@@ -1478,10 +1587,10 @@ module rcp_sequencer
     .count_enable(packets_count_enable),
     .count_index(packets_count_index),
     .count_value(packets_count_value),
-    .done_enable(packet_done_enable),
-    .done_index(packet_done_index),
-    .free_enable(packet_free | engine_packet_free),
-    .free_index(engine_packet_free ? engine_packet_index : packet_free_index),
+    .done_enable(packet_done_held),
+    .done_index(packet_done_index_held),
+    .free_enable(packet_free_held | engine_packet_free),
+    .free_index(engine_packet_free ? engine_packet_index : packet_free_index_held),
     .read_index(packets_read_index),
     .read_tag(packet_read_tag),
     .read_count(packet_read_count),
@@ -1515,8 +1624,15 @@ module rcp_sequencer
     .close_head(park_head),
     .close_tail(park_tail),
     .close_last_tsn(close_last_tsn),
+    .store_write(store_write),
+    .store_entry(park_entry),
+    .store_word(close_word),
+    .link_write(link_write),
+    .link_tail(park_tail),
+    .link_entry(park_entry),
     .walk_valid(walk_valid),
     .walk_row(walk_row),
+    .walk_slot_row(walk_slot_row),
     .walk_unordered(walk_unordered),
     .walk_head(walk_head),
     .walk_tail(walk_tail),
@@ -1534,6 +1650,8 @@ module rcp_sequencer
     .flush_count(flush_count_held),
     .flush_accept(flush_accept),
     .flush_done(flush_done),
+    .flush_pick(engine_pick),
+    .flushing(engine_flushing),
     .chain_enable(engine_chain_enable),
     .chain_index(engine_chain_index),
     .chain_valid_out(engine_chain_valid),
@@ -1553,10 +1671,10 @@ module rcp_sequencer
     .row_match_assoc(row_match_assoc),
     .row_match_any(row_match_any),
     .row_match_index(row_match_index),
-    .row_match_chain_valid(row_match_chain_valid),
-    .row_match_unordered(row_match_unordered),
-    .row_match_head(row_match_head),
-    .row_match_tail(row_match_tail),
+    .row_match_chain_valid(row_chain_valid),
+    .row_match_unordered(row_lookup_unordered),
+    .row_match_head(row_head),
+    .row_match_tail(row_tail),
     .packet_count_write(engine_packet_count_write),
     .packet_index(engine_packet_index),
     .packet_count_out(engine_packet_count),
@@ -1597,8 +1715,10 @@ module rcp_sequencer
   logic [1:0] output_push;
   logic [1:0][63:0] output_data;
 
-  assign output_push = engine_push ? 2'b01 : queue_push;
-  assign output_data = engine_push ? {64'd0, engine_push_data} : queue_data;
+  // The decision stage pushes nothing while the engine works, and its data is zero
+  // without a push, so the engine's descriptor is merged without a select.
+  assign output_push = {queue_push[1], queue_push[0] | engine_push};
+  assign output_data = {queue_data[1], queue_data[0] | (engine_busy ? engine_push_data : 64'd0)};
 
   rcp_sequencer_output u_output (
     .clk(clk),
@@ -1628,6 +1748,10 @@ module rcp_sequencer
       end
       assert (!(consume == 2'b11 && decide[0].tag == decide[1].tag && !decide[1].packet_first)
               || decide[1].index > decide[0].index);
+      assert (push_total <= 3'd2);
+      assert (!(packet_free_held && engine_packet_free));
+      assert (!(engine_push && (queue_push != 2'b00 || !engine_busy)));
+      assert (!(consume == 2'b11) || (decide[1].tag == decide[0].tag && decide[1].index == decide[0].index + 7'd1));
     end
   end
 

@@ -53,7 +53,6 @@ module rcp_sequencer_cache
   logic [1:0] hit;
   logic [1:0][WAY_W-1:0] hit_way;
   logic [1:0] victim_found;
-  logic [1:0][WAY_W-1:0] victim_way;
   logic [1:0] allocate;
   logic [1:0][INDEX_W-1:0] victim_index;
   logic same_stream;
@@ -85,63 +84,101 @@ module rcp_sequencer_cache
 
   assign same_stream = lookup_valid[0] & (lookup_stream[1] == lookup_stream[0]);
 
-  // lane 0 result is pinned for lane 1
+  // victims avoid pinned entries and the entry that shares the missing stream's word
+  function automatic logic [WAY_W:0] choose_victim(logic [1:0] lane_set, logic [STREAM_W-1:0] stream,
+                                                  logic [ENTRIES-1:0] busy);
+    logic found;
+    logic [WAY_W-1:0] way_chosen;
+    logic [WAYS-1:0] free_way;
+    logic [WAYS-1:0] usable_way;
+    found = 1'b0;
+    way_chosen = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      logic [INDEX_W-1:0] index;
+      index = {lane_set, WAY_W'(way)};
+      free_way[way] = ~entry_valid[index] & ~busy[index];
+      usable_way[way] = entry_valid[index] & ~busy[index] & (entry_tag[index][TAG_BITS-1:1] != stream[STREAM_W-1:3]);
+    end
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (usable_way[way]) begin
+        found = 1'b1;
+        way_chosen = WAY_W'(way);
+      end
+    end
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (free_way[way]) begin
+        found = 1'b1;
+        way_chosen = WAY_W'(way);
+      end
+    end
+    return {found, way_chosen};
+  endfunction
+
+  // A miss waits while a flush drops or zeroes entries, since the zeroing takes the
+  // banks' write ports and a dropped index may be the one just allocated. It also waits
+  // while a write to its word is on the way, since the bank must not read a word in the
+  // cycle it is written.
+  logic [1:0] lane_held;
+  logic [3:0] bank_write;
+  logic [3:0][8:0] bank_write_word;
+  logic [3:0][15:0] bank_write_ssn;
+  logic [3:0][1:0] bank_write_half;
+
   always_comb begin
-    lane1_pinned = pinned;
-    if (lookup_valid[0] && lookup_done[0]) begin
-      lane1_pinned[lookup_index[0]] = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_held[lane] = drop_enable | zero_enable
+                        | (bank_write[set[lane]] & (bank_write_word[set[lane]] == lookup_stream[lane][STREAM_W-1:3]));
     end
   end
 
-  // victims avoid pinned entries and the entry that shares the missing stream's word
+  // lane 0
+  logic lane0_done;
+  logic [INDEX_W-1:0] lane0_index;
+  logic lane0_allocate;
+
+  logic lane0_found;
+  logic [WAY_W-1:0] lane0_way;
+  logic lane1_found;
+  logic [WAY_W-1:0] lane1_way;
+
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [WAYS-1:0] free_way;
-      logic [WAYS-1:0] usable_way;
-      victim_found[lane] = 1'b0;
-      victim_way[lane] = '0;
-      for (int way = 0; way < WAYS; way++) begin
-        logic [INDEX_W-1:0] index;
-        index = {set[lane], WAY_W'(way)};
-        free_way[way] = ~entry_valid[index] & ~(lane == 0 ? pinned[index] : lane1_pinned[index]);
-        usable_way[way] = entry_valid[index] & ~(lane == 0 ? pinned[index] : lane1_pinned[index])
-                          & (entry_tag[index][TAG_BITS-1:1] != lookup_stream[lane][STREAM_W-1:3]);
-      end
-      for (int way = WAYS - 1; way >= 0; way--) begin
-        if (usable_way[way]) begin
-          victim_found[lane] = 1'b1;
-          victim_way[lane] = WAY_W'(way);
-        end
-      end
-      for (int way = WAYS - 1; way >= 0; way--) begin
-        if (free_way[way]) begin
-          victim_found[lane] = 1'b1;
-          victim_way[lane] = WAY_W'(way);
-        end
-      end
-      victim_index[lane] = {set[lane], victim_way[lane]};
-    end
+    {lane0_found, lane0_way} = choose_victim(set[0], lookup_stream[0], pinned);
+    lane0_allocate = lookup_valid[0] & ~hit[0] & lane0_found & ~lane_held[0];
+    lane0_done = lookup_valid[0] & (hit[0] | (lane0_found & ~lane_held[0]));
+    lane0_index = hit[0] ? {set[0], hit_way[0]} : {set[0], lane0_way};
   end
+
+  // lane 0 result is pinned for lane 1
+  always_comb begin
+    lane1_pinned = pinned;
+    if (lane0_done) begin
+      lane1_pinned[lane0_index] = 1'b1;
+    end
+    {lane1_found, lane1_way} = choose_victim(set[1], lookup_stream[1], lane1_pinned);
+  end
+
+  assign victim_found = {lane1_found, lane0_found};
+  assign victim_index = {{set[1], lane1_way}, {set[0], lane0_way}};
 
   // a miss pair in one bank takes two cycles
   assign lane1_blocked = lookup_valid[0] & ~hit[0] & ~hit[1] & ~same_stream & (set[1] == set[0]);
 
   always_comb begin
-    allocate[0] = lookup_valid[0] & ~hit[0] & victim_found[0];
-    lookup_done[0] = lookup_valid[0] & (hit[0] | victim_found[0]);
-    lookup_index[0] = hit[0] ? {set[0], hit_way[0]} : victim_index[0];
+    allocate[0] = lane0_allocate;
+    lookup_done[0] = lane0_done;
+    lookup_index[0] = lane0_index;
 
     allocate[1] = 1'b0;
     lookup_done[1] = 1'b0;
     lookup_index[1] = {set[1], hit_way[1]};
-    if (lookup_valid[1] && (lookup_done[0] || !lookup_valid[0])) begin
+    if (lookup_valid[1] && (lane0_done || !lookup_valid[0])) begin
       if (same_stream) begin
         lookup_done[1] = 1'b1;
-        lookup_index[1] = lookup_index[0];
+        lookup_index[1] = lane0_index;
       end else if (hit[1]) begin
         // an entry that lane 0 evicts in this cycle is read back from its bank next cycle
-        lookup_done[1] = ~(allocate[0] & ({set[1], hit_way[1]} == victim_index[0]));
-      end else if (!lane1_blocked && victim_found[1]) begin
+        lookup_done[1] = ~(lane0_allocate & ({set[1], hit_way[1]} == victim_index[0]));
+      end else if (!lane1_blocked && victim_found[1] && !lane_held[1]) begin
         allocate[1] = 1'b1;
         lookup_done[1] = 1'b1;
         lookup_index[1] = victim_index[1];
@@ -150,11 +187,18 @@ module rcp_sequencer_cache
   end
 
   // bank ports: eviction writes, miss reads, zeroing after a flush
+  // A write is registered before it reaches its bank, so that the write pins are driven
+  // from registers.
+  logic [3:0] request_write;
+  logic [3:0][8:0] request_write_word;
+  logic [3:0][15:0] request_write_ssn;
+  logic [3:0][1:0] request_write_half;
+
   always_comb begin
-    ssn_wr_en = '0;
-    ssn_wr_addr = '0;
-    ssn_wr_data = '0;
-    ssn_wr_mask = '0;
+    request_write = '0;
+    request_write_word = '0;
+    request_write_ssn = '0;
+    request_write_half = '0;
     ssn_rd_en = '0;
     ssn_rd_addr = '0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -162,20 +206,43 @@ module rcp_sequencer_cache
         ssn_rd_en[set[lane]] = 1'b1;
         ssn_rd_addr[set[lane]] = lookup_stream[lane][STREAM_W-1:3];
         if (entry_valid[victim_index[lane]] && entry_dirty[victim_index[lane]]) begin
-          ssn_wr_en[set[lane]] = 1'b1;
-          ssn_wr_addr[set[lane]] = entry_tag[victim_index[lane]][TAG_BITS-1:1];
-          ssn_wr_data[set[lane]] = {entry_ssn[victim_index[lane]], entry_ssn[victim_index[lane]]};
-          ssn_wr_mask[set[lane]] = entry_tag[victim_index[lane]][0] ? 32'hffff_0000 : 32'h0000_ffff;
+          request_write[set[lane]] = 1'b1;
+          request_write_word[set[lane]] = entry_tag[victim_index[lane]][TAG_BITS-1:1];
+          request_write_ssn[set[lane]] = entry_ssn[victim_index[lane]];
+          request_write_half[set[lane]] = entry_tag[victim_index[lane]][0] ? 2'b10 : 2'b01;
         end
       end
     end
     if (zero_enable) begin
       for (int bank = 0; bank < 4; bank++) begin
-        ssn_wr_en[bank] = |zero_mask[bank];
-        ssn_wr_addr[bank] = zero_word;
-        ssn_wr_data[bank] = '0;
-        ssn_wr_mask[bank] = zero_mask[bank];
+        request_write[bank] = |zero_mask[bank];
+        request_write_word[bank] = zero_word;
+        request_write_ssn[bank] = '0;
+        request_write_half[bank] = {zero_mask[bank][16], zero_mask[bank][0]};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write <= '0;
+    end else begin
+      bank_write <= request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_write_word <= request_write_word;
+    bank_write_ssn <= request_write_ssn;
+    bank_write_half <= request_write_half;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      ssn_wr_en[bank] = bank_write[bank];
+      ssn_wr_addr[bank] = bank_write_word[bank];
+      ssn_wr_data[bank] = {bank_write_ssn[bank], bank_write_ssn[bank]};
+      ssn_wr_mask[bank] = {{16{bank_write_half[bank][1]}}, {16{bank_write_half[bank][0]}}};
     end
   end
 
@@ -269,9 +336,12 @@ module rcp_sequencer_cache
     end
   end
 
-  // an expected SSN only moves forward
+  // an expected SSN only moves forward, and no bank reads a word in the cycle it is written
   always @(posedge clk) begin
     if (rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        assert (!(ssn_wr_en[bank] && ssn_rd_en[bank] && ssn_wr_addr[bank] == ssn_rd_addr[bank]));
+      end
       for (int port = 0; port < 3; port++) begin
         if (write_enable[port]) begin
           logic [15:0] step;

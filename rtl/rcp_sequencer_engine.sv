@@ -31,9 +31,18 @@ module rcp_sequencer_engine
   input  logic [ENTRY_W-1:0] close_tail,
   input  logic [TSN_LOW_W-1:0] close_last_tsn,
 
+  // a parked run's word, and its link from the chain's tail
+  input  logic store_write,
+  input  logic [ENTRY_W-1:0] store_entry,
+  input  logic [63:0] store_word,
+  input  logic link_write,
+  input  logic [ENTRY_W-1:0] link_tail,
+  input  logic [ENTRY_W-1:0] link_entry,
+
   // walking a chain out
   input  logic walk_valid,
   input  logic [ROW_W-1:0] walk_row,
+  input  logic [ROW_W-1:0] walk_slot_row,
   input  logic walk_unordered,
   input  logic [ENTRY_W-1:0] walk_head,
   input  logic [ENTRY_W-1:0] walk_tail,
@@ -53,6 +62,8 @@ module rcp_sequencer_engine
   input  logic [STREAM_W:0] flush_count,
   output logic flush_accept,
   output logic flush_done,
+  output logic flush_pick,
+  output logic flushing,
 
   // stream rows
   output logic chain_enable,
@@ -134,12 +145,14 @@ module rcp_sequencer_engine
   typedef enum logic [3:0] {
     STATE_INIT,
     STATE_IDLE,
+    STATE_WALK_START,
     STATE_WALK_WAIT,
     STATE_WALK,
     STATE_SEARCH_READ,
     STATE_SEARCH_WAIT,
     STATE_SEARCH,
     STATE_SEARCH_LINK,
+    STATE_FLUSH_PICK,
     STATE_FLUSH_ROWS,
     STATE_FLUSH_DROP,
     STATE_FLUSH_ZERO,
@@ -151,21 +164,27 @@ module rcp_sequencer_engine
   logic [8:0] init_count;
 
   // free list
-  logic list_valid;
-  logic [ENTRY_W-1:0] list_head;
-  logic [ENTRY_W-1:0] list_tail;
-  logic [1:0] pop_pending;
+  logic [1:0] list_valid;
+  logic [1:0][ENTRY_W-1:0] list_head;
+  logic [1:0][ENTRY_W-1:0] list_tail;
+  logic [1:0][1:0] pop_pending;
+  logic [1:0][ENTRY_W-1:0] head_now;
+  logic [1:0] pop_ready;
+  logic pop_bank;
+  logic pop_turn;
   logic [1:0] buffer_count;
   logic [1:0][ENTRY_W-1:0] buffer_entry;
   logic pop_issue;
   logic pop_last;
   logic push_valid;
+  logic push_bank;
   logic [ENTRY_W-1:0] push_entry;
   logic [ENTRY_W:0] used_next;
   logic used_decrement;
 
   // the chain being walked or searched
   logic [ROW_W-1:0] row;
+  logic [ROW_W-1:0] slot_row;
   logic unordered;
   logic [ENTRY_W-1:0] current;
   logic [ENTRY_W-1:0] previous;
@@ -259,7 +278,7 @@ module rcp_sequencer_engine
   // an unordered first fragment in the chain waits for the row's own slot
   assign switch_owner = unordered & entry_first & (owner != OWNER_ROW) & ~discard;
 
-  assign release_wait = releasable & ~descriptor_ready & (~discard | (packet_empty & packet_done));
+  assign release_wait = releasable & ~descriptor_ready;
   assign release_now = (state == STATE_WALK) & releasable & descriptor_ready;
   assign chain_end = current == tail;
   assign walk_stop = (state == STATE_WALK) & (~releasable | chain_end) & ~release_wait;
@@ -275,9 +294,9 @@ module rcp_sequencer_engine
     engine_read = 1'b0;
     engine_read_entry = entry_link;
     case (state)
-      STATE_IDLE: begin
-        engine_read = walk_valid;
-        engine_read_entry = walk_head;
+      STATE_WALK_START: begin
+        engine_read = 1'b1;
+        engine_read_entry = current;
       end
       STATE_WALK: begin
         if (release_wait) begin
@@ -290,10 +309,6 @@ module rcp_sequencer_engine
       STATE_SEARCH_READ: begin
         engine_read = 1'b1;
         engine_read_entry = current;
-      end
-      STATE_FLUSH_ROWS: begin
-        engine_read = row_match_any & row_match_chain_valid;
-        engine_read_entry = row_match_head;
       end
       STATE_SEARCH: begin
         engine_read = ~insert_before & ~chain_end;
@@ -317,19 +332,22 @@ module rcp_sequencer_engine
       end
       STATE_IDLE: begin
         if (walk_valid) begin
-          state_next = STATE_WALK_WAIT;
+          state_next = STATE_WALK_START;
         end else if (close_valid && close_mode == CLOSE_SEARCH) begin
           state_next = STATE_SEARCH_READ;
         end else if (flush_accept) begin
-          state_next = STATE_FLUSH_ROWS;
+          state_next = STATE_FLUSH_PICK;
         end
+      end
+      STATE_WALK_START: begin
+        state_next = STATE_WALK_WAIT;
       end
       STATE_WALK_WAIT: begin
         state_next = STATE_WALK;
       end
       STATE_WALK: begin
         if (walk_stop) begin
-          state_next = discard ? STATE_FLUSH_ROWS : STATE_IDLE;
+          state_next = discard ? STATE_FLUSH_PICK : STATE_IDLE;
         end else begin
           state_next = STATE_WALK_WAIT;
         end
@@ -352,11 +370,16 @@ module rcp_sequencer_engine
       STATE_SEARCH_LINK: begin
         state_next = STATE_IDLE;
       end
+      STATE_FLUSH_PICK: begin
+        state_next = STATE_FLUSH_ROWS;
+      end
       STATE_FLUSH_ROWS: begin
-        if (!row_match_any) begin
+        if (!pick_any) begin
           state_next = flush_streams ? STATE_FLUSH_DROP : STATE_FLUSH_END;
         end else if (row_match_chain_valid) begin
-          state_next = STATE_WALK_WAIT;
+          state_next = STATE_WALK_START;
+        end else begin
+          state_next = STATE_FLUSH_PICK;
         end
       end
       STATE_FLUSH_DROP: begin
@@ -396,13 +419,28 @@ module rcp_sequencer_engine
   assign init_done = state != STATE_INIT;
   assign busy = state != STATE_IDLE;
   assign clear = state == STATE_INIT;
-  assign flush_accept = (state == STATE_IDLE) & flush_valid & ~walk_valid & ~close_valid & (pop_pending == 2'd0);
+  assign flush_accept = (state == STATE_IDLE) & flush_valid & ~walk_valid & ~close_valid & (pop_pending == '0);
   assign flush_done = state == STATE_FLUSH_END;
+  assign flush_pick = state == STATE_FLUSH_PICK;
+  assign flushing = (state >= STATE_FLUSH_PICK) | discard;
+
+  // The first row of the association is found in one cycle and read in the next, through
+  // the stream rows' lookup port, which the decision stage leaves alone during a flush.
+  logic pick_any;
+  logic [ROW_W-1:0] pick_row;
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_FLUSH_PICK) begin
+      pick_any <= row_match_any;
+      pick_row <= row_match_index;
+    end
+  end
 
   // chain context
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && walk_valid) begin
       row <= walk_row;
+      slot_row <= walk_slot_row;
       unordered <= walk_unordered;
       current <= walk_head;
       tail <= walk_tail;
@@ -415,9 +453,10 @@ module rcp_sequencer_engine
       row_slot_valid <= walk_row_slot_valid;
     end else if (flush_accept) begin
       assoc <= flush_assoc;
-    end else if (state == STATE_FLUSH_ROWS && row_match_any && row_match_chain_valid) begin
+    end else if (state == STATE_FLUSH_ROWS && pick_any && row_match_chain_valid) begin
       // a flushed chain is walked out without delivery
-      row <= row_match_index;
+      row <= pick_row;
+      slot_row <= pick_row;
       unordered <= row_match_unordered;
       current <= row_match_head;
       tail <= row_match_tail;
@@ -455,7 +494,7 @@ module rcp_sequencer_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard <= 1'b0;
-    end else if (state == STATE_FLUSH_ROWS && row_match_any && row_match_chain_valid) begin
+    end else if (state == STATE_FLUSH_ROWS && pick_any && row_match_chain_valid) begin
       discard <= 1'b1;
     end else if (state == STATE_IDLE || state == STATE_INIT || state == STATE_FLUSH_END) begin
       discard <= 1'b0;
@@ -497,21 +536,8 @@ module rcp_sequencer_engine
         lnk_wr_en = 2'b11;
         lnk_wr_addr[0] = init_count;
         lnk_wr_addr[1] = init_count;
-        lnk_wr_data[0] = 16'({1'b0, init_count} + 10'd1);
-        lnk_wr_data[1] = 16'({1'b1, init_count} + 10'd1);
-      end
-      STATE_IDLE: begin
-        if (close_valid) begin
-          rod_en[close_entry[ENTRY_W-1]] = 1'b1;
-          rod_we[close_entry[ENTRY_W-1]] = 1'b1;
-          rod_addr[close_entry[ENTRY_W-1]] = close_entry[ENTRY_W-2:0];
-          rod_wdata[close_entry[ENTRY_W-1]] = close_word;
-          if (close_mode == CLOSE_APPEND) begin
-            lnk_wr_en[close_tail[ENTRY_W-1]] = 1'b1;
-            lnk_wr_addr[close_tail[ENTRY_W-1]] = close_tail[ENTRY_W-2:0];
-            lnk_wr_data[close_tail[ENTRY_W-1]] = 16'(close_entry);
-          end
-        end
+        lnk_wr_data[0] = 16'({1'b0, init_count + 9'd1});
+        lnk_wr_data[1] = 16'({1'b1, init_count + 9'd1});
       end
       STATE_SEARCH: begin
         if (insert_before) begin
@@ -540,6 +566,19 @@ module rcp_sequencer_engine
       end
     endcase
 
+    // The decision stage stalls while the engine works, so these never meet an engine access.
+    if (store_write && state != STATE_INIT) begin
+      rod_en[store_entry[ENTRY_W-1]] = 1'b1;
+      rod_we[store_entry[ENTRY_W-1]] = 1'b1;
+      rod_addr[store_entry[ENTRY_W-1]] = store_entry[ENTRY_W-2:0];
+      rod_wdata[store_entry[ENTRY_W-1]] = store_word;
+    end
+    if (link_write && state != STATE_INIT) begin
+      lnk_wr_en[link_tail[ENTRY_W-1]] = 1'b1;
+      lnk_wr_addr[link_tail[ENTRY_W-1]] = link_tail[ENTRY_W-2:0];
+      lnk_wr_data[link_tail[ENTRY_W-1]] = 16'(link_entry);
+    end
+
     if (engine_read) begin
       rod_en[engine_read_entry[ENTRY_W-1]] = 1'b1;
       rod_addr[engine_read_entry[ENTRY_W-1]] = engine_read_entry[ENTRY_W-2:0];
@@ -548,51 +587,63 @@ module rcp_sequencer_engine
     end
 
     // released entries go on the tail of the free list
-    if (list_valid && push_valid) begin
-      lnk_wr_en[list_tail[ENTRY_W-1]] = 1'b1;
-      lnk_wr_addr[list_tail[ENTRY_W-1]] = list_tail[ENTRY_W-2:0];
-      lnk_wr_data[list_tail[ENTRY_W-1]] = 16'(push_entry);
+    if (list_valid[push_bank] && push_valid) begin
+      lnk_wr_en[push_bank] = 1'b1;
+      lnk_wr_addr[push_bank] = list_tail[push_bank][ENTRY_W-2:0];
+      lnk_wr_data[push_bank] = 16'(push_entry);
     end
 
     if (pop_issue && !pop_last) begin
-      lnk_rd_en[list_head[ENTRY_W-1]] = 1'b1;
-      lnk_rd_addr[list_head[ENTRY_W-1]] = list_head[ENTRY_W-2:0];
+      lnk_rd_en[pop_bank] = 1'b1;
+      lnk_rd_addr[pop_bank] = head_now[pop_bank][ENTRY_W-2:0];
     end
   end
 
-  // free list
+  // free lists, one per link bank
   // A pop with a read in flight leaves at least one element, so pushes only touch the tail.
+  // A list's next head is taken from the link read as it returns, and the two lists take
+  // turns, so that one entry can be handed out in every cycle. Pops run only while the
+  // engine is idle, when it neither reads the links nor pushes.
   assign push_valid = release_now;
   assign push_entry = current;
+  assign push_bank = current[ENTRY_W-1];
 
   always_comb begin
-    logic engine_reads_bank;
-    engine_reads_bank = engine_read & (engine_read_entry[ENTRY_W-1] == list_head[ENTRY_W-1]);
-    pop_last = list_head == list_tail;
-    pop_issue = list_valid & (pop_pending == 2'd0) & (buffer_count != 2'd2)
-                & (state != STATE_INIT) & (state < STATE_FLUSH_ROWS) & ~discard & ~(flush_valid & state == STATE_IDLE)
-                & ~(engine_reads_bank & ~pop_last) & ~(pop_last & push_valid);
+    for (int bank = 0; bank < 2; bank++) begin
+      head_now[bank] = (pop_pending[bank] == 2'd1) ? ENTRY_W'(lnk_rd_data[bank]) : list_head[bank];
+      pop_ready[bank] = list_valid[bank] & (pop_pending[bank] != 2'd2);
+    end
+    pop_bank = (pop_ready[1] & (pop_turn | ~pop_ready[0])) ? 1'b1 : 1'b0;
+    pop_last = head_now[pop_bank] == list_tail[pop_bank];
+    pop_issue = pop_ready[pop_bank] & (buffer_count != 2'd2) & (state == STATE_IDLE) & ~flush_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= 1'b0;
+      list_valid <= '0;
       pop_pending <= '0;
+      pop_turn <= 1'b0;
       buffer_count <= '0;
     end else if (state == STATE_INIT) begin
-      list_valid <= 1'b1;
+      list_valid <= 2'b11;
       pop_pending <= '0;
+      pop_turn <= 1'b0;
       buffer_count <= '0;
     end else begin
-      if (pop_issue && pop_last) begin
-        list_valid <= 1'b0;
-      end else if (!list_valid && push_valid) begin
-        list_valid <= 1'b1;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (pop_issue && pop_bank == 1'(bank) && pop_last) begin
+          list_valid[bank] <= 1'b0;
+        end else if (!list_valid[bank] && push_valid && push_bank == 1'(bank)) begin
+          list_valid[bank] <= 1'b1;
+        end
+        if (pop_issue && pop_bank == 1'(bank) && !pop_last) begin
+          pop_pending[bank] <= 2'd2;
+        end else if (pop_pending[bank] != 2'd0) begin
+          pop_pending[bank] <= pop_pending[bank] - 2'd1;
+        end
       end
-      if (pop_issue && !pop_last) begin
-        pop_pending <= 2'd2;
-      end else if (pop_pending != 2'd0) begin
-        pop_pending <= pop_pending - 2'd1;
+      if (pop_issue) begin
+        pop_turn <= ~pop_bank;
       end
       buffer_count <= buffer_count + 2'(pop_issue) - 2'(take_entry);
     end
@@ -600,24 +651,28 @@ module rcp_sequencer_engine
 
   always_ff @(posedge clk) begin
     if (state == STATE_INIT) begin
-      list_head <= '0;
-      list_tail <= ENTRY_W'(ENTRIES - 1);
+      list_head[0] <= {1'b0, 9'd0};
+      list_tail[0] <= {1'b0, 9'd511};
+      list_head[1] <= {1'b1, 9'd0};
+      list_tail[1] <= {1'b1, 9'd511};
     end else begin
-      if (pop_pending == 2'd1) begin
-        list_head <= lnk_rd_data[list_head[ENTRY_W-1]][ENTRY_W-1:0];
-      end
-      if (!list_valid && push_valid) begin
-        list_head <= push_entry;
-        list_tail <= push_entry;
-      end else if (push_valid) begin
-        list_tail <= push_entry;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (pop_pending[bank] == 2'd1) begin
+          list_head[bank] <= head_now[bank];
+        end
+        if (!list_valid[bank] && push_valid && push_bank == 1'(bank)) begin
+          list_head[bank] <= push_entry;
+          list_tail[bank] <= push_entry;
+        end else if (push_valid && push_bank == 1'(bank)) begin
+          list_tail[bank] <= push_entry;
+        end
       end
     end
     if (take_entry) begin
       buffer_entry[0] <= buffer_entry[1];
     end
     if (pop_issue) begin
-      buffer_entry[(buffer_count == 2'd1 && !take_entry) ? 1 : 0] <= list_head;
+      buffer_entry[(buffer_count == 2'd1 && !take_entry) ? 1 : 0] <= head_now[pop_bank];
     end
   end
 
@@ -651,11 +706,11 @@ module rcp_sequencer_engine
     tail_out = insert_entry;
     tail_tsn_out = insert_last_tsn;
     slot_enable = 1'b0;
-    slot_index = row;
+    slot_index = slot_row;
     slot_valid_out = open;
     slot_last_out = last;
     row_free_enable = 1'b0;
-    row_free_index = row_match_index;
+    row_free_index = pick_row;
     assoc_slot_write = 1'b0;
     assoc_slot_assoc = assoc;
     assoc_slot_valid = open;
@@ -724,7 +779,7 @@ module rcp_sequencer_engine
         end
       end
       STATE_FLUSH_ROWS: begin
-        row_free_enable = row_match_any & ~row_match_chain_valid;
+        row_free_enable = pick_any & ~row_match_chain_valid;
       end
       STATE_FLUSH_END: begin
         assoc_slot_write = 1'b1;
@@ -778,9 +833,12 @@ module rcp_sequencer_engine
   always @(posedge clk) begin
     if (rst_n && state != STATE_INIT) begin
       assert (entries_used <= (ENTRY_W + 1)'(ENTRIES));
-      assert (list_valid || entries_used + (ENTRY_W + 1)'(buffer_count) == (ENTRY_W + 1)'(ENTRIES));
+      assert (list_valid != 2'b00 || entries_used + (ENTRY_W + 1)'(buffer_count) == (ENTRY_W + 1)'(ENTRIES));
       assert (!release_now || entries_used != '0);
       assert (!take_entry || entry_available);
+      assert (!(pop_issue && (engine_read || push_valid)));
+      assert (!(store_write && engine_read && store_entry[ENTRY_W-1] == engine_read_entry[ENTRY_W-1]));
+      assert (!(link_write && (state == STATE_SEARCH || state == STATE_SEARCH_LINK || release_now)));
     end
   end
 

@@ -16,6 +16,7 @@ module rcp_sequencer_rows
   input  logic [STREAM_W-1:0] alloc_stream,
   input  logic alloc_unordered,
   input  logic [ASSOC_W-1:0] alloc_assoc,
+  input  logic alloc_primary,
 
   input  logic chain_enable,
   input  logic [ROW_W-1:0] chain_index,
@@ -37,10 +38,14 @@ module rcp_sequencer_rows
   input  logic [ROW_W-1:0] free_index,
   input  logic [ROWS-1:0] hold,
 
-  input  logic [STREAM_W-1:0] lookup_stream,
-  input  logic lookup_unordered,
+  input  logic [1:0][STREAM_W-1:0] search_stream,
+  input  logic [1:0] search_unordered,
+  output logic [1:0][ROWS-1:0] search_match,
+
+  input  logic [ROWS-1:0] lookup_keys,
   output logic lookup_hit,
   output logic [ROW_W-1:0] lookup_index,
+  output logic lookup_unordered,
   output logic lookup_chain_valid,
   output logic [ENTRY_W-1:0] lookup_head,
   output logic lookup_head_first,
@@ -50,17 +55,16 @@ module rcp_sequencer_rows
   output logic lookup_slot_valid,
   output logic [TSN_LOW_W-1:0] lookup_slot_last,
 
-  input  logic [STREAM_W-1:0] probe_stream,
-  input  logic probe_unordered,
+  input  logic [TSN_LOW_W-1:0] continue_last,
+  output logic continue_hit,
+  output logic [ROW_W-1:0] continue_index,
+
+  input  logic [ROWS-1:0] probe_keys,
   output logic probe_hit,
 
   input  logic [ASSOC_W-1:0] match_assoc,
   output logic match_any,
   output logic [ROW_W-1:0] match_index,
-  output logic match_chain_valid,
-  output logic match_unordered,
-  output logic [ENTRY_W-1:0] match_head,
-  output logic [ENTRY_W-1:0] match_tail,
 
   output logic free_any,
   output logic [ROW_W-1:0] free_first,
@@ -80,6 +84,7 @@ module rcp_sequencer_rows
 
   logic [ROWS-1:0] lookup_match;
   logic [ROWS-1:0] probe_match;
+  logic [ROWS-1:0] continue_match;
   logic [ROWS-1:0] assoc_match;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -102,6 +107,7 @@ module rcp_sequencer_rows
     logic slot_valid_q;
     logic [STREAM_W-1:0] stream_q;
     logic unordered_q;
+    logic primary_q;
     logic [ASSOC_W-1:0] assoc_q;
     logic [ENTRY_W-1:0] head_q;
     logic head_first_q;
@@ -177,6 +183,7 @@ module rcp_sequencer_rows
     always_ff @(posedge key_clk) begin
       stream_q <= alloc_stream;
       unordered_q <= alloc_unordered;
+      primary_q <= alloc_primary;
       assoc_q <= alloc_assoc;
     end
 
@@ -208,14 +215,22 @@ module rcp_sequencer_rows
     assign row_slot_last[r] = slot_last_q;
 
     // searches
-    assign lookup_match[r] = valid_q & (stream_q == lookup_stream) & (unordered_q == lookup_unordered);
-    assign probe_match[r] = valid_q & (stream_q == probe_stream) & (unordered_q == probe_unordered);
+    // The key search runs a stage ahead and its result is kept current across allocations.
+    // Only the primary row of a key holds the chain, and any row of the key may hold an
+    // open message, found by its last delivered TSN.
+    for (genvar lane = 0; lane < 2; lane++) begin : g_search
+      assign search_match[lane][r] = (stream_q == search_stream[lane]) & (unordered_q == search_unordered[lane]);
+    end
+    assign lookup_match[r] = lookup_keys[r] & valid_q & primary_q;
+    assign probe_match[r] = probe_keys[r] & valid_q;
+    assign continue_match[r] = lookup_keys[r] & valid_q & slot_valid_q & (slot_last_q == continue_last);
     assign assoc_match[r] = valid_q & (assoc_q == match_assoc);
   end
 
   // lookup fields, by the one row of the key
   always_comb begin
     lookup_index = '0;
+    lookup_unordered = 1'b0;
     lookup_chain_valid = 1'b0;
     lookup_head = '0;
     lookup_head_first = 1'b0;
@@ -226,6 +241,7 @@ module rcp_sequencer_rows
     lookup_slot_last = '0;
     for (int r = 0; r < ROWS; r++) begin
       lookup_index = lookup_index | ({ROW_W{lookup_match[r]}} & ROW_W'(r));
+      lookup_unordered = lookup_unordered | (lookup_match[r] & row_unordered[r]);
       lookup_chain_valid = lookup_chain_valid | (lookup_match[r] & row_chain_valid[r]);
       lookup_head = lookup_head | ({ENTRY_W{lookup_match[r]}} & row_head[r]);
       lookup_head_first = lookup_head_first | (lookup_match[r] & row_head_first[r]);
@@ -239,6 +255,14 @@ module rcp_sequencer_rows
 
   assign lookup_hit = |lookup_match;
   assign probe_hit = |probe_match;
+  assign continue_hit = |continue_match;
+
+  always_comb begin
+    continue_index = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      continue_index = continue_index | ({ROW_W{continue_match[r]}} & ROW_W'(r));
+    end
+  end
 
   // first row of an association, for flushing
   always_comb begin
@@ -251,11 +275,6 @@ module rcp_sequencer_rows
       end
     end
   end
-
-  assign match_chain_valid = row_chain_valid[match_index];
-  assign match_unordered = row_unordered[match_index];
-  assign match_head = row_head[match_index];
-  assign match_tail = row_tail[match_index];
 
   // first free row and free count
   always_comb begin
