@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/stages.mk
 include flow/views.mk
+include flow/checks.mk
 -include protocol/model.mk
 -include tools/bench.mk
 include tools/reset_x.mk
@@ -38,5 +39,12 @@ check: check-floorplan
 ci:
 	bash scripts/ci.sh
 
-signoff: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# the whole sign-off, then the project's own checks of what it doesn't
+# measure; every step runs, and the target fails if any of them failed
+signoff: finish views
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rcp || failed=1; \
+	for target in check-clock-width check-topmetal2 check-grid-current scan-flush reset-x; do \
+		$(MAKE) --no-print-directory $$target SIGNOFF_RUN=$(SIGNOFF_OUT)/rcp || { echo "$$target failed"; failed=1; }; \
+	done; \
+	exit $$failed

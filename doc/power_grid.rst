@@ -1,0 +1,125 @@
+Power grid
+==========
+
+``rcp`` has two supplies, VDD and VSS, which the chip feeds from its
+TopMetal2 through five taps per rail along the block's east-west center line.
+Under the taps each rail has one TopMetal1 trunk, and TopMetal1 straps run
+north and south from the trunks over the whole core. Metal5 straps cross the
+SRAMs to their Metal4 supply pins, and the standard-cell rails on Metal1 are
+tied to the TopMetal1 straps by via stacks. The block draws no TopMetal2. The
+grid is built by ``flow/pdn.tcl``, and its sizes are derived in the Layout
+document (section Power grid).
+
+Structure
+---------
+
+The counts are those of the layout of run rtl-8 (``finish.def``), for VDD
+and VSS.
+
+=====================  ==========  ==================================  ===============
+Part                   Layer       Size                                Count (VDD, VSS)
+=====================  ==========  ==================================  ===============
+trunk                  TopMetal1   20 um wide, along the center line   1, 1
+straps                 TopMetal1   10 um every 80 um, VDD and VSS      55, 53
+                                   40 um apart
+bridges                Metal5      8 um, under the other rail's        53, 53
+                                   trunk, 9 x 5 TopVia1 cuts at each
+                                   end
+SRAM straps            Metal5      4 um every 20 um over each macro    248, 240
+SRAM strap vias        TopVia1     arrays of 4 x 11 cuts               2,224, 2,034
+SRAM pin vias          Via4        arrays of 5 x 9 to 8 x 9 cuts       11,552, 11,264
+rails                  Metal1      0.44 um, the cells' own             896, 905
+rail via stacks        Via1 to     one cut of Via1 to Via4 (two of     13,763, 13,990
+                       TopVia1     Via4 under a bridge), two of
+                                   TopVia1
+=====================  ==========  ==================================  ===============
+
+The taps are the sources of the drop analysis. They lie on the trunks'
+center lines (y = 1,441.34 um for VDD and 1,416.34 um for VSS) at
+x = (2i + 1) W / 10 of the die width W: 427.54, 1,282.61, 2,137.68, 2,992.75
+and 3,847.82 um. The flow writes them to ``build/rcp/taps.txt``, and the
+sign-off configuration gives them as the feed points of each rail.
+
+Limits
+------
+
+Peak power is that of the full-rate minimum-chunk workload, the bench's
+``workload`` run. The specification (section Power grid) sets both limits
+at 1.25 times that power, and they are judged at the workload's own power:
+
+- Static drop at most 2% of the supply per rail at 1.25 times peak, so 1.6%
+  (19.2 mV of 1.2 V) at peak.
+- Current in every grid wire and via at most 0.7 of the technology LEF's DC
+  limit after a derating of 0.6 at 1.25 times peak, so at most
+  0.7 x 0.6 / 1.25 = 0.336 of the LEF's limit at peak.
+
+The derating of 0.6 is for a 125 C junction and a 20-year life in
+central-office equipment. The technology LEF gives the DC limits as
+DCCURRENTDENSITY AVERAGE, read as mA per um of width for wires and mA per
+cut for vias.
+
+==========  ==============  ==================  ==================
+Layer       LEF limit       At 1.25 x peak      At peak
+==========  ==============  ==================  ==================
+Metal1      1 mA/um         0.42 mA/um          0.336 mA/um
+Metal2-5    2 mA/um         0.84 mA/um          0.672 mA/um
+TopMetal1   15 mA/um        6.3 mA/um           5.04 mA/um
+Via1-4      0.4 mA/cut      0.168 mA/cut        0.134 mA/cut
+TopVia1     1.4 mA/cut      0.588 mA/cut        0.470 mA/cut
+==========  ==============  ==================  ==================
+
+Analysis
+--------
+
+The sign-off run computes the power of the final netlist with extracted
+parasitics and the activity of the ``workload`` run, and then the static
+drop of each rail with the five taps as its only sources. It writes the
+current of every grid segment and via to ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` in its output folder. ``make check-grid-current``
+(``scripts/check_grid_current.py``) reads those files and the run's own
+``layout/final.def``. It takes each wire's width from the supply wires, the
+via pads and the SRAMs' supply pins that hold the segment, and each via's
+cut count from its array, and holds every wire and via to the bar above. A
+via array that the solver splits into several parallel connections is
+taken to share its cuts equally among them, so the busiest connection sets
+the current per cut. A segment that lies on no shape of the layout is not
+judged, and the check then fails.
+
+Results
+-------
+
+The layout is that of run rtl-8. The whole sign-off run of 24 December on
+it measured the power of the ``workload`` run and then stopped before the
+drop analysis, so the drop and the grid currents are not yet measured.
+
+================================  ==================  ====================
+Figure                            Limit at peak       Result
+================================  ==================  ====================
+power of the workload             none (grid sized    183.6 mW (139.6
+                                  for 200 mW)         internal, 43.9
+                                                      switching)
+static drop, VDD                  19.2 mV (1.6%)      not yet measured
+static drop, VSS                  19.2 mV (1.6%)      not yet measured
+================================  ==================  ====================
+
+The power figure is the sum of ``power/instances.tsv`` of that run, at the
+sign-off's typical corner. It lies below the 200 mW for which the Layout
+document sizes the grid, so the estimates there (a drop of about 6 mV at
+peak, and no wire or via over its bar) still stand as estimates.
+
+Worst current at peak per layer, against the bar of 0.336 of the LEF's
+limit:
+
+==========  ================  ==================  ==================
+Layer       Bar               VDD                 VSS
+==========  ================  ==================  ==================
+Metal1      0.336 mA/um       not yet measured    not yet measured
+Metal2-4    0.672 mA/um       not yet measured    not yet measured
+Metal5      0.672 mA/um       not yet measured    not yet measured
+TopMetal1   5.04 mA/um        not yet measured    not yet measured
+Via1-4      0.134 mA/cut      not yet measured    not yet measured
+TopVia1     0.470 mA/cut      not yet measured    not yet measured
+==========  ================  ==================  ==================
+
+Both tables wait for a sign-off run that reaches its drop analysis. Until
+then the current check has been run only on current files written by hand.
