@@ -15,3 +15,7 @@ rtl-8,rtl cda81f7,place,-1.401,-6223.9,1.386,-0.634,,,7588022,63,first_route.rst
 rtl-8,rtl cda81f7,cts,-1.271,-5591.8,1.307,0.085,,,7846955,65,first_route.rst
 rtl-8,rtl cda81f7,route,-0.769,-1025.5,1.398,0.038,4941,0,7885444,65,first_route.rst
 rtl-8-eco,rtl cda81f7,eco,-0.607,-971.5,1.398,0.100,,0,7935233,66,routed_repair.rst
+rtl-9,rtl 6f1bcdd,place,0.163,0.0,0.772,-0.053,,,7503720,62,timing_closure.rst
+rtl-9,rtl 6f1bcdd,cts,0.209,0.0,1.260,0.100,,,7727067,64,timing_closure.rst
+rtl-9,rtl 6f1bcdd,route,-0.195,-0.965,1.588,-0.175,3741,0,7775381,64,timing_closure.rst
+rtl-9,rtl 6f1bcdd,eco,0.003,0.0,1.588,0.097,,0,7794877,65,timing_closure.rst
