@@ -423,8 +423,11 @@ other association's SACK is due and nothing older waits for commit. Gaps are
 judged, and a SACK is built, only when no older passed DATA chunk of
 that association still waits for its commit, so a SACK never shows a gap that
 only the block's own commit order made. The builder reads the window when it
-builds the chunk, so a newer state replaces one that was not sent yet, and one
-SACK covers every reason due at that time.
+builds the chunk, and one SACK covers every reason due at that time. A built
+SACK is sent unchanged, even when it waits behind a south link that is not
+ready, and the due conditions above count from the build: a packet whose
+chunks commit after the window was read is not covered by that SACK and
+counts toward the next one.
 
 Configuration
 -------------

@@ -260,8 +260,9 @@ counters.
        delayed-ACK time 16; a 73-chunk packet followed by three one-beat
        packets of the same association, three times; four associations due at
        once; 48 offsets at which the delayed-ACK time runs out while the
-       association is invalidated. Each SACK is held to the bound of SACK
-       timing.
+       association is invalidated; a SACK built while south is held for 400
+       cycles, followed by a packet that must be acknowledged at once. Each
+       SACK is held to the bound of SACK timing.
      - no false gap (second reading)
    * - ``random``, ``+seed=1`` and ``+seed=2``
      - Six associations with random tags, points and stream counts; random DATA

@@ -322,6 +322,7 @@ class rcp_model;
     if (p.data.size() > 0) begin
       rcp_due due = new();
       bit gap_now = e.certain_gap();
+      due.packet = p;
       due.cycle = p.cycle;
       due.duplicate = duplicate;
       due.gap = gap_now;
@@ -1173,10 +1174,37 @@ class rcp_model;
     return "";
   endfunction
 
+  function bit shows(rcp_sack s, bit [31:0] tsn);
+    int offset = int'(tsn - s.cumulative);
+    if (offset <= 0)
+      return 1;
+    for (int i = 0; i < s.blocks; i++)
+      if (offset >= s.start[i] && offset <= s.stop[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // A SACK that waits in the output queue behind a held south link leaves after packets that
+  // passed once it was built. A taken chunk that it leaves out, below its last gap block or
+  // with fewer than four blocks, shows that its packet and every later one came after it.
+  function bit built_before(rcp_sack s, rcp_packet_record p);
+    foreach (p.data[i]) begin
+      rcp_record r = p.data[i];
+      int offset = int'(r.tsn - s.cumulative);
+      if (r.outcome != CHUNK_NEW)
+        continue;
+      if (s.blocks == 4 && offset > s.stop[3])
+        continue;
+      if (!shows(s, r.tsn))
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // a lone packet with no other reason waits for half the delayed-ACK time
   function void delayed_rule(rcp_epoch e, rcp_sack s);
     rcp_due earlier[$];
-    while (e.due.size() > 0 && e.due[0].cycle < s.cycle)
+    while (e.due.size() > 0 && e.due[0].cycle < s.cycle && !built_before(s, e.due[0].packet))
       earlier.push_back(e.due.pop_front());
     if (earlier.size() == 1 && (e.covered_cycle < 0 || e.last_sack_cycle - e.covered_cycle >= quiet_cycles)) begin
       rcp_due due = earlier[0];

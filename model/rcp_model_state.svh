@@ -87,6 +87,7 @@ class rcp_stream;
 endclass
 
 class rcp_due;
+  rcp_packet_record packet;
   longint cycle;
   bit duplicate;
   bit gap;

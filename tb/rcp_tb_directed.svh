@@ -1121,6 +1121,28 @@
       if (sack.a_rwnd != 32'd12345)
         model.error($sformatf("SACK advertises %0d after a_rwnd was set to 12345", sack.a_rwnd));
 
+    // held_sack: a SACK built while the south link is held leaves over 300 cycles after a lone
+    // packet that passed later, so the next packet makes a SACK due at once
+    idle(pause);
+    write_register(REG_DELAYED_ACK, 2000);
+    south_ready_percent = 0;
+    from = cycle;
+    send(messages(a, 1));
+    send(messages(a, 1));
+    idle(100);
+    p = messages(a, 1);
+    send(p);
+    idle(400);
+    south_ready_percent = 100;
+    idle(20);
+    q = messages(a, 1);
+    send(q);
+    expect_sack(a, q, 0, 0, a.next_tsn - 1, 0, "held_sack");
+    sack = model.first_sack(a.assoc, from);
+    if (sack != null && sack.cumulative != a.next_tsn - 3)
+      $display("NOTE held_sack: the held SACK shows TSN %0d, so it was built after the lone packet", sack.cumulative);
+    write_register(REG_DELAYED_ACK, delay);
+
     // the shortest delayed-ACK time
     idle(pause);
     write_register(REG_DELAYED_ACK, 16);
