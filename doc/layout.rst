@@ -3,8 +3,8 @@ Layout
 
 The layout of ``rcp`` is built by the stages in ``flow/``, one make target
 each, from the synthesized netlist to GDS. Every size below is derived by
-the scripts from the netlist and the macros' LEF views, so a new netlist
-moves the outline with it until the outline is fixed at RTL freeze. The
+the scripts from the netlist and the macros' LEF views, except the outline,
+which is fixed (Outline below). The
 tools that run each stage are listed in ``tools/README.rst``.
 
 Stages
@@ -21,6 +21,7 @@ Target          Script                       Result in ``build/rcp``
                 ``flow/place.tcl``           ``place.odb``, ``place.def``
 ``cts``         ``flow/cts.tcl``             ``cts.odb``, ``cts.def``
 ``route``       ``flow/route.tcl``           ``route_global.odb``, ``route.odb``, ``route.def``
+``eco``         ``flow/eco.tcl``             ``eco.odb``, ``eco.def``
 ``finish``      ``flow/finish.tcl``          ``fill.json``, ``finish.odb``, ``finish.def``, ``rcp.gds``
 ==============  ===========================  ====================================
 
@@ -53,7 +54,22 @@ rounded to whole sites (0.48 um) and rows (3.78 um). At the planned size,
 A = 3.38 mm2 of macros and about 2.7 mm2 of cells give W of about 3,840 um
 and H of about 2,560 um. The die is the core plus a margin of 21 sites
 (10.08 um) on each side and 3 rows (11.34 um) at the top and bottom. ``make
-floorplan CORE_WIDTH=...`` fixes the width, as at RTL freeze.
+floorplan CORE_WIDTH=...`` fixes the width.
+
+Outline
+-------
+
+The outline is fixed at a core of 4,255.20 x 2,835.00 um, sized by the rule
+above from the placed area of run rtl-8 (7,483,553 um2). The die is
+4,275.36 x 2,857.68 um (12,217,611 um2). The frozen RTL of run rtl-9 places
+7,512,890 um2 on it, 62.3% of the core. The outline stays fixed because the
+five supply taps per rail in signoff/rcp.toml stand at x = (2i+1) W/10 of
+the die's width, and because a core sized from a later netlist's area
+(4,260 um) left a Metal5 grid shape cut off (PSM-0069).
+
+The ``eco`` stage repairs setup and hold on the routed database with
+extracted wires, takes the wires off every net whose pins changed or moved
+and routes them again, before metal fill.
 
 Macro rows
 ----------
