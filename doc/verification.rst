@@ -354,95 +354,70 @@ build/bench/logs.
 Results
 -------
 
-The table gives the runs on the RTL of the commit that fixed the SACK due
-rules, configuration clears and sequencer drivers, with ``clk`` at 8.0 ns. The
-times are wall-clock seconds on a shared machine and vary by about a fifth from
-one pass to the next. The Verilator runs took 33.1 s together, against the
-budget of 40 s, and the four-state runs 21.9 s. The BIST's own March C-
-sequence takes about 26,000 of the ``mbist`` run's cycles.
+The table gives the Verilator runs on commit 4143abf, whose RTL is the
+frozen RTL of commit 6f1bcdd, with ``clk`` at 8.0 ns. The times are
+wall-clock seconds on a shared machine and vary by about a fifth from one
+pass to the next. The runs took 16.6 s together, against the budget of
+40 s. The BIST's own March C- sequence takes about 26,000 of the ``mbist``
+run's cycles. The sign-off command's coverage check passes over the twelve
+runs on the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 12 14 12
+   :widths: 30 20 25 25
 
    * - Run
-     - Verilator
+     - Result
      - Cycles
-     - Seconds
-     - Four-state
      - Seconds
    * - ``workload``
      - pass
-     - 3,986
-     - 1.1
-     - pass
-     - 2.1
+     - 3,177
+     - 0.8
    * - ``mbist``
      - pass
-     - 29,731
-     - 7.9
-     - pass
-     - 2.2
+     - 28,860
+     - 3.4
    * - ``resets``
      - pass
-     - 7,247
-     - 2.1
-     - pass
-     - 1.8
+     - 5,520
+     - 1.5
    * - ``checks``
      - pass
-     - 1,920
-     - 0.6
-     - pass
-     - 1.0
+     - 1,576
+     - 0.3
    * - ``misses``
      - pass
-     - 9,141
-     - 2.6
-     - pass
-     - 2.3
+     - 7,599
+     - 1.2
    * - ``backpressure``
      - pass
-     - 8,241
-     - 2.7
-     - pass
+     - 8,554
      - 1.6
    * - ``reorder``
-     - fail
-     - 18,927
-     - 6.4
-     - fail
-     - 2.1
+     - pass
+     - 13,083
+     - 2.5
    * - ``review``
      - pass
-     - 5,965
-     - 2.3
-     - pass
-     - 2.2
+     - 4,288
+     - 0.7
    * - ``sack``
      - pass
-     - 6,739
-     - 1.9
-     - pass
-     - 1.9
+     - 10,496
+     - 1.8
    * - ``config``
      - pass
-     - 3,101
-     - 0.9
+     - 2,897
+     - 0.5
+   * - ``random``, seed 1``
      - pass
-     - 1.2
-   * - ``random``, seed 1
+     - 5,055
+     - 1.1
+   * - ``random``, seed 2``
      - pass
-     - 6,888
-     - 2.7
-     - fail
-     - 1.5
-   * - ``random``, seed 2
-     - fail
-     - 5,370
-     - 1.6
-     - pass
-     - 1.7
+     - 5,139
+     - 1.1
 
 The figures of those runs:
 
@@ -468,81 +443,16 @@ The figures of those runs:
      - ``review``
      - 29 cycles
 
-The same RTL takes about 1.8 times as long per cycle in Verilator as the RTL
-before the stream sequencer was added (the ``mbist`` run went from about 5 s to
-about 8 s). Verilator reports circular combinational logic (``UNOPTFLAT``) in
-the stream sequencer, which is one likely cause. The runs keep within the
-budget, but with little margin.
-
 Known misses
 ------------
 
-Each miss below is a fault of the RTL against the Interface specification.
-The bench checks were left as they are.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 35 35
-
-   * - Run
-     - First cycle
-     - Seen at the ports
-     - Rule
-   * - ``reorder`` (both simulators)
-     - 3,594
-     - In the ``tag_pool_full_store`` case, which offers 1,275 one-beat
-       packets of five hot associations from cycle 3,317 without a gap,
-       ``west_tready`` drops for one cycle at a time, 48 cycles in all up to
-       cycle 4,640, while the reorder store fills and chunks are refused.
-     - Rates and latency: 256 bits per cycle sustained while the active
-       associations fit the context file and the outputs are ready; the
-       ``tag_pool_full_store`` case of the Protocol models document expects no
-       stall.
-   * - ``random``, seed 2 (Verilator)
-     - 2,518
-     - Packet 140 (association 179, taken at cycle 2,434) carries an
-       unordered first fragment (TSN 3517639464, stream 12) and two middle
-       fragments after it. The reply to the read request taken at cycle 2,438
-       comes at 2,518 with no descriptor for them. After the bench has sent
-       the TSN again (cycle 4,034), a descriptor at cycle 4,055 delivers
-       chunks 16 to 18 under packet 140's own tag.
-     - Delivery order: an unordered first fragment is delivered at once.
-       Configuration: a request acts after every earlier packet has finished
-       and its reply follows their descriptors. Descriptors: a descriptor
-       names only chunks that were new.
-   * - ``random``, seed 1 (four-state)
-     - 2,255
-     - Association 330 takes an unordered first and last fragment (TSNs
-       3557253449 and 3557253450, stream 1) at cycle 1,967 while the ordered
-       SSN 27 of that stream is missing. They are delivered only at cycle
-       2,255, after the missing ordered chunk came at 2,180 and after an
-       unordered chunk of stream 1 that arrived later.
-     - Delivery order: unordered fragments are delivered at once, and the
-       order between ordered and unordered chunks is free, so an ordered gap
-       must not hold them.
-
-The last two are one fault: the block holds an unordered message on a stream
-that has an ordered gap or an open ordered message. Which random seed shows it
-depends on the simulator's random numbers.
-
-Four-state reset simulation
----------------------------
-
-``make reset-x`` runs ``rcp_reset_x_tb`` (tb/rcp_reset_x_tb.sv) on the RTL in
-the four-state simulator, with every register and memory unknown at the
-start. Both resets are asserted at 0.5 ns, as at power-up, for their minimum
-length of four cycles, and a register read is offered at the release. The
-core reset alone, the transmit reset alone and both together follow, each
-with a read. From the first reset on, ``west_tready``, ``east_tvalid``,
-``east_desc_valid``, ``south_tvalid`` and ``scan_out`` must never be unknown,
-the valids and ``west_tready`` must be low while ``rst_n`` is low, and
-``txbus_out`` must be 0 while ``tx_rst_n`` is low. ``east_tlast``,
-``south_tlast`` and the data are judged only while their valid is high, since
-the FIFO heads behind them have no reset. Each read must be answered. The run
-takes about 1,650 cycles and passes only with a zero exit and its
-``RESET-X PASS`` line. With a copy of the ingress unit whose reset no longer
-clears ``west_tready`` (``RESET_X_REPLACE`` names the copy), it failed with
-17 errors, the first in cycle 1.
+None of the twelve runs fails on this RTL. The earlier misses (a 48-cycle
+input stall in ``reorder`` and an unordered first fragment held beside an
+open message in ``random``) were faults of the stream sequencer and were
+fixed in the RTL of commit 6f1bcdd. A SACK judged early in ``backpressure``
+was a fault of the model, which counted a SACK's packets up to its first
+beat instead of up to its build; the ``sack`` run's held-SACK case keeps it
+covered.
 
 Limits
 ------

@@ -10,43 +10,51 @@ clock. It is one flat level, `rcp`, with 24 SRAMs.
 
 ![placed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, bench, models, constraints and flow run
-at full size through routing and GDS; a whole sign-off run has not been made
-yet. What is open is listed below and in
+**Status: not signed off.** The RTL is frozen at commit 6f1bcdd. All twelve
+bench runs pass, and run rtl-9 of that RTL meets both clocks in the flow's
+own timing after the routed repair, with no router or antenna violation.
+The figures below come from commit 4143abf (bench) and from run rtl-9 (RTL
+of 6f1bcdd, flow of 4ac6025 and later). What is open stands below and in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained input rate | 256 bits a cycle | 256 (`bench_input_bits_per_cycle`) | `signoff run --only lock,design,bench`, commit 8865200 |
-| Bench on the RTL | every run passes | 10 of 12; `reorder` and `random +seed=2` fail | same run |
-| Core clock | 8.0 ns at the slow corner with 5% OCV | routed WNS -0.77 ns, TNS -1,026 ns (placed -1.40 ns) | run rtl-8 in runs/, RTL of commit cda81f7 |
-| Transmit clock | 6.4 ns | routed WNS +1.40 ns; hold +0.04 ns | same run |
-| Cells | about 105,000 | 172,863 at `CONTEXT_ENTRIES` = 8 | `runs/sizing.rst` |
-| Utilization | 62% | 63% placed, 65% routed; 0 router and antenna violations | same run |
-| Static IR drop | 2% at 1.25 x peak | not measured | |
-| Grid current | 0.42 of the DC limit at 1.25 x peak | not measured | |
-| Clock nets above last stage | 2 x minimum width | double-width rule on 4,489 nets; 14,024 um written narrower near pins, not yet measured by an own check | same run |
-| Memory BIST, all 24 macros | passes on the final netlist | passes on the RTL (`mbist` run) | bench run above |
+| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`) | `make bench`, commit 4143abf |
+| Bench on the RTL | every run passes | 12 of 12, 16.6 s together (budget 40 s) | same |
+| Coverage | 90% of lines and branches | passes | `signoff run --only lock,design,bench,coverage,mutants`, commit 4143abf |
+| Core clock | 8.0 ns, slow corner, 5% OCV | +0.003 ns after the routed repair (flow's extraction); placed +0.16 ns | run rtl-9 |
+| Transmit clock | 6.4 ns | +1.59 ns | run rtl-9 |
+| Hold | both corners | +0.10 ns | run rtl-9 |
+| Cells | about 105,000 | 172,514 at `CONTEXT_ENTRIES` = 8 | run rtl-9 synthesis; `runs/sizing.rst` |
+| Utilization | 62% at freeze | 62.3% placed, 65% routed | run rtl-9 |
+| Router and antenna violations | none | 0 and 0 | run rtl-9 |
+| Equivalence of the routed netlist | proved | proved (scan_en held at 0) | `make equivalence`, run rtl-9 |
+| Scan chains | 16 on clk, 2 on tx_clk, flush | 2,478 or 2,479 flops on clk, 289 on tx_clk; all 18 flush | `make scan-flush`, run rtl-9 |
+| Control outputs after reset | known | known in every cycle | `make reset-x`, commit 4143abf |
+| Static IR drop | 2% at 1.25 x peak | not yet measured | |
+| Grid current | 0.42 of the DC limit at 1.25 x peak | not yet measured | |
+| Clock nets above last stage | 2 x minimum width | fails: 55,727 of 999,158 um narrower | `make check-clock-width`, run rtl-9 |
+| TopMetal2 spacing | 5 um beside wide lines | no TopMetal2 drawn | `make check-topmetal2`, run rtl-9 |
+| Memory BIST, all 24 macros | passes on the final netlist | passes on the RTL (`mbist` run) | commit 4143abf |
+
+Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um
+(12,217,611 um2), fixed in `flow/stages.mk` (doc/layout.rst, Outline).
 
 ## Open
 
-- The stream sequencer holds about 16,000 registers of per-entry and
-  per-association state in flops, which makes the block 65% larger than
-  planned and carries the worst placed paths (-1.62 ns). Its state belongs in
-  its SRAMs.
-- After routing, clk misses by 0.77 ns: the sequencer (5,035 ends), its writes
-  into the SSN and reorder macros, the reorder read path into its output
-  queue, a TSN compare in the tracker's C2, the record queue's lane select,
-  and the BIST data background fanning out to 512 pins.
-- Bench misses: a 48-cycle input stall when the reorder store fills
-  (`reorder`), and unordered fragments held behind an ordered gap on the same
-  stream (`random +seed=2`; in the four-state simulator `random +seed=1`).
-- The whole sign-off run, coverage, mutants,
-  equivalence, the grid's drop and current report, the scan flush and
-  four-state reset simulations, and the TopMetal2 spacing and clock-width
-  checks have not run on this RTL.
+- Clock nets: the router tapers double-width clock wires near pins
+  (12,525 um) and has no per-net setting to prevent it, and 399 nets that
+  feed only clock gates got no double-width rule (43,202 um).
+- The grid's drop and current, and the final-netlist bench (`gatesim`), are
+  measured only by the whole sign-off run, listed in `signoff/pending`.
+- Mutants: listed in `signoff/pending` until the run on the twelve passing
+  runs reports.
+- The lock's limits give no port budgets for the scan ports, so the early
+  sign-off's port checks stay listed; the cell count is 1.6 times the
+  105,000 planned, since the sequencer and record queue hold their state in
+  flops (`runs/sizing.rst`).
 
 ## Use
 
@@ -55,20 +63,25 @@ The project needs the `signoff` command and the tools named in
 the equivalence checker), plus OpenROAD, KLayout and Verilator.
 
 - `make ci` is the test command: the tool check, signoff's lock, design and
-  bench checks, the flow through placement, the early sign-off on the placed
-  DEF and the floorplan check, ending with a passed/failed count.
-- `make bench` runs the twelve bench runs locally; `make place`, `make route`,
-  `make finish` run the flow; `make model` runs the protocol models (needs
-  Rumur); `make signoff` runs the whole sign-off.
+  bench checks, the flow through detailed routing, the early sign-off on the
+  placed DEF, the floorplan and routed-design checks, the equivalence proof
+  of the routed netlist and the four-state reset simulation, ending with a
+  passed/failed count.
+- `make bench` runs the twelve bench runs locally; `make place`, `make
+  route`, `make eco`, `make finish` run the flow; `make views` writes the
+  hand-off views; `make model` runs the protocol models (needs Rumur);
+  `make signoff` builds everything to GDS, runs the whole sign-off, and then
+  the clock-width, TopMetal2, grid-current, scan-flush and reset checks.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the plan, with floorplan,
   clocking, sizes and margins
 - [doc/interface.rst](doc/interface.rst): everything seen at the ports
-- [doc/integration.rst](doc/integration.rst): notes for the chip
+- [doc/integration.rst](doc/integration.rst): notes for the chip and the views
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [doc/verification.rst](doc/verification.rst): the bench and its runs
 - [doc/layout.rst](doc/layout.rst): outline and grid derivations
+- [doc/power_grid.rst](doc/power_grid.rst): the grid report
 - [runs/](runs/): the run table and records
