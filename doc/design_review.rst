@@ -128,7 +128,9 @@ Second reading
      - The open message at the cumulative point is kept per association,
        outside the 64 rows; rows serve only what lies above the point, and
        the refusal rule counts them.
-     - ``reorder`` run (65 open messages); the message model.
+     - ``misses`` run (65 associations each with a message open at its
+       point); ``reorder`` run (65 first fragments above a gap); the message
+       model.
    * - A stream expects SSN 4 with 5 and 7 parked and 4 and 6 lost; when 4
        arrives, moving past the whole chain delivers 7 before 6 and strands
        6.
