@@ -12,7 +12,7 @@ include tools/reset_x.mk
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/rcp.toml
 SIGNOFF_OUT := build/signoff
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: help ci function early check signoff lock
 

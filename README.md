@@ -49,8 +49,9 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um
   feed only clock gates got no double-width rule (43,202 um).
 - The grid's drop and current, and the final-netlist bench (`gatesim`), are
   measured only by the whole sign-off run, listed in `signoff/pending`.
-- Mutants: listed in `signoff/pending` until the run on the twelve passing
-  runs reports.
+- Mutants: 20 of 30 caught over all modules against a bar of 26 (the
+  control-logic draw passes), commit 4143abf; the survivors need better
+  tests.
 - The lock's limits give no port budgets for the scan ports, so the early
   sign-off's port checks stay listed; the cell count is 1.6 times the
   105,000 planned, since the sequencer and record queue hold their state in
@@ -62,8 +63,8 @@ The project needs the `signoff` command and the tools named in
 [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
 the equivalence checker), plus OpenROAD, KLayout and Verilator.
 
-- `make ci` is the test command: the tool check, signoff's lock, design and
-  bench checks, the flow through detailed routing, the early sign-off on the
+- `make ci` is the test command: the tool check, signoff's lock, design,
+  bench and mutant checks, the flow through detailed routing, the early sign-off on the
   placed DEF, the floorplan and routed-design checks, the equivalence proof
   of the routed netlist and the four-state reset simulation, ending with a
   passed/failed count.
