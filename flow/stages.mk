@@ -180,7 +180,7 @@ layout-image: $(RCP_BUILD)/place.odb
 check-floorplan: $(RCP_BUILD)/place.odb
 	$(FLOW_ENV) openroad -exit scripts/check_floorplan.tcl
 
-# routed design: router violations, wires on every net, and slack against
-# signoff/pending
-check-route: $(RCP_BUILD)/route.odb
+# routed and repaired design: router violations, wires on every net, and
+# slack against signoff/pending
+check-route: $(RCP_BUILD)/eco.odb
 	$(FLOW_ENV) openroad -exit scripts/check_route.tcl
