@@ -64,7 +64,7 @@ The project needs the `signoff` command and the tools named in
 the equivalence checker), plus OpenROAD, KLayout and Verilator.
 
 - `make ci` is the test command: the tool check, signoff's lock, design,
-  bench and mutant checks, the flow through detailed routing, the early sign-off on the
+  bench and mutant checks, the flow through detailed routing and the routed repair, the early sign-off on the
   placed DEF, the floorplan and routed-design checks, the equivalence proof
   of the routed netlist and the four-state reset simulation, ending with a
   passed/failed count.
