@@ -21,6 +21,8 @@ placement     pass     3 of 3
 antenna       pass     1 of 1
 crossings     pass     5 of 5
 grid          pass     7 of 7
+power         pass     4 of 4
+lvs           pass     13 of 13
 drc           fail     40 Metal1 spacing faults (M1.e) at y = 486.54 um
 bench         open     15 of 16; backpressure failed on the bench of
                        6f1bcdd (a model fault, fixed in 4143abf)
@@ -42,7 +44,7 @@ A run of ``--only lock,design,bench,coverage,mutants`` on commit 4143abf
 caught 20 of 30 mutants over all modules against a bar of 26; the
 control-logic draw passed.
 
-Not reported by landing: power, ir, lvs, routing, macros, gatesim,
+Not reported by landing: ir, routing, macros, gatesim,
 mutants of this run, and the timing checks (corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions). Static drop, grid
 current and sign-off slack are therefore still unmeasured on this layout.

@@ -38,7 +38,7 @@ of 6f1bcdd, flow of 4ac6025 and later). What is open stands below and in
 | Clock nets above last stage | 2 x minimum width | fails: 55,727 of 999,158 um narrower | `make check-clock-width`, run rtl-9 |
 | TopMetal2 spacing | 5 um beside wide lines | no TopMetal2 drawn | `make check-topmetal2`, run rtl-9 |
 | Memory BIST, all 24 macros | passes on the final netlist | passes on the RTL (`mbist` run) | commit 4143abf |
-| Whole sign-off | SIGNOFF PASS | not finished at landing; drc fails (40 Metal1 M1.e faults); lock, design, size, structure, equiv, rtl, placement, antenna, crossings and grid pass | `runs/signoff_rtl9.rst`, run rtl-9 |
+| Whole sign-off | SIGNOFF PASS | not finished at landing; drc fails (40 Metal1 M1.e faults); lock, design, size, structure, equiv, rtl, placement, antenna, crossings, grid, power and LVS pass | `runs/signoff_rtl9.rst`, run rtl-9 |
 
 Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um
 (12,217,611 um2), fixed in `flow/stages.mk` (doc/layout.rst, Outline).
@@ -48,8 +48,8 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um
 - Clock nets: the router tapers double-width clock wires near pins
   (12,525 um) and has no per-net setting to prevent it, and 399 nets that
   feed only clock gates got no double-width rule (43,202 um).
-- The whole sign-off run of rtl-9 had not reached its power, drop, LVS,
-  routing and timing checks when this was written, so the grid's drop and
+- The whole sign-off run of rtl-9 had not reached its drop, routing and
+  timing checks when this was written, so the grid's drop and
   current, the final-netlist bench (`gatesim`) and the sign-off slack are
   unmeasured on this layout (`runs/signoff_rtl9.rst`).
 - The kit's DRC deck finds 40 Metal1 spacing faults (M1.e) on one line at
