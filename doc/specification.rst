@@ -420,8 +420,9 @@ up), each facing a logic channel.
      - channel S
 
 The widest row, R3, is 4 x 784.48 = 3,138 um of macros; with three gaps for
-north-south signals it ends west of x = 3,400 um. The pass-through has a
-corridor from x = 3,400 to 3,600 um, clear of macros in every row. Its wires
+north-south signals it ends at least one halo west of the corridor. The
+pass-through has a corridor 200 um wide, from x = 3,825.28 to 4,025.28 um
+(240 um inside the core's east edge), clear of macros in every row. Its wires
 cross the macro rows on Metal2 and Metal4 there, since Metal5 above the SRAMs
 carries the power straps to their Metal4 supply pins. The first stage sits in
 channel P and the second in channel S. West pins are on the west edge beside
@@ -439,7 +440,16 @@ line under the taps, and TopMetal1 straps north and south from them; a strap of
 one rail passes the other rail's trunk on Metal5 bridges. Metal5 straps cross
 every SRAM row to reach the macros' Metal4 pins (``VDD!`` and ``VDDARRAY!`` to
 VDD, ``VSS!`` to VSS), and the standard-cell rails on Metal1 are tied to the
-straps by via stacks.
+straps by via stacks, one per rail every 80 um.
+
+Two bands of rows in the corridor draw several times the block's mean
+current: the top rows, where the port buffers of ``txbus_in`` drive their
+wires down to the first stage, and the rows at y = 1,693 to 1,724 um, where
+the bus's repeaters stand. There each TopMetal1 strap within 175 um of the
+corridor has a 10 um TopMetal1 finger on each side, joined to it at the
+band's top, and each rail has a via stack every 2.4 um under the strap and
+its fingers. The stacks go in on the routed layout, and the nets of those
+rows are routed again around them (``flow/supply_stacks.tcl``).
 
 Peak power is the full-rate minimum-chunk workload (estimated 120 to 200 mW).
 Static drop is at most 2% per rail at 1.25 times that, which is 1.6% at the

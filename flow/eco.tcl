@@ -15,6 +15,11 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_clock_slacks $build/eco_before_slack.rpt
 
+# supply stacks at the corridor's top rows (flow/supply_stacks.tcl), ahead
+# of the incremental global routing, which then sees them
+source flow/supply_stacks.tcl
+supply_stacks_add $build
+
 # cells and nets before repair
 # a net is routed again when a pin on it changed or moved, so the
 # terminals and places of every net are kept for the comparison below.
@@ -46,19 +51,23 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# wires of the changed nets
+# wires of the changed nets, and of the nets in the band of the new stacks
+set band [dict create]
+foreach name [supply_stacks_nets] { dict set band $name 1 }
+puts "eco: [dict size $band] nets have wires in the band of the supply stacks"
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net] \
+            && ![dict exists $band $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rerouted
     }
 }
-puts "eco: wires of $rerouted changed nets taken off"
+puts "eco: wires of $rerouted changed or banded nets taken off"
 global_route -end_incremental
 
 # detailed routing of the changed nets

@@ -37,6 +37,18 @@ CTS_SINK_SLEW := 0.125
 # with its halos, so no leaf has sinks on both sides of a row.
 CTS_LEAF_SPAN := 150
 
+# supply stacks in the corridor's busiest rows (flow/supply_stacks.tcl)
+# The transmit bus's port buffers in the corridor's top rows, and its
+# repeaters in the rows about y = 1,708 um, draw several times the block's
+# mean current: on rtl-18 the rails there carried 0.63 and 0.33 of the
+# LEF's DC limit against the bar of 0.336. In each band (y0:y1, um) the
+# routed-repair stage gives each TopMetal1 strap within STACK_REACH um of
+# the corridor a finger on each side, and a rail stack every STACK_PITCH um
+# under them, and routes the band's nets again around the stacks.
+STACK_BANDS := 2816:2847 1693:1724
+STACK_REACH := 175
+STACK_PITCH := 2.4
+
 # repair on the routed database
 # With extracted wires a margin of 0.1 ns put 6,660 hold buffers on the
 # first routed layout, whose worst hold slack was already +0.04 ns.
@@ -61,7 +73,7 @@ CORE_WIDTH ?= 4255.2
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS='$(RCP_MACROS)' \
 	TOP=$(RCP_TOP) BUILD_DIR=$(RCP_BUILD) SDC_FILE=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) \
 	PLACE_DENSITY=$(PLACE_DENSITY) PNR_THREADS=$(PNR_THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_SINK_SLEW=$(CTS_SINK_SLEW) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN) \
-	HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
+	HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) STACK_BANDS="$(STACK_BANDS)" STACK_REACH=$(STACK_REACH) STACK_PITCH=$(STACK_PITCH) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
 
 # clock reports
 # insertion delay, skew and clock pin slew of a stage's layout at each
@@ -183,7 +195,7 @@ route-global: $(RCP_BUILD)/cts.odb
 
 # timing repair on the routed database
 $(RCP_BUILD)/eco.stamp: $(RCP_BUILD)/route.stamp flow-force
-	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/eco.tcl,$(ECO_HOLD_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(PNR_THREADS) $(RCX_RULES))
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/eco.tcl flow/supply_stacks.tcl,$(ECO_HOLD_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(PNR_THREADS) $(RCX_RULES) $(STACK_BANDS) $(STACK_REACH) $(STACK_PITCH))
 
 $(RCP_BUILD)/eco.odb: $(RCP_BUILD)/eco.stamp $(RCP_BUILD)/route.odb
 	$(call run_stage,eco,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)

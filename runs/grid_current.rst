@@ -133,3 +133,56 @@ With the sign-off run reading about 0.02 ns better than the flow on rtl-16,
 ``flow/pdn.tcl`` holds no corridor straps. The grid current at the corridor
 stays open (``signoff/pending``), with the figures of the release's own
 sign-off run in the Power grid document.
+
+Supply stacks in the corridor's busiest rows
+============================================
+
+The sign-off run of rtl-18 gave the current of every rail segment near the
+corridor's top (``ir/VSS.current.csv``). The stacks of the two top VSS rails
+carried 88 to 136 uA each between x = 3,750 and 3,990 um, against 0 to
+9 uA on the rails 20 um lower, and the rails carried 30 to 280 uA over
+x = 3,480 to 4,160 um: about 1.3 mA per rail enters in the top three rows
+of the corridor (the ``txbus_in`` port buffers and the ``tx_clk`` root)
+and runs along the rails to stacks up to 300 um away. A single-cut stack
+from Metal1 to TopMetal1 is about 82 ohm against 25 ohm for 80 um of rail,
+so the current spreads over about 150 um before it goes up.
+
+Trials
+------
+
+Each trial was judged by the placer's own grid analysis
+(``analyze_power_grid``) with the rtl-18 sign-off run's instance powers,
+the five taps per rail as sources and the technology LEF's resistances, in
+a scratch run that is not kept in the project. On the rtl-18 layout it gave
+the sign-off run's figure exactly (VSS Metal1 0.631 at x = 3,829.0 um).
+
+=====================================  ========  ========  ========  ========
+Trial: Metal1, worst share of limit    VDD top   VSS top   VDD mid   VSS mid
+=====================================  ========  ========  ========  ========
+rtl-18 as built                        0.564     0.630     0.331     0.280
+stacks-1: routed layout, where clear   0.679     0.437
+stacks-2: the same at every track      0.544     0.344
+band-1: top band at the routed repair  0.316     0.310     0.332     0.282
+band-2: both bands (taken)             0.317     0.310     0.185     0.237
+=====================================  ========  ========  ========  ========
+
+"Top" is the top 30 um of the core, "mid" the rows at y = 1,693 to
+1,724 um; stacks-1 and stacks-2 were read at the top only.
+
+- Stacks-1 and stacks-2 added fingers of TopMetal1 beside each strap within
+  175 um of the corridor over the top 30 um, and a stack under the strap and
+  fingers wherever the stack kept the LEF's spacing to the routed layout
+  (383 and 922 stacks, 2.1 and 0.48 um apart). Inside the corridor the
+  bus's own wires fill the Metal2 and Metal4 tracks, so nearly all stacks
+  fell outside it, and their low resistance drew more current along the
+  rails from the corridor: VDD grew worse. Not taken.
+- Band-1 places the fingers and a stack every 2.4 um under strap and
+  fingers on every rail of the band at the routed-repair stage, takes off
+  the wires of the 884 nets in the band, and lets the incremental routers
+  route them again. Detailed routing ended with no violation, and the
+  stage's clk setup was +0.074 ns as on rtl-18. The rows at y = 1,708 um,
+  where the bus's repeaters between the first and the second stage stand
+  (rebuffers of 14 to 19 uW each), were at 0.330 and 0.332 of the limit.
+- Band-2 adds those rows (y = 1,693 to 1,724 um) as a second band: 840
+  stacks, 2,166 nets routed again. This is the flow now
+  (``flow/supply_stacks.tcl``, ``STACK_BANDS`` in ``flow/stages.mk``).
