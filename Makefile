@@ -14,8 +14,10 @@ SIGNOFF_CONFIG := signoff/rcp.toml
 SIGNOFF_OUT := build/signoff
 # four checks at a time keep the whole run inside a 48 GiB machine without swap
 SIGNOFF_JOBS := 4
-# --release for the release run, which bars any open item
-SIGNOFF_FLAGS ?=
+# The whole run writes its figures to runs/signoff.csv (--record). The
+# release run applies the release bars instead, where any open item fails
+# and each figure is compared with that record, so it follows a recorded run.
+SIGNOFF_FLAGS ?= --record
 FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: help ci function early check signoff release lock bist-power check-bist-power
@@ -27,7 +29,7 @@ help:
 	@echo "make route     clock tree and routing"
 	@echo "make finish    fill and GDS"
 	@echo "make signoff   every level from a clean build, then the whole sign-off"
-	@echo "make release   the same, with sign-off's release bars"
+	@echo "make release   the same, with sign-off's release bars, after make signoff"
 	@echo "make model     the protocol models (needs rumur)"
 
 lock:
@@ -48,7 +50,7 @@ ci:
 # measure; every step runs, and the target fails if any of them failed
 signoff: finish views
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rcp || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rcp || failed=1; \
 	$(SIGNOFF) run $(BIST_POWER_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/bist_power || failed=1; \
 	for target in check-bist-power check-clock-width check-topmetal2 check-grid-current check-views scan-flush reset-x; do \
 		$(MAKE) --no-print-directory $$target SIGNOFF_RUN=$(SIGNOFF_OUT)/rcp || { echo "$$target failed"; failed=1; }; \
