@@ -384,12 +384,12 @@ are sign-off's static analysis with the five taps per rail as sources.
 =================================================  ===============================  ===========
 Figure                                             Value                            Run
 =================================================  ===============================  ===========
-``clk`` insertion delay, slow corner               2.887 / 3.312 / 3.985 ns         rtl-18
-``clk`` insertion delay, typical corner            1.826 / 2.117 / 2.607 ns         rtl-18
-``clk`` insertion delay, fast corner               1.218 / 1.435 / 1.834 ns         rtl-18
-``tx_clk`` insertion delay, slow corner            1.328 / 1.409 / 1.486 ns         rtl-18
-``tx_clk`` insertion delay, typical corner         0.859 / 0.918 / 0.966 ns         rtl-18
-``tx_clk`` insertion delay, fast corner            0.581 / 0.628 / 0.659 ns         rtl-18
+``clk`` insertion delay, slow corner               2.887 / 3.312 / 3.985 ns         rtl-19
+``clk`` insertion delay, typical corner            1.826 / 2.117 / 2.606 ns         rtl-19
+``clk`` insertion delay, fast corner               1.218 / 1.435 / 1.834 ns         rtl-19
+``tx_clk`` insertion delay, slow corner            1.348 / 1.421 / 1.506 ns         rtl-19
+``tx_clk`` insertion delay, typical corner         0.883 / 0.930 / 0.986 ns         rtl-19
+``tx_clk`` insertion delay, fast corner            0.610 / 0.641 / 0.679 ns         rtl-19
 clock sinks                                        ``clk`` 39,873 flops and 40      rtl-18
                                                    SRAM clock pins, ``tx_clk``
                                                    578 flops

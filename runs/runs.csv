@@ -58,3 +58,7 @@ rtl-18,rtl c3925e3,finish,0.018,0.0,1.420,0.098,,0,7927446,66,signoff_rtl18.rst
 rtl-18b,rtl c3925e3,global_route,-0.917,-33.424,1.130,-0.034,,,,,grid_current.rst
 rtl-18b,rtl c3925e3,route,-0.239,-0.721,1.396,0.023,,0,,65,grid_current.rst
 rtl-18b,rtl c3925e3,finish,0.002,0.0,1.289,0.097,,0,7890715,65,grid_current.rst
+band-1,rtl c3925e3,eco,0.074,0.0,1.579,0.094,,0,,66,grid_current.rst
+band-1,rtl c3925e3,finish,0.018,0.0,1.420,0.098,,0,,66,grid_current.rst
+rtl-19,rtl c3925e3,eco,0.074,0.0,1.564,0.093,,0,,66,signoff_rtl19.rst
+rtl-19,rtl c3925e3,finish,0.018,0.0,1.433,0.098,,0,7927569,66,signoff_rtl19.rst
