@@ -151,7 +151,7 @@ Closure findings
 
 The whole sign-off run of rtl-16 was read class by class, and each finding
 below was worked at its cause. The runs are those of ``runs/runs.csv``, and
-the whole sign-off run of the release layout is ``runs/signoff_rtl18.rst``.
+the whole sign-off run of the release layout is ``runs/signoff_rtl19.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +192,10 @@ the whole sign-off run of the release layout is ``runs/signoff_rtl18.rst``.
        register-only compares, and a packet-row read port of the engine's
        own (commit 98b68b2).
      - Placement of the decision paths +0.518 to +0.660 ns; finish of
-       rtl-18 +0.018 ns. The decision stage still holds deep paths, and the
-       margin of the finish stage stays small. Open as a margin.
+       rtl-18 +0.018 ns. The worst path at sign-off is now a port path of
+       the ingress, at +0.005 ns on rtl-18 and +0.002 ns on rtl-19. The
+       decision stage still holds deep paths, and the margin stays small.
+       Open as a margin.
    * - Bench survivors of the mutants check.
      - SRAM models of the project's own with fault injection, a core reset
        mid-packet, a held verdict and a SACK build meeting a due SACK.
@@ -217,18 +219,26 @@ the whole sign-off run of the release layout is ``runs/signoff_rtl18.rst``.
      - rtl-18 overflows 2,561 edges with setup +0.060 ns at global route.
        Open: the fix is a larger channel S, a change of the floorplan.
    * - Metal1 rails at the north-east corner at 0.562 of the LEF limit.
-     - Corridor straps with stacks every 20 um (trial grid-1) brought the
-       worst to 0.390, but cost the layout its setup margin, so they were
-       not taken. The current check now tells the cells' own supply joins
+     - The ``txbus_in`` port buffers in the corridor's top rows, and the
+       bus's repeaters in the rows at y = 1,708 um, draw several times the
+       mean current, which single-cut stacks every 80 um sent along the
+       rails. Corridor straps on Metal5 (trial grid-1) cost the setup
+       margin, and stacks only where the routed layout left room fell
+       outside the corridor (trials stacks-1 and stacks-2). In both bands
+       the straps now have TopMetal1 fingers and the rails a stack every
+       2.4 um, placed at the routed-repair stage, which routes the bands'
+       nets again. The current check tells the cells' own supply joins
        apart and fails on anything it cannot place.
-     - ``runs/grid_current.rst``. Open.
+     - ``runs/grid_current.rst``; ``make check-grid-current`` on the whole
+       run of rtl-19 passes: Metal1 0.294 and 0.307, vias 0.260, Metal5
+       0.281 of the limit, against 0.336. Closed.
    * - 15,605 um of clock wire above the last stage below twice the least
        width.
      - A stage after routing widens each tapered segment where the wide
        shape clears every other shape, and leaves a net as routed where the
        wider wire breaks an antenna rule.
-     - ``runs/clock_width_stage.rst``; 2,124 um left on rtl-18. Open after
-       three attempts.
+     - ``runs/clock_width_stage.rst``; 2,124 um left on rtl-18 and
+       2,115 um on rtl-19. Open after three attempts.
    * - The whole run was not recorded and needed 47 GB with swap.
      - ``make signoff`` runs four checks at a time and records the run.
      - ``runs/signoff_rtl18.rst``. See the README for time and memory.

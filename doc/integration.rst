@@ -97,10 +97,10 @@ points of the tables, so they come from the model itself and not from
 interpolation. 25 ps lies above them and well below what a wrong corner or
 wrong parasitics move.
 
-On the layout of run rtl-18 the largest difference of any kind was
-14.0 ps at the slow corner, 8.9 ps at the fast corner and 9.3 ps at the
-typical one, over 124 figures each. On run rtl-16 it was 16.0, 11.7 and
-10.5 ps, with clock to output within 6.4 ps and the clock latency exact.
+On the layout of run rtl-19 the largest difference of any kind was
+13.9 ps at the slow corner, 8.9 ps at the fast corner and 9.3 ps at the
+typical one, over 124 figures each (14.0, 8.9 and 9.3 ps on rtl-18). On
+run rtl-16 it was 16.0, 11.7 and 10.5 ps, with clock to output within 6.4 ps and the clock latency exact.
 
 The check takes about 11 seconds for the three corners. The fast view compared
 against slow-corner timing (``make check-views CHECK_VIEWS_CORNERS=slow
@@ -390,21 +390,21 @@ Figure                                             Value                        
 ``tx_clk`` insertion delay, slow corner            1.348 / 1.421 / 1.506 ns         rtl-19
 ``tx_clk`` insertion delay, typical corner         0.883 / 0.930 / 0.986 ns         rtl-19
 ``tx_clk`` insertion delay, fast corner            0.610 / 0.641 / 0.679 ns         rtl-19
-clock sinks                                        ``clk`` 39,873 flops and 40      rtl-18
+clock sinks                                        ``clk`` 39,873 flops and 40      rtl-19
                                                    SRAM clock pins, ``tx_clk``
                                                    578 flops
-peak power (``workload`` run)                      200.7 mW                         rtl-18
-memory BIST power (``mbist`` run)                  160.0 mW (0.80 of peak)          rtl-18
-static drop at peak, VDD and VSS                   18.5 and 17.3 mV (1.54% and      rtl-18
-                                                   1.44%)
-static drop scaled to 1.25 times peak, VDD, VSS    1.93% and 1.81%                  rtl-18
-drop left to the chip's grid at 1.25 times peak    0.07% and 0.19%                  rtl-18
+peak power (``workload`` run)                      201.1 mW                         rtl-19
+memory BIST power (``mbist`` run)                  160.4 mW (0.80 of peak)          rtl-19
+static drop at peak, VDD and VSS                   18.5 and 15.3 mV (1.54% and      rtl-19
+                                                   1.28%)
+static drop scaled to 1.25 times peak, VDD, VSS    1.93% and 1.60%                  rtl-19
+drop left to the chip's grid at 1.25 times peak    0.07% and 0.40%                  rtl-19
 under 2% at the cells, VDD and VSS
-supply current at peak                             167 mA a rail, fed by five taps      rtl-18
-scan chain length                                  2,492 or 2,493 flops on          rtl-18
+supply current at peak                             168 mA a rail, fed by five taps      rtl-19
+scan chain length                                  2,492 or 2,493 flops on          rtl-19
                                                    ``clk``, 289 on ``tx_clk``
 =================================================  ===============================  ===========
 
 The insertion delays are those of ``build/rcp/finish_clock.rpt``; the
-power, drops and chain lengths come from the whole sign-off run of rtl-18
-and the scan flush on its netlist (``runs/signoff_rtl18.rst``).
+power, drops and chain lengths come from the whole sign-off run of rtl-19
+and the scan flush on its netlist (``runs/signoff_rtl19.rst``).

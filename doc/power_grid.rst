@@ -6,9 +6,12 @@ TopMetal2 through five taps per rail along the block's east-west center line.
 Under the taps each rail has one TopMetal1 trunk, and TopMetal1 straps run
 north and south from the trunks over the whole core. Metal5 straps cross the
 SRAMs to their Metal4 supply pins, and the standard-cell rails on Metal1 are
-tied to the TopMetal1 straps by via stacks. The block draws no TopMetal2. The
-grid is built by ``flow/pdn.tcl``, and its sizes are derived in the Layout
-document (section Power grid).
+tied to the TopMetal1 straps by via stacks. In two bands of rows of the
+pass-through corridor, whose cells draw several times the block's mean
+current, the straps have TopMetal1 fingers and the rails many more stacks.
+The block draws no TopMetal2. The grid is built by ``flow/pdn.tcl``, the
+bands' stacks by ``flow/supply_stacks.tcl`` at the routed-repair stage, and
+the grid's sizes are derived in the Layout document (section Power grid).
 
 Structure
 ---------
@@ -32,6 +35,21 @@ rails                  Metal1      0.44 um, the cells' own             896, 905
 rail via stacks        Via1 to     one cut of Via1 to Via4 (two of     13,763, 13,990
                        TopVia1     Via4 under a bridge), two of
                                    TopVia1
+=====================  ==========  ==================================  ===============
+
+The supply stacks of run rtl-19 come on top, in the rows at y = 2,816 to
+2,847 um (the top of the core, where the ``txbus_in`` port buffers and the
+``tx_clk`` root stand) and y = 1,693 to 1,724 um (the bus's repeaters
+between the first and the second stage), over x = 3,650 to 4,200 um:
+
+=====================  ==========  ==================================  ===============
+Part                   Layer       Size                                Count (both rails)
+=====================  ==========  ==================================  ===============
+fingers                TopMetal1   10 um, 2.5 um beside a strap, one   28 straps
+                                   on each side, joined to it by a
+                                   3 um arm at the band's top
+band rail stacks       Via1 to     one cut of each, every 2.4 um       840
+                       TopVia1     under strap and fingers
 =====================  ==========  ==================================  ===============
 
 The taps are the sources of the drop analysis. They lie on the trunks'
@@ -99,33 +117,33 @@ and were not judged`` and failed.
 Results
 -------
 
-The figures come from the whole sign-off run of rtl-18, the layout of the
-release (``runs/signoff_rtl18.rst``), whose grid is the same as that of
-every run since rtl-8. The ``workload`` run sets the peak, and the drop
-analysis fed each rail at its five taps (the tap table above).
+The figures come from the whole sign-off run of rtl-19, the layout of
+release 1.0 (``runs/signoff_rtl19.rst``). The ``workload`` run sets the
+peak, and the drop analysis fed each rail at its five taps (the tap table
+above).
 
 ================================  ==================  ====================
 Figure                            Limit at peak       Result
 ================================  ==================  ====================
-power of the workload             none (grid sized    200.7 mW (155.4
-                                  for 200 mW)         internal, 45.3
+power of the workload             none (grid sized    201.1 mW (155.4
+                                  for 200 mW)         internal, 45.7
                                                       switching, 0.07
                                                       leakage)
 static drop, VDD                  19.2 mV (1.6%)      18.5 mV (1.54%)
-static drop, VSS                  19.2 mV (1.6%)      17.3 mV (1.44%)
+static drop, VSS                  19.2 mV (1.6%)      15.3 mV (1.28%)
 ================================  ==================  ====================
 
 The power is the sum of ``power/instances.tsv`` at the sign-off's typical
-corner. At 1.25 times peak the drop scales to 1.93% on VDD and 1.81% on
+corner. At 1.25 times peak the drop scales to 1.93% on VDD and 1.60% on
 VSS, inside the 2% of the specification, with little to spare on VDD. The
-worst VDD drop lies at (1,436.16, 2,721.18) um, in the top rows far from
-the trunk, and the worst VSS drop at (3,934.59, 2,838.99) um, at the
-corridor. On rtl-16 the same grid gave 1.36% and 1.39%: the release draws
-1.7 mW more and places more cells in the top rows. Since the drop from the
-chip's bumps to the taps adds to the block's own, the chip has 0.07% (VDD)
-and 0.19% (VSS) of the 2% left at 1.25 times peak.
+worst VDD drop lies at (1,432.3, 2,721.6) um, in the top rows far from
+the trunk, as on rtl-18 (18.5 mV there too). The worst VSS drop moved from
+the corridor's top (17.3 mV on rtl-18) to (1,631.0, 223.0) um, in the
+bottom rows. Since the drop from the chip's
+bumps to the taps adds to the block's own, the chip has 0.07% (VDD) and
+0.40% (VSS) of the 2% left at 1.25 times peak.
 
-``make check-grid-current`` on the same run's current files fails. Worst
+``make check-grid-current`` on the same run's current files passes. Worst
 current at peak per layer, against the bar of 0.336 of the LEF's DC limit
 (0.7 of the 0.6 derating for a 125 C junction and a 20-year life, at
 1.25 times peak):
@@ -133,33 +151,28 @@ current at peak per layer, against the bar of 0.336 of the LEF's DC limit
 ==========  ==============  ===========================  ===========================
 Layer       LEF limit       VDD (share, place in um)     VSS (share, place in um)
 ==========  ==============  ===========================  ===========================
-Metal1      1.0 mA/um       0.564 (3,805.6, 2,842.6)     0.630 (3,829.0, 2,838.8)
-Via1-3      0.4 mA/cut      0.323 (3,950.1, 2,842.6)     0.340 (3,910.1, 2,838.8)
+Metal1      1.0 mA/um       0.294 (3,805.6, 2,842.6)     0.307 (3,844.9, 2,838.8)
+Via1-3      0.4 mA/cut      0.260 (1,446.1, 2,615.8)     0.192 (1,642.3, 245.7)
 Metal4      2.0 mA/um       0.056 (2,428.2, 1,896.2)     0.051 (2,148.2, 849.3)
-Via4        0.4 mA/cut      0.323 (3,950.1, 2,842.6)     0.340 (3,910.1, 2,838.8)
+Via4        0.4 mA/cut      0.260 (1,444.7, 2,615.8)     0.192 (1,643.1, 245.7)
 Metal5      2.0 mA/um       0.147 (2,992.6, 1,401.7)     0.281 (1,270.1, 1,426.7)
 TopVia1     1.4 mA/cut      0.081 (2,990.1, 1,431.0)     0.107 (1,270.1, 1,424.2)
-TopMetal1   15.0 mA/um      0.064 (2,115.1, 1,441.3)     0.067 (2,145.1, 1,416.3)
+TopMetal1   15.0 mA/um      0.063 (2,115.1, 1,441.3)     0.067 (2,145.1, 1,416.3)
 ==========  ==============  ===========================  ===========================
 
-Two things fail, both in the two top rows at the corridor's west edge: the
-Metal1 rails from x = 3,805 um to 3,842 um at y = 2,838.78 um (VSS) and
-2,842.56 um (VDD), up to 0.630 of the limit, and the single-cut rail
-stacks of Via1 to Via4 beside them, at 0.340. Every other layer is inside
-the bar. The cells there are the port buffers of ``txbus_in``, which drive
-about 300 um of wire each down to the first pass-through stage, and the
-root buffer of ``tx_clk``; together the area draws 8 to 10 times the
-block's mean current density, and a single-cut stack (about 82 ohm) passes
-little of it, so the current runs along the rails. Corridor straps on
-Metal5 with stacks every 20 um (trial grid-1, ``runs/grid_current.rst``)
-brought the worst to 0.390 and the vias to 0.209, but cost the layout its
-setup margin, and were not taken.
+Every layer is inside the bar. The worst Metal1 still lies in the two top
+rails of the corridor, between the fingers of two straps of the same rail,
+where the rail runs 45 um past the other rail's fingers; it carried 0.564
+and 0.630 of the limit on rtl-18 with the grid alone. The worst stacks now
+lie outside the corridor, at 0.260 of the limit, against 0.340 on rtl-18.
+The thinnest margin is Metal1 at the corridor's top, 0.307 against 0.336.
+How the stacks were found is in ``runs/grid_current.rst``.
 
 The solver also joins the rails to the cells' own supply pins by short
-segments, 142,184 on VDD and 141,302 on VSS on this run, the largest
-carrying 0.24 and 0.27 mA. The check tells them apart as cell connections
-and does not judge them. It judged every other segment, so none failed for
-lack of a place.
+segments, 142,164 on VDD and 141,309 on VSS on this run, the largest
+carrying 0.12 mA. The check tells them apart as cell connections and does
+not judge them. It judged every other segment, so none failed for lack of
+a place.
 
 Memory BIST power
 -----------------
@@ -175,16 +188,16 @@ against a workload of 183.6 mW it failed, and it fails when either run has
 no power figure.
 
 =======================  ==========  ==========  ==========
-Run on rtl-18            Total (mW)  Internal    Switching
+Run on rtl-19            Total (mW)  Internal    Switching
 =======================  ==========  ==========  ==========
-``workload``             200.7       155.4       45.3
-``mbist``                160.0       130.6       29.3
+``workload``             201.1       155.4       45.7
+``mbist``                160.4       130.6       29.7
 =======================  ==========  ==========  ==========
 
 The ``mbist`` run is measured with the plusargs of the bench's run, faults
 in six SRAM models included, because sign-off names runs by them. The
 BIST tests the 24 macros in sessions as the specification's Memories
 section sets them, and draws 0.80 of the workload's power, most of it in
-the clock tree, the registers and the SRAMs (39.9, 72.3 and 41.2 mW), so
-the grid's limits at the workload's peak also cover it. On rtl-16 the two
-runs gave 159.0 and 199.0 mW.
+the clock tree, the registers and the SRAMs (39.9, 72.4 and 41.2 mW), so
+the grid's limits at the workload's peak also cover it. On rtl-18 the two
+runs gave 160.0 and 200.7 mW.

@@ -530,8 +530,8 @@ Memory BIST on the final netlist
 
 The sign-off gate-level check runs every bench run on the synthesized and
 the final netlist, from three random starts and from all ones, with the
-project's SRAM models. In the ``mbist`` run on the final netlist of rtl-18
-(``runs/signoff_rtl18.rst``) the first BIST, with no faults, reported every
+project's SRAM models. In the ``mbist`` run on the final netlist of rtl-19
+(``runs/signoff_rtl19.rst``), as on rtl-18, the first BIST, with no faults, reported every
 macro good, 26,133 cycles after its request. The second, with a stuck-at
 cell in one macro and a coupling pair in another of each session, flagged
 exactly the six faulted macros (fail flags 981024h). The sessions are those of the
@@ -632,9 +632,10 @@ rule, and the March order on the fault BIST. The mutants were tried with
 ``+test`` values that run one case alone (``verdict_hold`` and
 ``sack_meets_due``, as well as those in Runs).
 
-The whole sign-off run of rtl-18 (``runs/signoff_rtl18.rst``) caught 26
-of the 30 mutants drawn over all modules and 19 of the 20 in control logic,
-against bars of 26 and 14. Its survivors were:
+The whole sign-off runs of rtl-18 and rtl-19 (``runs/signoff_rtl18.rst``,
+``runs/signoff_rtl19.rst``) each caught 26 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic, against bars of 26 and 14. Their
+survivors, the same five, were:
 
 .. list-table::
    :header-rows: 1
