@@ -94,6 +94,19 @@ The summed resident memory of the target's processes, sampled every
 15 seconds, peaked at 41.8 GB, 28 minutes in. The machine has 47 GB, and
 no swap was used.
 
+Release run
+-----------
+
+``make release`` on commit c5bb658 ran the whole sign-off again on the same
+layout with the release bars, which fail any open item and compare each
+figure with the record above. It ended in ``SIGNOFF PASS``: 31 checks
+passed, the record check with 24 of 24 figures equal, and frozen, levels
+and faults had nothing to judge. The run took 85 minutes, the target with
+the BIST power run and the project's checks 95; the project's checks gave
+the same verdicts as above, check-clock-width failing with 2,114.9 um.
+Its DRC notes that the kit's extra rules were not run in a release of over
+10,000 cells and that density was not checked, as in the recorded run.
+
 Not judged
 ----------
 

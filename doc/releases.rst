@@ -1,0 +1,70 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Commit c5bb658, tagged ``v1.0``.
+
+Design
+  RTL of commit c3925e3, ``CONTEXT_ENTRIES`` = 8, all 24 SRAMs; the layout
+  of run rtl-19, built by the flow of commit 7e95d6f (the supply stacks in
+  the corridor's two busiest bands of rows), with the router at six
+  threads. Commit c5bb658 adds to 7e95d6f the Makefile's release target,
+  the record of the run, the pending list without the grid-current row, and
+  the ``tx_clk`` insertion delays in the integration notes; no design or
+  flow file.
+
+Sign-off
+  The whole run on that layout (``make signoff``, ``--record``, four
+  checks at a time) ended in ``SIGNOFF PASS``: 30 checks passed, and
+  frozen, levels, faults and record had nothing to judge
+  (``runs/signoff_rtl19.rst``; figures in ``runs/signoff.csv``). The
+  release run on commit c5bb658 (``make release``: sign-off's release bars,
+  every figure compared with that record) ended in ``SIGNOFF PASS``: 31
+  checks passed, the record check among them (24 of 24 figures equal to
+  the record), and frozen, levels and faults had nothing to judge. It took
+  85 minutes, and the whole target with the project's checks 95.
+
+Not run or not judged by sign-off
+  The DRC check ran the kit's decks without their extra rules (the
+  configuration leaves them off for a design of over 10,000 cells) and
+  checked no density; DRC and LVS took the SRAMs as black boxes. The
+  equivalence checks compared with ``scan_en`` and ``test_mode`` at 0, and
+  66 of 129,096 compare points of the RTL check rest on 20,000 random
+  cycles. The power check's activity comes from a run without cell
+  delays, so glitch power is left out. The drop analysis is static, with
+  ideal sources at the five taps per rail.
+
+Project checks on the same layout
+  equivalence, check-route, scan-flush, reset-x, check-views,
+  check-topmetal2, check-grid-current and check-bist-power pass.
+  check-clock-width fails: 2,114.9 of 1,183,608 um of clock wire above the
+  last buffer stage is narrower than twice the least width, on 2,374 of
+  5,092 nets. It is the one open item (``signoff/pending``), after three
+  attempts (``runs/clock_width_stage.rst``).
+
+Figures
+  Setup +0.002 ns (``clk``, slow corner) and +1.442 ns (``tx_clk``); hold
+  +0.087 ns (fast corner); shift +8.005 ns setup and +0.104 ns hold. Clock
+  pin slew 71.1 ps at typical. Workload power 201.1 mW; static drop
+  18.5 mV (1.54%) on VDD and 15.3 mV (1.28%) on VSS, 1.93% and 1.60% at
+  1.25 times peak. Worst grid current at peak 0.307 of the LEF's DC limit
+  (Metal1, VSS) against the bar of 0.336. Memory BIST power 160.4 mW (0.80
+  of peak). 176,643 cells, 40,451 registers, 65.7% utilization, die
+  12,217,611 um2. The Power grid document and the integration notes give
+  the rest.
+
+Hand-off
+  The GDS, LEF abstract, Liberty at three corners, netlists with and
+  without physical cells, SPEF per corner and SDC per mode are built by
+  ``make views`` from the finished layout. The text views (LEF, Liberty,
+  SDC) are committed in ``views/`` and proved equal to the build by
+  sign-off's ``rebuilt`` check in both runs above.
+
+Known limits
+  The setup margin of 2 ps leaves no room for an ECO. A hit directly
+  behind k back-to-back context misses commits at L+7+k. Global routing
+  overflows 2,561 gcell edges before detailed routing, which ends clean.
+  Five mutants of the fifty drawn survive. The README lists each with its
+  run.
