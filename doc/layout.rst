@@ -10,7 +10,30 @@ tools that run each stage are listed in ``tools/README.rst``.
 Stages
 ------
 
-==================  ===========================  =========================================
+================  ============================  ============================================
+Target            Script                        Result in ``build/rcp``
+================  ============================  ============================================
+``synth``         ``tools/synth.tcl``           ``synth.v``, ``synth_counts.rpt``
+``floorplan``     ``flow/floorplan.tcl``        ``floorplan.odb``, ``floorplan_vars.tcl``,
+                                                ``reset_synchronizers.tcl``
+``pdn``           ``flow/pdn.tcl``              ``pdn.odb``, ``taps.txt``
+``place``         ``flow/place_global.tcl``,    ``place_global.odb``, ``place_scan.odb``,
+                  ``flow/place.tcl``            ``place.odb``, ``place.def``
+``cts``           ``flow/cts.tcl``              ``cts.odb``, ``cts.def``, ``cts_clock.rpt``
+``route``         ``flow/route.tcl``            ``route_global.odb``, ``route.odb``,
+                                                ``route.def``
+``eco``           ``flow/eco.tcl``,             ``eco.odb``, ``eco.def``
+                  ``flow/supply_stacks.tcl``
+``fill``          ``flow/fill.tcl``             ``fill.json``, ``fill.odb``, ``fill.def``
+(extract)         ``flow/extract.tcl``          ``fill.spef``
+``finish``        ``flow/finish.tcl``           ``finish.odb``, ``finish.def``
+``clock-width``   ``flow/clock_width.py``,      ``final.def``, ``clock_width_stage.rpt``
+                  ``flow/clock_width_antenna``
+                  ``.tcl``
+(GDS, reports)    ``flow/stages.mk``,           ``rcp.gds``, ``finish_clock.rpt``
+                  ``scripts/clock_report.tcl``
+================  ============================  ============================================
+
 A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp that holds a hash of its scripts, constraints and
 settings and of the stamp of the stage before; the stamp is rewritten only
@@ -100,7 +123,7 @@ that the core's center line falls inside channel T, where the power trunks
 run.
 
 The pass-through corridor is 200 um wide and ends 240 um short of the
-core's east edge (x = 3,400 to 3,600 um at the planned width). The script
+core's east edge (x = 3,825.28 to 4,025.28 um on the fixed outline). The script
 stops if a row reaches into it. Stage 1 of the pass-through (the flops that
 ``txbus_in`` loads) is held in the corridor's part of channel P and stage 2
 (the flops that drive ``txbus_out``) in its part of channel S, both 10 um
@@ -168,14 +191,17 @@ Part                      Size                                        Layer
 trunk, one per rail       20 um, 5 um apart, along the center line    TopMetal1
 straps                    10 um, every 80 um per rail, VDD and VSS    TopMetal1
                           40 um apart
-bridges                   10 um, TopVia1 arrays of 11 x 7 cuts        Metal5
+bridges                   8 um, TopVia1 arrays of 9 x 5 cuts          Metal5
 SRAM straps               4 um, every 20 um over each macro            Metal5
-corridor straps           1 um, over each rail of the corridor's      Metal5
-                          top 12 rows and of its stage regions
+strap fingers             10 um, 2.5 um to each side of a strap       TopMetal1
+                          within 175 um of the corridor, in the
+                          bands y = 2,816 to 2,847 um and 1,693 to
+                          1,724 um
 rails                     0.44 um, the cells' own                     Metal1
 rail via stacks           one cut of Via1 to Via4, two of TopVia1     Metal2 to Metal5
-                          at the straps, and every 20 um under the
-                          corridor straps
+                          at the straps; in the bands, one of
+                          TopVia1 every 2.4 um under strap and
+                          fingers
 ========================  ==========================================  ================
 
 Trunk. Each tap feeds a fifth of the block, 41.7 mA at 1.25 times peak,
@@ -191,14 +217,15 @@ carry), and drops 1.74 mA x (0.021 x 1,280 / 10) / 2 = 2.3 mV at peak.
 The straps cover 25% of TopMetal1, the layer's least density.
 
 Bridges. A strap that meets the other rail's trunk is cut 3 um clear of
-it, and its ends are joined by a Metal5 bridge under the trunk, as wide as
-the strap. The bridge carries one half strap, 2.2 mA at 1.25 times peak,
-which needs 2.6 um of Metal5. The straps beside a tap carry about twice
-that, and the solver lets it turn into the landing, whose TopVia1 array
-sets the width that it crosses. An 8 um bridge with 5 um landings (45
-cuts) reached 0.57 of Metal5's limit there on run rtl-16, so each landing
-is 7 um long, with 77 cuts. The rail via stacks inside the cut end on the
-bridge.
+it, and its ends are joined by a Metal5 bridge 8 um wide under the trunk,
+with a TopVia1 array of 9 x 5 cuts in a 5 um landing at each end. The
+bridge carries one half strap, 2.2 mA at 1.25 times peak, which needs
+2.6 um of Metal5. The straps beside a tap carry about twice that, and the
+solver lets it turn into the landing, whose TopVia1 array sets the width
+that it crosses: the worst Metal5 of the grid lies there, 0.57 mA/um
+(0.29 of the limit) on run rtl-16 and 0.56 mA/um (0.28) on rtl-19. Bridges as wide as the straps with 7 um
+landings (77 cuts, run gaps-3) went with the corridor straps and were not
+kept. The rail via stacks inside the cut end on the bridge.
 
 Rails. A rail is fed by a via stack at every strap of its net, 80 um
 apart. With twice the mean load (channel T), a rail carries 1.3e-4 mA/um,
@@ -220,12 +247,20 @@ share their load with the stacks of quieter parts of the row. On run
 rtl-16 the rails of the top two rows carried up to 0.25 mA, 0.56 of
 Metal1's limit at peak, and their stacks 0.13 mA a cut, and with only the
 top rows strapped (run gaps-2) the rails under the buffers at the south
-edge of stage 1 reached 0.40. Each rail of the top 12 rows (45 um) and of
-each stage region with 5 rows beyond it, from one strap pitch west of the
-corridor to one east of it, therefore has a 1 um Metal5 strap over it and
-a via stack every 20 um, so that a rail carries its load at most 10 um to
-a stack. The strap lies on the rail's own Metal5 track and takes three of
-the nine tracks of each row there.
+edge of stage 1 reached 0.40. Metal5 straps over those rails (runs gaps-2,
+gaps-3 and grid-1) took Metal5 tracks from the corridor's wires and the
+layout's setup margin, and were not kept. On rtl-18 the worst were the top
+two rails (0.63 of the limit) and the rows of the bus's repeaters at
+y = 1,708 um (0.33). In those two bands, y = 2,816 to 2,847 um and 1,693 to
+1,724 um, each TopMetal1 strap within 175 um of the corridor has a 10 um
+TopMetal1 finger 2.5 um to each side, joined to it at the band's top, so
+that one rail's TopMetal1 covers 35 of every 80 um, and every rail has a
+single-cut stack every 2.4 um under strap and fingers. A rail then carries
+its load at most about 22 um to a stack. Since the corridor's vertical
+tracks are full of the bus's wires, the stacks are placed at the
+routed-repair stage, which routes the bands' nets again around them
+(``flow/supply_stacks.tcl``, ``runs/grid_current.rst``). Each stack takes
+one Metal2 and one Metal4 track at its rail, one in five there.
 
 The estimated drop at peak is about 6 mV (0.5%) against 19.2 mV. No
 TopMetal2 is drawn in the block; the taps are the chip's. Their points,
