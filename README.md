@@ -114,11 +114,9 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   sign-off on the placed DEF, the floorplan and routed-design checks, the
   equivalence proof of the finished netlist and the four-state reset
   simulation, ending with a passed/failed count. On a fresh clone of
-  commit cafb463 (rtl-18's flow), with an empty HOME, it passed 9 of 9
-  steps in 32 minutes, and its finish stage rebuilt rtl-18's final DEF byte
-  for byte. It was not run again on a fresh clone of the release commit;
-  its flow steps were run in place there (`make finish`, `make
-  check-route`, `make equivalence`, all passing).
+  commit 9a7ab9e (the release's flow), with an empty HOME, it passed 9 of 9
+  steps in 33 minutes, and its finish stage rebuilt rtl-19's final DEF byte
+  for byte (same md5).
 - `make bench` runs the twelve bench runs locally; `make place`, `make
   route`, `make eco`, `make finish` run the flow; `make views` writes the
   hand-off views; `make model` runs the protocol models (needs Rumur).
