@@ -145,9 +145,65 @@ Records reach the stream sequencer in packet order, and parked chunks leave one
 descriptor at a time, so a descriptor can wait behind an older packet for
 reasons that the commit limit does not cover. A late descriptor that comes
 within two cycles of a descriptor of a packet that is not timed, or that was
-itself held, is therefore counted as held and not judged. Each run prints how many
-packets were timed, late and held, and the worst timed value as ``FIGURE
-commit_latency_max_cycles`` when it timed any.
+itself held, is therefore held by the model and not judged against L + 8.
+
+Verdicts leave in packet order, so a hit behind context fills can commit
+after L + 8, and the Specification (Commit latency) bounds it by the verdict
+of the packet before. The verdict is not seen at the ports either. The bench
+(tb/rcp_tb_commit.svh) therefore keeps a bound on the verdict of every packet
+taken in, and judges every timed first pair by one of two rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Rule
+     - Applies when
+     - Limit
+   * - hit
+     - the verdict bound of the packet before does not come from a fill
+     - L + 8
+   * - behind misses
+     - the verdict bound of the packet before comes from a fill, directly or
+       through the packets between
+     - L + 7 + k, k at least 1
+
+The bound is built in packet order as follows:
+
+- A packet whose association is looked up and is not a known hit (above)
+  counts as a miss with a fill of its own. If a fill of its association
+  started in the last 32 cycles, it waits for that fill instead.
+- A fill starts at the packet's first beat, but no earlier than two cycles
+  after the fill before, because each fill holds the single-port context and
+  bitmap SRAMs for two cycles.
+- A filled packet's verdict is bounded at six cycles after its fill starts,
+  any other packet's at L + 6, and every verdict at one cycle after the bound
+  of the packet before.
+
+A first pair may commit three cycles after the verdict bound B of the packet
+before, so k = B - L - 4. A hit directly behind k misses back to back in a
+flood of one-beat packets gets exactly the k of the Specification, and the
+hits behind it keep that k until the input pauses. A hit directly behind one
+miss has k = 1, which is the limit of L + 8 again.
+Every packet that the bench cannot show to be a hit counts as a miss, which
+can only widen the limit. The constants come from the Specification's figure
+for a flood, not from the RTL.
+
+A first pair with a miss ahead is judged by the second rule whether or not
+the model held its descriptor, and its error reads ``over L+N behind k
+misses``. Where the model did not hold it, the model's limit of L + 8 applies
+as well. A held first pair with no miss ahead waited behind older
+descriptors, which hide its commit, so it stays unjudged and is counted. Each
+run prints the model's line with the packets timed, late and held, and the
+worst timed value as ``FIGURE commit_latency_max_cycles`` when it timed any,
+and three ``commit rules`` lines with the first pairs judged by each rule,
+their worst margin, and those held and not judged.
+
+The ``miss_runs`` case, at the end of the ``misses`` run or alone with
+``+test=miss_runs``, sets two hot and nine cold associations. Among one-beat
+packets of the hot ones, eight ahead and twelve behind, it sends two, three
+and four cold packets back to back, with a pause of 40 cycles after each
+group, and requires the fill counter to grow by at least nine.
 
 Checks
 ------
@@ -208,7 +264,8 @@ Checks
        that was due when the request was taken in leaves south before the
        reply, and a read of ``sack`` counts it (below)
    * - commit latency
-     - the first pair of a timed packet commits by L + 8 (Commit latency)
+     - the first pair of a timed packet commits by L + 8, or by L + 7 + k
+       behind k misses (Commit latency)
    * - SRAM use
      - no macro port operates in the cycle before or after a change of its
        ``BIST_EN`` (SRAM models)
@@ -778,63 +835,119 @@ The figures of those runs:
      - ``review``
      - 29 cycles
 
-The commit latency of each run (Commit latency):
+The commit latency of each run (Commit latency), from the ``commit rules``
+lines of ``make bench`` on the frozen RTL with the bench described in that
+section. A margin is the limit less the commit, in cycles. That pass of
+``make bench`` took 48.3 s for all runs, and a second pass 47.0 s, against the
+budget of 40 s, on a shared machine under load, where the bench before this
+check took 44.6 s. The ``misses`` run grew by 767 cycles, about 0.4 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Timed
-     - Worst, cycles after L
-     - Late but held
+     - By L + 8
+     - Worst margin
+     - Behind misses
+     - Worst margin
+     - Held, not judged
    * - ``workload``
+     - 0
+     - none
      - 0
      - none
      - 61
    * - ``mbist``
      - 2
-     - 6
+     - 2
+     - 0
+     - none
      - 0
    * - ``resets``
-     - 2
-     - 8
-     - 6
+     - 3
+     - 0
+     - 0
+     - none
+     - 5
    * - ``checks``
      - 2
-     - 5
+     - 3
+     - 0
+     - none
      - 1
    * - ``misses``
-     - 202
-     - 7
-     - 30
+     - 36
+     - 3
+     - 256 (220 with k = 1, 36 with k of 2 to 4)
+     - 0 (1 for k of 2 to 4)
+     - 0
    * - ``backpressure``
      - 6
-     - 5
+     - 3
+     - 0
+     - none
      - 12
    * - ``reorder``
      - 10
-     - 6
+     - 3
+     - 0
+     - none
      - 2
    * - ``review``
      - 413
-     - 5
+     - 3
+     - 0
+     - none
      - 9
    * - ``sack``
      - 85
-     - 5
+     - 1
+     - 0
+     - none
      - 9
    * - ``config``
-     - 65,525
-     - 7
+     - 65,523
+     - 1
+     - 0
+     - none
      - 0
    * - ``random``, seed 1
      - 0
      - none
      - 0
+     - none
+     - 0
    * - ``random``, seed 2
      - 8
-     - 8
-     - 4
+     - 0
+     - 0
+     - none
+     - 3
+
+Only the ``misses`` run times hits behind misses. The 220 hits of
+``fill_flood`` behind one miss commit at L + 8, the limit. In ``miss_runs``
+the hits behind two, three and four misses commit at L + 8, L + 9 and L + 10,
+one cycle inside L + 7 + k, so this RTL gives L + 6 + k where the
+Specification allows L + 7 + k. The other runs make misses too, but no timed
+hit lies behind one. Their held first pairs (61 in ``workload``, where each
+follows a 73-chunk packet) have no miss ahead and stay unjudged.
+
+The check was tried on a copy of the RTL under build/, never committed, in
+which a register stage delays the fill answer (``fill_done`` and its fields)
+into the verdict unit, so that a filled packet's verdict and the verdicts
+queued behind it leave one cycle late. Built with the bench's Verilator
+command on a file list that names the copy, and run with
+``build/mutant/obj/rcp_tb +test=misses +period_ns=8.0``, it fails the
+``misses`` run with 220 errors, the first being::
+
+  packet 584 (assoc 170 messages, assoc 170, last beat at cycle 10140): first
+  pair committed at L+9 (descriptor at cycle 10160), over L+8 behind 1 misses
+
+The model's own check passes that copy, since it holds all 241 late
+descriptors, so the old bench would not have caught it. The other eleven runs
+pass on the copy. The hits behind two to four misses reach L + 7 + k
+exactly, which the rule allows, so on this RTL a verdict one cycle late is
+seen only behind a single miss. On the real RTL every run passes.
 
 Known misses
 ------------
@@ -888,10 +1001,10 @@ after the descriptor of the cold packet ahead of it and the others follow
 one a cycle. The cold packet's records reach the sequencer only after its
 fill, and the hot packets' records follow them in packet order, so this is
 a delay that the Interface specification allows. The commit-latency check
-therefore counts the 30 packets as held. A version of the check that judged
-them failed the ``misses`` run with L + 11 at cycle 10,520. The late commits
-stay unseen at the ports, and the run will pass before and after the
-tracker is fixed.
+of that bench counted the 30 packets as held, and a version that judged them
+failed the ``misses`` run with L + 11 at cycle 10,520. The tracker has since
+been changed (``runs/fill_latency.rst``), and such packets are now judged by
+the rule behind misses (Commit latency).
 
 The earlier misses (a 48-cycle
 input stall in ``reorder`` and an unordered first fragment held beside an
@@ -921,7 +1034,14 @@ Limits
 - Commit is timed only for packets of one or two chunks that were
   deliverable on arrival, with every output ready, and the 11-cycle delay
   from commit to descriptor is a figure of this RTL (Commit latency). The
-  ``workload`` and seed 1 ``random`` runs time none.
+  ``workload`` and seed 1 ``random`` runs time none. A first pair whose
+  descriptor waits behind older descriptors with no miss ahead is not
+  judged, since the wait hides its commit.
+- The verdict bound behind misses assumes that fills follow each other
+  every two cycles. A SACK snapshot that delays a fill is not modelled, and
+  a lookup that the bench cannot show to be a hit is taken as a miss, which
+  widens the limit. On this RTL one cycle of delay behind two or more misses
+  stays inside L + 7 + k and is not seen.
 - A request that meets a SACK is judged only where the south link has been
   ready (SACK timing), and a lone packet's delayed-ACK time is taken to run
   from its first delivery. A request that comes less than the delayed-ACK time

@@ -308,6 +308,7 @@ module rcp_tb;
       if (!south_tready)
         model.last_south_stall = cycle;
       model.end_of_cycle();
+      commit_judge();
     end
     if (model.shown >= model.error_limit && !finished)
       finish();
@@ -380,15 +381,20 @@ module rcp_tb;
     if (drive_beat == 0)
       drive_packet.first_cycle = cycle;
     if (west_tlast) begin
+      int misses;
+      int allowed;
       drive_packet.last_cycle = cycle;
       west_accepted_packets++;
+      commit_taken(drive_packet, misses, allowed);
       model.accept(drive_packet, cycle);
+      commit_accepted(drive_packet, misses, allowed);
     end
   endfunction
 
   function automatic void finish();
     finished = 1'b1;
     model.summary(test);
+    commit_summary();
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
@@ -397,6 +403,7 @@ module rcp_tb;
     $finish;
   endfunction
 
+  `include "rcp_tb_commit.svh"
   `include "rcp_tb_tasks.svh"
   `include "rcp_tb_directed.svh"
   `include "rcp_tb_random.svh"

@@ -626,6 +626,7 @@
     // fill_flood: context fills among one-beat packets of hot associations
     start(cycle + 9000);
     fill_flood_case();
+    miss_runs_case();
     end_test();
   endtask
 

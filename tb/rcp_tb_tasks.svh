@@ -319,6 +319,7 @@
       "tags": test_tags();
       "backlog": test_backlog();
       "fill_flood": test_fill_flood();
+      "miss_runs": test_miss_runs();
       "tag_pool_after_open": test_tag_pool_after_open();
       "sack_before_request": test_sack_before_request();
       "verdict_hold": test_verdict_hold();
