@@ -359,14 +359,19 @@ counters.
        reset at each cycle of a three-beat packet and just after it;
        ``crc_after_reset``: a core reset one and two beats into a packet,
        then a good packet of several beats, which must pass, and a copy with
-       a bad CRC, which must fail; a transmit reset at three phases of the
-       pass-through
-     - finding 5; the reset rules; the CRC state after a reset
+       a bad CRC, which must fail; ``request_at_release``: a counter read
+       offered at the input through a core reset and the rebuild after it,
+       which must be taken and answered; a transmit reset at three phases of
+       the pass-through
+     - finding 5; the reset rules; the CRC state after a reset; an access in
+       the first cycle after a reset
    * - ``checks``
      - CRC and verification-tag failures with the INIT, ABORT and SHUTDOWN
        COMPLETE rules; invalid associations; the order of drop reasons;
-       packets of 12 and 15 bytes, chunk Length 3, Length and header past the
-       end, DATA Length 16; 1,480 bytes of 16-byte DATA chunks with good and
+       packets of 12 and 15 bytes, chunk Length 3, also behind 0 to 12 chunks
+       of 4 bytes so that the bad header lies at every word of a beat and at
+       each place that the splitter takes in one cycle, Length and header past
+       the end, DATA Length 16; 1,480 bytes of 16-byte DATA chunks with good and
        bad CRC; 1,500 and 1,481 bytes, with no stall; exactly 1,480 bytes
        passing; a 2,100-byte packet of more than 63 beats; a chunk Length of
        65,535; duplicate, beyond, the same TSN twice in a packet, an invalid
@@ -401,10 +406,16 @@ counters.
        left the context file send one each, one after every twelve, and 160
        hot packets follow (``fill_flood``). At least six fills are counted,
        and the input rate is measured over the hot packets from the 33rd
-       after the last fill.
+       after the last fill. Before the reset, ``refill_no_gap``: with the
+       delayed-ACK time at 400 cycles, an association with nothing received
+       above its point sends a lone packet, is pushed out of the context file
+       by 16 others and comes back for a packet without DATA before the SACK
+       of its lone packet is built, and then sends another lone packet. Both
+       SACKs must wait at least half the delayed-ACK time. In the two rounds
+       the TSN after the point sits at window positions 250 and 71.
      - 65 open messages at the point (second reading); fills and evictions
        keep windows and open messages; fills during a flood of one-beat
-       packets
+       packets; the gap flag of a refilled window
    * - ``backpressure``
      - Four associations, 160 packets of 1 to 12 chunks with losses, unordered
        chunks and control chunks, east ready 60%, descriptors 50%, south 40%;
@@ -436,8 +447,11 @@ counters.
        by ``tag_pool_full_store`` (``tag_pool_after_open``), and
        ``tag_pool_full_store`` three more times, after 4, 11 and 18 packets
        of another association that park behind a lost chunk and are then
-       released (``tag_pool_states``)
-     - findings 3, 4 and 7; second gap, 65 open messages above the point
+       released (``tag_pool_states``); last, after another core reset, which
+       starts the tags at 0, ``packet_rows``: one association loses SSN 0 of
+       its stream and parks SSN 1 to 62 in a packet each, 8 cycles apart, so
+       that packet row p holds tag p, and the lost chunk then releases all 62
+     - findings 3, 4 and 7; every packet row's tag; second gap, 65 open messages above the point
        (second reading); a fragment that reads its message in the cycle
        after the message was opened; the first-zero search of the second
        commit unit
@@ -515,10 +529,10 @@ document states it, with its expected descriptor order and last SACK.
      - ``config``
      - 65,537 frames pass one parked chunk, so the tags wrap
 
-Four cases run after a core reset at the end of their run, and each can be
+Five cases run after a core reset at the end of their run, and each can be
 run alone with the ``+test`` value in the table, as can
-``sack_before_request``, which follows ``tag_reuse``, and the last cases of
-the ``checks`` and ``sack`` runs. ``+test=tag_pool_after_open`` runs
+``sack_before_request``, which follows ``tag_reuse``, the last cases of
+the ``checks`` and ``sack`` runs, and ``refill_no_gap``. ``+test=tag_pool_after_open`` runs
 ``tag_pool_states`` as well. ``tag_reuse`` takes
 about 67,000 of the ``config`` run's cycles and the BIST of
 ``sack_before_request`` about 26,000.
@@ -550,6 +564,12 @@ about 67,000 of the ``config`` run's cycles and the BIST of
    * - ``sack_meets_due``
      - ``sack``
      - ``+test=sack_meets_due``
+   * - ``packet_rows``
+     - ``reorder``
+     - ``+test=packet_rows``
+   * - ``refill_no_gap``
+     - ``misses``
+     - ``+test=refill_no_gap``
 
 Measured figures
 ----------------
@@ -620,106 +640,220 @@ reorder_1     3        coupling     pass             fail
 Mutant survivors
 ----------------
 
-The sign-off mutant check left six survivors. Each has a case or a check of
-its own, and each was tried on a copy of the RTL with the mutant written in
-by hand and switched on by a plusarg, built as the bench is. Without the
-plusargs that copy passes the runs below.
+The sign-off mutant check was run on the RTL and bench of this commit's parent,
+with the default draw and with seed 2, each with four cores:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 14 46 20 20
 
-   * - Survivor
-     - Answer
-     - Mutant tried
-     - Result
-   * - CRC state without reset (``u_front.u_crc``)
-     - ``crc_after_reset`` (``resets``)
-     - reset of ``state`` removed
-     - passes. The first beat of every packet loads the state, so no output
-       depends on its reset value.
-   * - BIST wait count (``rcp_mbist``)
-     - datasheet rule of the SRAM models (``mbist``)
-     - OPEN ends at count 2
-     - fails: ``u_hold_0`` port A operates within a cycle of a change of its
-       BIST enable
-   * -
-     -
-     - DRAIN ends at count 2, CLOSE at count 3, or the BIST enable rises at
-       count 1
-     - passes. These keep an idle cycle on either side of the change.
-   * - March element order (``rcp_mbist_march``)
-     - second BIST with coupling pairs (``mbist``)
-     - the descending elements run upwards
-     - fails: the reply flags 801020h instead of 981024h, so the three
-       coupling pairs go unfound
-   * - bitmap SRAM access enable stuck on
-     - datasheet rule of the SRAM models (``mbist``)
-     - enable of ``u_bitmap_0`` stuck at 1
-     - fails: ``u_bitmap_0`` port A operates within a cycle of a change of
-       its BIST enable
-   * - SACK unit's idle flag during a build (``rcp_sack``)
-     - ``sack_meets_due`` (``sack``)
-     - idle without the builder's busy flag, without the queue's lock, or
-       without the due flags; busy low in GAPS
-     - fails: the reply to the counter read comes before the second
-       association's SACK. The ``sack`` run's earlier cases and
-       ``sack_before_request`` catch these as well.
-   * -
-     -
-     - busy low in SNAPSHOT
-     - passes. The association's due flag is still set in that state.
-   * - ``u_front.u_verdict.held`` stuck at 0
-     - ``verdict_hold`` (``checks``)
-     - ``held`` ignored in the front end's empty flag
-     - passes. A packet in the verdict register is still in the packet
-       table, whose own empty flag holds the request.
-   * -
-     -
-     - ``held`` ignored where the next verdict is loaded
-     - passes. The mutant needs the verdict register to wait while the next
-       verdict is ready, and no run made it wait. The record queue's room
-       check appears to stop the input before that.
+   * - Draw
+     - Command
+     - All modules
+     - Control logic
+   * - default
+     - ``signoff run signoff/rcp.toml --only mutants -j 4 --out
+       build/signoff/mutants_default``
+     - 26 of 30 (86.667 %, bar 85 %), 1 set aside
+     - 19 of 20 (95 %, bar 70 %)
+   * - seed 2
+     - ``signoff run signoff/rcp.toml --only mutants -j 4 --seed 2 --out
+       build/signoff/mutants_seed2``
+     - 22 of 30 (73.333 %), 1 set aside
+     - 12 of 20 (60 %), 1 proved equivalent
 
-The checks added for the SRAMs and for commit latency fail as intended on
-such a copy. A verdict held four cycles before it leaves (commit at about
-L + 9) fails the ``misses`` and ``review`` runs with ``first pair committed
-at L+9``. The BIST wait and the stuck enable above fail on the datasheet
-rule, and the March order on the fault BIST. The mutants were tried with
-``+test`` values that run one case alone (``verdict_hold`` and
-``sack_meets_due``, as well as those in Runs).
+The check writes the mutated design as one netlist (mutants/mutated.v), in
+which the plusarg ``+signoff_mutant=N`` switches on mutant N. Each survivor
+was tried by building the bench with the new cases against that netlist, in
+a folder under build/, so that the mutant is exactly the one that sign-off
+drew. With no mutant switched on, the runs that hold the new cases pass in
+that build, and every run passes in ``make bench`` on the RTL.
 
-The whole sign-off runs of rtl-18 and rtl-19 (``runs/signoff_rtl18.rst``,
-``runs/signoff_rtl19.rst``) each caught 26 of the 30 mutants drawn over all
-modules and 19 of the 20 in control logic, against bars of 26 and 14. Their
-survivors, the same five, were:
+With the new cases these runs catch 28 of the 30 mutants of the default draw
+and 19 of 20 in control logic, and 24 of 30 and 12 of 20 of the seed-2 draw,
+so the seed-2 draw still misses both bars. These figures come from the runs on
+the mutated netlists, not from a new run of the sign-off check.
+
+Default draw:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 8 32 22 38
 
    * - Number
      - Mutant
-     - State
+     - Answer
+     - Result with the mutant
    * - 4
-     - ``high_equal & low_at_least`` inverted in the cumulative point's
-       thermometer compare (``rcp_tracker_thermometer``)
-     - no case yet; the compare decides only when the high parts are equal
+     - ``high_equal[h] & low_at_least[l]`` inverted for bit 71 of
+       ``u_tracker.u_control.u_store_flags.u_point.at_least``, which gives
+       the gap flag of a window that a fill reads from the store
+     - ``refill_no_gap`` (``misses``)
+     - fails at cycle 6,690: ``SACK for assoc 141 27 cycles after its only
+       DATA packet, less than half the delayed-ACK time 400``. The false gap
+       flag is taken over by the snapshot of the SACK build, and the next lone
+       packet then closes a gap that was never there.
    * - 5
      - ``u_front.u_crc.state`` never reset
-     - answered by ``crc_after_reset`` above, which passes, since the first
-       beat of every packet loads the state
+     - open, argued (CRC state reset, below)
+     - no run fails
    * - 12
-     - the BIST's ``wait_count == 0`` stuck at 0 (``rcp_mbist``)
-     - no case yet beyond the datasheet rule of the SRAM models
+     - ``wait_count == 2'd0`` stuck at 0 in ``u_memories.u_mbist.block``
+     - open
+     - no run fails. The wrappers unblock the functional ports in the first
+       cycle after ``BIST_EN`` falls instead of the second. Every unit is idle
+       during a BIST, because the request waits for them and ``west_tready``
+       stays low, so no functional port operates there. This is argued, not
+       proved.
    * - 15
-     - bit 5 of one packet row's tag stuck at 0
-       (``u_sequencer.u_packets.g_row[60]``)
-     - no case yet; it needs a parked packet in row 60 with that tag bit set
+     - bit 5 of ``u_sequencer.u_packets.g_row[60].tag_q`` stuck at 0
+     - ``packet_rows`` (``reorder``)
+     - fails at cycle 29,052: ``descriptor 000700018d000000 of cycle 29052
+       names tag 28, which is not live, and every frame has started``
    * - 106
-     - the first-run select of the record queue stuck at 0 for one index
-       (``rcp_front_end_record_queue``)
-     - no case yet
+     - write of ``first_run[1]`` in the record queue stuck at 0, so that a
+       first pair queued behind another keeps a stale run
+     - open
+     - no run fails. The case of Known misses catches it (at cycle 1,721 when
+       run alone: ``assoc 101 TSN 6009 (stream 0 SSN 1 BE, packet 38 chunk 0)
+       not delivered after traffic stopped``, and the ``review`` run hangs
+       until its watchdog), but it also breaks the tracker's assertion that
+       a first record is taken within four cycles of its verdict. With only
+       two snapshots in a flood the mutant is not caught.
+
+Seed-2 draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 22 38
+
+   * - Number
+     - Mutant
+     - Answer
+     - Result with the mutant
+   * - 6
+     - bit 5 of ``chunk_length[4]`` stuck at 1 in ``chunk_length[w] < 4``
+       (``u_front.u_splitter.bad``)
+     - Length 3 behind 0 to 12 chunks of 4 bytes (``checks``)
+     - fails at cycle 706: ``south frame of 4 bytes, type 4, assoc 5, with
+       no control chunk due``
+   * - 9
+     - ``u_sequencer_reset.stage[0]`` stuck at 1
+     - open
+     - no run fails. The stream sequencer leaves reset one cycle early, which
+       can only move the first rise of ``west_tready`` after a reset by a
+       cycle, and the Interface specification allows any time within 600
+       cycles.
+   * - 11
+     - ``state[0]`` inverted in ``state == CLOSE`` of ``u_mbist.block``
+     - open
+     - no run fails; the same effect as mutant 12 of the default draw
+   * - 15
+     - ``accept`` stuck at 1 as the condition of ``if (accept)`` in the
+       logic of ``u_front.u_ingress.config_wait_next``
+     - ``request_at_release`` (``resets``)
+     - fails at cycle 2,811: ``west_tready did not rise within 600 cycles of
+       the core reset's release``. A request offered during the rebuild is
+       taken as received, and the input never opens again.
+   * - 17
+     - ``u_front.u_queue.verdict_room`` stuck at 1
+     - open
+     - no run fails. The queue of first pairs fills only when a first pair
+       waits longer than the tracker's assertion allows. The case of Known
+       misses catches it in the ``review`` run at cycle 6,089 (``assoc 101
+       TSN 6016 (stream 0 SSN 3 BE, packet 571 chunk 0) not delivered after
+       traffic stopped``).
+   * - 18
+     - ``u_sequencer.u_slots.g_slot[293].valid_q`` stuck at 0
+     - open
+     - no run fails. It needs a message of association 293 open at its
+       point, and the runs open such messages only in associations 7k.
+   * - 19
+     - ``descending`` inverted in the March address (``u_mbist.u_march``)
+     - open
+     - no run fails. March C- then runs with every element in the opposite
+       direction, which finds the same stuck-at and coupling faults, so the
+       fail flags do not change for any fault that the SRAM models inject.
+       Only the order of words at the macro pins changes.
+   * - 30
+     - bit 0 of ``start_last_byte`` stuck at 0 in the egress control
+       extractor
+     - open
+     - no run fails. A packet of even length whose last chunk is a control
+       chunk without padding is the likely case, and none is sent.
+   * - 90
+     - ``quiet_rest`` stuck at 0 in the SACK builder
+     - open
+     - no run fails. The gap scan then goes on to the end of the window,
+       which delays a SACK by at most 16 cycles, inside its 200-cycle bound.
+   * - 94
+     - ``snap_slot`` loaded in every state
+     - open
+     - no run fails; not analysed
+   * - 95, 109
+     - two nodes of the first-zero trees of the commit units
+       (``u_single`` level 2 pair 52, ``u_pair`` level 2 pair 54)
+     - open
+     - no run fails. Each needs a cumulative-point advance whose first zero
+       lies in one group of window positions, in that unit.
+   * - 98, 108
+     - ``free_hit`` of stream row 28 stuck at 0, and the key gate of row 35
+       stuck in ``chain_valid_next``
+     - open
+     - no run fails. A row that is never freed only lowers the point at
+       which chunks are refused, which the bench does not predict.
+   * - 99
+     - ``bad[place_1]`` stuck at 0 in ``u_front.u_splitter.more``
+     - open
+     - no run fails. The splitter then walks one place past a bad second
+       header in the same beat, which costs a cycle of input but still drops
+       the packet as malformed.
+   * - 100
+     - ``tick`` stuck at 1 in the delayed-ACK ageing of association 162
+     - open
+     - no run fails. A lone packet of association 162 would get its SACK
+       early, and no run sends one.
+
+CRC state reset
+~~~~~~~~~~~~~~~
+
+Survivor 5 removes the reset of the CRC state, which the first beat of every
+packet loads. The equivalence checker was given the reference of the RTL and
+the synthesized netlist of a copy without that reset, with the job of
+``make equivalence``, once as it stands and once with both resets named. Both
+runs used their whole wall budget of 600 s and ended with no answer, because
+the checker found no relation between the registers of the two designs
+(tools/mutant_equivalence.rst gives the jobs and what the checker printed).
+It cannot decide this sequential difference in the whole block.
+
+An SBY proof was then tried in its place, on the smallest part that holds
+the argument: the RTL's ingress register feeding the RTL's CRC unit and a
+copy without the reset, with a splitter that may take or hold each beat and
+west packets as the Interface specification gives them. It was to show that
+``check_valid``, ``check_packet``, and ``check_ok`` while ``check_valid`` is
+high, agree after the first reset. The verdict reads ``check_ok`` only with
+``check_valid`` (``check_now``), so that would cover every output. The base
+case passed to depth 3. Induction without lemmas did not finish in 30
+minutes, abc pdr was stopped after two minutes on the ``check_ok`` output,
+and with lemmas on the two states and the ingress registers the induction
+failed at depth 3, on the lemma that a later beat in the spare register has
+an earlier beat of its packet in the main register, and did not finish at
+depth 8 within 15 minutes. The proof is therefore not done and no script for
+it is kept. Survivor 5 stays argued: the first beat of every packet loads the
+state (``beat_first``), and the ingress marks the first beat after a reset as
+a first beat, because ``in_packet`` is reset.
+
+Verdict register
+~~~~~~~~~~~~~~~~
+
+Two mutants of ``u_front.u_verdict.held`` that an earlier draw left, written
+by hand, were not tried again here: ``held`` ignored in the front end's empty
+flag, which the packet table's own empty flag covers, and ``held`` ignored
+where the next verdict is loaded. The second needs the verdict register to
+wait while the next verdict is ready. It waits only while the record queue
+lacks room or no tag is free, and a tag is missing only for one cycle when
+the allocator meets a tag that a parked packet holds, after the tags wrap
+(``tag_reuse``). Both stay open.
 
 Running the bench
 -----------------
@@ -741,12 +875,14 @@ build/bench/logs.
 Results
 -------
 
-The table gives the Verilator runs on the RTL of commit ed2a131, with ``clk``
-at 8.0 ns. The times are wall-clock seconds on a shared machine and vary by
-about a fifth from one pass to the next. The runs took 13.0 s together
-(``make bench``), against the budget of 40 s. Each BIST takes about 26,000
-cycles, and the ``mbist`` run has two of them. Its second BIST flagged
-981024h, the six macros with faults.
+The table gives the Verilator runs with the cases above, on the RTL of commit
+9195c9f, with ``clk`` at 8.0 ns. The times are wall-clock seconds on a shared
+machine, whose load from other work changes them by a factor of two or more.
+The runs took 38.5 s together (``make bench``, load average 4.4), against
+the budget of 40 s. The same runs without the new cases took 47.8 s at a
+load average of about 9, and 13.0 s on an idle machine at commit ed2a131.
+Each BIST takes about 26,000 cycles, and the ``mbist`` run has two of them.
+Its second BIST flagged 981024h, the six macros with faults.
 
 .. list-table::
    :header-rows: 1
@@ -758,52 +894,52 @@ cycles, and the ``mbist`` run has two of them. Its second BIST flagged
      - Seconds
    * - ``workload``
      - pass
-     - 3,215
-     - 0.3
+     - 3,192
+     - 0.8
    * - ``mbist``
      - pass
-     - 55,669
-     - 2.2
+     - 55,618
+     - 7.2
    * - ``resets``
      - pass
-     - 6,842
-     - 0.6
+     - 7,369
+     - 1.5
    * - ``checks``
      - pass
-     - 2,549
-     - 0.2
+     - 2,602
+     - 0.3
    * - ``misses``
      - pass
-     - 11,934
-     - 0.7
+     - 13,132
+     - 1.7
    * - ``backpressure``
      - pass
-     - 6,405
-     - 0.4
+     - 6,408
+     - 0.9
    * - ``reorder``
-     - fails at cycles 17,702 (``tag_pool_after_open``), 23,296 and 26,115 (``tag_pool_states``)
-     - 28,239
-     - 1.8
+     - pass
+     - 29,446
+     - 4.5
    * - ``review``
      - pass
-     - 5,431
-     - 0.3
+     - 5,416
+     - 0.8
    * - ``sack``
      - pass
-     - 11,160
-     - 0.7
+     - 11,094
+     - 1.4
    * - ``config``
      - pass
-     - 96,888
-     - 5.0
+     - 96,866
+     - 16.5
    * - ``random``, seed 1
      - pass
      - 4,460
-     - 0.3
+     - 1.5
    * - ``random``, seed 2
      - pass
-     - 4,422
-     - 0.4
+     - 4,430
+     - 0.9
 
 The figures of those runs:
 
@@ -830,7 +966,7 @@ The figures of those runs:
      - 256.00
    * - ``input_bits_per_cycle_fills`` (not judged)
      - ``misses``
-     - 224.00
+     - 256.00
    * - ``first_pair_sack_latency``
      - ``review``
      - 29 cycles
@@ -952,8 +1088,10 @@ seen only behind a single miss. On the real RTL every run passes.
 Known misses
 ------------
 
-The ``reorder`` run fails on this RTL in ``tag_pool_after_open`` and in two
-of the three ``tag_pool_states`` cases, and the other eleven runs pass. The
+On the RTL of commit ed2a131 the ``reorder`` run failed in
+``tag_pool_after_open`` and in two of the three ``tag_pool_states`` cases,
+and the other eleven runs passed. On commit 9195c9f it passed in every build
+of the mutant work (Results), so what follows was last seen at ed2a131. The
 first case runs the open-messages case and then ``tag_pool_full_store``
 after a core reset. Five hot associations then send one-beat packets back to
 back, each a chunk that parks above the lost TSN 101 or is refused, and
@@ -1005,6 +1143,23 @@ of that bench counted the 30 packets as held, and a version that judged them
 failed the ``misses`` run with L + 11 at cycle 10,520. The tracker has since
 been changed (``runs/fill_latency.rst``), and such packets are now judged by
 the rule behind misses (Commit latency).
+
+A case written for two mutant survivors of the record queue (Mutant
+survivors) sent, three times, a maximum packet of minimum chunks of one
+association, lone packets of four others whose SACKs were due after 16
+cycles, and 40 one-beat packets of a fifth with a packet of a cold
+association after every seven, so that fills and SACK snapshots held the
+lanes while the remaining records drained. The tracker's own assertion that
+a passed packet's first record is taken within four cycles of its verdict
+(rcp_tracker.sv, line 370) then failed at cycle 5,673 of the ``review`` run.
+The lanes stop as a whole whenever lane 1 holds a record of another slot in
+a snapshot, eviction or fill read cycle. In a flood of one-beat packets a
+verdict comes every cycle, so the queue of waiting first pairs does not drain
+and each stop adds a cycle to every later first pair. The ports showed no
+late commit, because the packets behind a miss are not timed, and the bench
+build of the sign-off check, which has no assertions, passed the case. With
+two snapshots and no fills in each flood the assertion held, but neither
+mutant was caught, so the case is not part of the bench.
 
 The earlier misses (a 48-cycle
 input stall in ``reorder`` and an unordered first fragment held beside an

@@ -275,6 +275,19 @@
     read_counter(CNT_RECEIVED);
     read_counter(CNT_INVALID_ASSOCIATION);
 
+    // request_at_release: a counter read waits at the input through a core reset and through the
+    // rebuild after it, and is taken when west_tready first rises
+    begin
+      int replies = model.stat_replies;
+      longint from = cycle;
+      core_reset(4, rcp_packet::request(OP_READ_COUNTER, next_id(), 16'(CNT_RECEIVED)));
+      wait_ready();
+      while (model.stat_replies == replies && cycle - from < 1000)
+        @(negedge clk);
+      if (model.stat_replies == replies)
+        model.error("request_at_release: no reply to the counter read offered during the rebuild");
+    end
+
     // a core reset in each cycle of a three-beat packet and just after it
     for (int offset = 0; offset < 4; offset++) begin
       foreach (peers[i])
@@ -431,6 +444,23 @@
     void'(body.pop_back());
     send(raw(a.assoc, body, 1, "15 bytes"));
     send(raw(a.assoc, chunk_bytes(TYPE_HEARTBEAT, 0, 3, 4), 1, "Length 3"));
+
+    // Length 3 behind 0 to 12 chunks of 4 bytes, so that the bad header lies at every word of a
+    // beat and at each of the places that the splitter takes in one cycle
+    for (int k = 0; k <= 12; k++) begin
+      bytes_t pad = chunk_bytes(TYPE_HEARTBEAT, 0, 4, 4);
+      bytes_t short_chunk = chunk_bytes(TYPE_HEARTBEAT, 0, 3, 4);
+      bytes_t tail = chunk_bytes(TYPE_HEARTBEAT, 0, 8, 8);
+      body.delete();
+      for (int i = 0; i < k; i++)
+        foreach (pad[n])
+          body.push_back(pad[n]);
+      foreach (short_chunk[n])
+        body.push_back(short_chunk[n]);
+      foreach (tail[n])
+        body.push_back(tail[n]);
+      send(raw(a.assoc, body, 1, $sformatf("Length 3 after %0d chunks", k)));
+    end
     send(raw(a.assoc, chunk_bytes(TYPE_HEARTBEAT, 0, 40, 20), 1, "Length past the end"));
     body = chunk_bytes(TYPE_HEARTBEAT, 0, 8, 8);
     body.push_back(8'h04);
@@ -621,12 +651,58 @@
     read_counter(CNT_FILL);
     if (model.read_value[CNT_FILL] < 4 * (total - 40))
       model.error($sformatf("only %0d context-file misses for %0d associations in turn", model.read_value[CNT_FILL], total));
+    refill_no_gap_case(peers);
     final_checks();
 
     // fill_flood: context fills among one-beat packets of hot associations
     start(cycle + 9000);
     fill_flood_case();
     miss_runs_case();
+    end_test();
+  endtask
+
+  // refill_no_gap: an association with nothing received above its point leaves the context file,
+  // comes back for a packet without DATA while the SACK of its lone packet waits, and then sends
+  // another lone packet. No gap opened or closed, so both SACKs wait for the delayed-ACK time.
+  // The two rounds put the point at offsets 250 and 71 of the window.
+  task automatic refill_no_gap_case(rcp_peer others[$]);
+    bit [31:0] points[2] = '{32'd65784, 32'd5189};
+    int delay = 400;
+    write_register(REG_DELAYED_ACK, delay);
+    foreach (points[round]) begin
+      rcp_peer x = new(9'(141 + round), 32'hF1E0_0001 + round, 32'hF1E1_0001 + round, points[round], 1000 + 4 * round, 4);
+      rcp_packet lone;
+      rcp_packet next;
+      string what = $sformatf("refill_no_gap round %0d", round);
+      set_context(x);
+      lone = messages(x, 1);
+      send(lone);
+      drain();
+      idle(16);
+
+      // sixteen other associations push it out of the context file
+      for (int k = 0; k < 16; k++)
+        send(with_controls(others[4 * k], TYPE_HEARTBEAT, 0, others[4 * k].local_tag));
+      send(with_controls(x, TYPE_HEARTBEAT, 0, x.local_tag));
+      expect_sack(x, lone, delay / 2, 1, x.next_tsn - 1, 0, {what, ", first packet"});
+      idle(50);
+      next = messages(x, 1);
+      send(next);
+      expect_sack(x, next, delay / 2, 1, x.next_tsn - 1, 0, {what, ", second packet"});
+    end
+    write_register(REG_DELAYED_ACK, DELAYED_ACK_RESET);
+  endtask
+
+  task automatic test_refill_no_gap();
+    rcp_peer others[$];
+    start(8000);
+    for (int k = 0; k < 64; k++) begin
+      rcp_peer peer = new(9'(7 * k), 32'hF111_0000 + k, 32'hF222_0000 + k, 32'd100, 16 * k, 4);
+      others.push_back(peer);
+      if (k % 4 == 0)
+        set_context(peer);
+    end
+    refill_no_gap_case(others);
     end_test();
   endtask
 
@@ -1183,6 +1259,40 @@
     // tag_pool_after_open, after a reset
     start(cycle + 16000);
     tag_pool_after_open();
+    final_checks();
+
+    // packet_rows, after a reset
+    start(cycle + 4000);
+    packet_rows_case();
+    end_test();
+  endtask
+
+  // packet_rows: right after a core reset, which starts the tags at 0, one association loses SSN 0
+  // of its stream and parks SSN 1 to 62 in a packet each, so that packet row p holds tag p. The lost
+  // chunk then releases all 62, each with a descriptor that names its row's tag.
+  task automatic packet_rows_case();
+    rcp_peer rows = new(9'd52, 32'h0F51_0001, 32'h0F51_0002, 32'd900, 500, 1);
+    rcp_chunk lost;
+    rcp_chunk parked[$];
+    int taken = 0;
+    set_context(rows);
+    lost = rows.message(0);
+    for (int i = 0; i < 62; i++)
+      parked.push_back(rows.message(0));
+    foreach (parked[i])
+      send(rows.one(parked[i], "parks"), i == 0 ? 0 : 8);
+    quiet(100);
+    foreach (parked[i])
+      taken += !model.missing(rows.assoc, parked[i].tsn) && !model.open_tsn(rows.assoc, parked[i].tsn);
+    $display("packet_rows: %0d of 62 parked chunks taken", taken);
+    send(rows.one(lost, "releases the parked chunks"));
+    quiet(200);
+    recover({rows});
+  endtask
+
+  task automatic test_packet_rows();
+    start(4000);
+    packet_rows_case();
     end_test();
   endtask
 

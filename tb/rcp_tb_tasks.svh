@@ -324,6 +324,8 @@
       "sack_before_request": test_sack_before_request();
       "verdict_hold": test_verdict_hold();
       "sack_meets_due": test_sack_meets_due();
+      "refill_no_gap": test_refill_no_gap();
+      "packet_rows": test_packet_rows();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
