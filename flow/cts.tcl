@@ -33,16 +33,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # early clock at the macros
-# A macro's read data leave little of the cycle. Where the paths into a
-# macro have slack to give, its clock pins are moved up the tree to a net
-# that the clock reaches 0.15 ns or more ahead of the macro's read
-# registers, but no more than the tree's skew limit, and that has room for
-# them under the fanout limit of 8. Macros and flops thus stay balanced
-# within that limit.
-set lead_min 0.15
-set lead_max $::env(CTS_MAX_SKEW)
+# A macro's read data leave little of the cycle, so its clock pins must be
+# reached no later than its earliest read register. The tree builder
+# balances them only to its skew bound: on run rtl-19 u_hold_6 was clocked
+# 0.13 ns after its earliest read register here, and 0.66 ns after it at
+# sign-off. A macro whose earliest read register leads it by less than
+# lead_min has its clock pins moved up the tree, to the first net that the
+# clock reaches lead_min or more ahead of that register and that has room
+# for them under the fanout limit of 8. The move is kept within what the
+# macro's input paths can give with the placement margin in hand.
+set lead_min 0.1
 set fanout_limit 8
 set moved {}
+set late {}
 proc clock_arrival {iterm} {
     get_property [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]] arrival_max_rise
 }
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && !is_clock"]
     set paths [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
-    if {![llength $paths] || [get_property [lindex $paths 0] slack] < 2 * $lead_max} continue
+    set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - $::env(PLACE_SETUP_MARGIN) : 0.0}]
     set clock_pins {}
     set registers {}
     foreach iterm [$inst getITerms] {
@@ -64,8 +67,10 @@ foreach inst [$block getInsts] {
             foreach load [inputs_of $net] { lappend registers [[$load getInst] findITerm CLK] }
         }
     }
-    set arrivals [lmap iterm $registers { clock_arrival $iterm }]
-    set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {![llength $registers]} continue
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $registers { clock_arrival $iterm }]]
+    set macro_arrival [tcl::mathfunc::max {*}[lmap iterm $clock_pins { clock_arrival $iterm }]]
+    if {$earliest - $macro_arrival >= $lead_min} continue
     set net [[lindex $clock_pins 0] getNet]
     set chosen ""
     while {$chosen eq ""} {
@@ -73,11 +78,15 @@ foreach inst [$block getInsts] {
         if {$driver eq ""} break
         set input [lindex [lmap iterm [[$driver getInst] getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
         set net [$input getNet]
-        set lead [expr {$register_arrival - [clock_arrival $input]}]
-        if {$lead > $lead_max} break
+        set arrival [clock_arrival $input]
+        if {$macro_arrival - $arrival > $room} break
+        set lead [expr {$earliest - $arrival}]
         if {$lead >= $lead_min && [llength [inputs_of $net]] + [llength $clock_pins] <= $fanout_limit} { set chosen $net }
     }
-    if {$chosen eq ""} continue
+    if {$chosen eq ""} {
+        lappend late [format "%s %.2f ns" [$inst getName] [expr {$earliest - $macro_arrival}]]
+        continue
+    }
     foreach iterm $clock_pins {
         $iterm disconnect
         $iterm connect $chosen
@@ -85,6 +94,7 @@ foreach inst [$block getInsts] {
     lappend moved [format "%s %.2f ns" [$inst getName] $lead]
 }
 puts "cts: [llength $moved] macros clocked early: [join $moved {, }]"
+puts "cts: [llength $late] macros left behind their earliest read register: [join $late {, }]"
 estimate_parasitics -placement
 
 # clock wires
@@ -133,7 +143,7 @@ puts "cts: $ruled clock nets above the last buffer stage get the double rule, $g
 
 # timing repair
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

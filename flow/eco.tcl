@@ -12,7 +12,13 @@ set_thread_count $::env(PNR_THREADS)
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 
 # routed timing
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The router's own extraction read the clock tree's arrivals so differently
+# from the open extractor, which sign-off agrees with, that the paths that
+# this stage repaired to +0.15 ns on trial margin-1 stood at -0.16 ns in
+# the closing stage. The repair here times on the open extractor's parasitics
+# of the routed layout, scaled to each corner.
+read_spef -corner slow $build/route_slow.spef
+read_spef -corner fast $build/route_fast.spef
 report_clock_slacks $build/eco_before_slack.rpt
 
 # supply stacks at the corridor's top rows (flow/supply_stacks.tcl), ahead
@@ -46,8 +52,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
@@ -83,7 +89,8 @@ write_db $build/eco.odb
 write_def $build/eco.def
 
 # reports
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# parasitics of the unchanged nets are the open extractor's, and the
+# repaired nets' are estimates from their global routes.
 report_clock_slacks $build/eco_slack.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/eco_hold.rpt

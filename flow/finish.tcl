@@ -37,6 +37,18 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_terminals $net]
 }
 
+# transmit bus margins
+# The transmit bus keeps the margins that it had on run rtl-19 (+1.44 ns
+# setup and +0.11 ns hold at sign-off). Its port buffers are now kept from
+# the hold repairs, which had turned 31 of them into delay cells, and the
+# earlier repairs take area back from its long wires where the slack is
+# large. For the closing repair its clock's uncertainties are raised by
+# the difference between TX_SETUP_MARGIN or TX_HOLD_MARGIN and this stage's
+# own margins, from the constraints' 0.20 ns setup and 0.05 ns hold, and
+# set back after it.
+set_clock_uncertainty -setup [expr {0.20 + $::env(TX_SETUP_MARGIN) - $::env(FINISH_SETUP_MARGIN)}] [get_clocks tx_clk]
+set_clock_uncertainty -hold [expr {0.05 + $::env(TX_HOLD_MARGIN) - $::env(FINISH_HOLD_MARGIN)}] [get_clocks tx_clk]
+
 # closing repair
 # the metal fill is taken off for the repair and drawn again after it.
 foreach fill [$block getFills] {
@@ -62,24 +74,47 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "finish: [llength $port_buffers] input ports buffered again: [join $port_buffers {, }]"
 
-# late clock for the last setup misses
-# Sizing cannot reach a register that reads an SRAM clocked well after it.
-# Such a register gets a buffer on its clock pin when every path that it
-# starts keeps 0.3 ns or more; the hold repair below sees the new clock.
+# read registers ahead of their macro
+# The tree stage clocks each macro ahead of its read registers, but routing
+# moves the arrivals by up to 0.2 ns, and on trial margin-2 six macros ended
+# behind an early read register. A read register that is clocked before its
+# macro port, or whose read misses the setup margin, gets a buffer on its
+# clock pin where every path that it starts keeps 0.3 ns or more. A second
+# round takes the registers that are still early. The hold repair below
+# sees the new clocks.
 set lead_skews {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    set cell [get_cells -of_objects $endpoint]
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {$clock_pin eq "" || $outputs eq ""} continue
-    set room [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
-    if {$room < 0.3} continue
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name lead_skew
-    lappend lead_skews [get_full_name $cell]
+foreach round {1 2} {
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        set name [get_full_name $macro]
+        foreach port {A B} {
+            set macro_clock [get_pins -quiet $name/${port}_CLK]
+            set data [get_pins -quiet $name/${port}_DOUT*]
+            if {$macro_clock eq "" || $data eq ""} continue
+            set macro_arrival [get_property $macro_clock arrival_max_rise]
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $data] -filter "direction == input"]
+            foreach register [get_cells -quiet -of_objects $loads] {
+                set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+                set read [get_pins -quiet [get_full_name $register]/D]
+                if {$clock_pin eq "" || $read eq ""} continue
+                if {[get_property $clock_pin arrival_max_rise] >= $macro_arrival
+                    && [get_property $read slack_max] >= $::env(FINISH_SETUP_MARGIN)} continue
+                set outputs [get_pins -quiet -of_objects $register -filter "direction == output"]
+                if {$outputs eq ""} continue
+                set room [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+                if {$room < 0.3} continue
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name lead_skew
+                lappend lead_skews [get_full_name $register]
+            }
+        }
+    }
 }
-puts "finish: [llength $lead_skews] registers clocked later: [join $lead_skews {, }]"
-repair_timing -hold -hold_margin $::env(FINISH_HOLD_MARGIN)
+puts "finish: [llength $lead_skews] read registers clocked later: [join $lead_skews {, }]"
+
+repair_timing -hold -hold_margin $::env(FINISH_HOLD_MARGIN) -setup_margin $::env(FINISH_SETUP_MARGIN)
+# an end that only a pin inside the setup margin can pad is mended last
+repair_timing -hold -hold_margin 0
+set_clock_uncertainty -setup 0.20 [get_clocks tx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
 detailed_placement
 check_placement -verbose
 

@@ -28,6 +28,34 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+# port buffers
+# Later hold repairs size cells down to add delay. On run rtl-19 that took
+# west_tvalid's buffer from buf_16 to buf_1 in front of 68 fF, on a port
+# whose other branches are setup-critical. Each port buffer is sized here
+# for the load that it drives, at most 15 fF a unit of drive, and kept from
+# the later repairs.
+set sized {}
+set kept 0
+foreach port [get_ports -filter "direction == input || direction == output"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] != 1} continue
+    set cell [get_cells -of_objects $pins]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> drive]} continue
+    set load [get_property [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] capacitance]
+    foreach size {1 2 4 8 16} {
+        if {$load <= 0.015 * $size} break
+    }
+    if {$size > $drive} {
+        replace_cell $cell sg13g2_buf_$size
+        lappend sized [format "%s buf_%d" [get_full_name $port] $size]
+    }
+    set_dont_touch $cell
+    incr kept
+}
+puts "place: $kept port buffers kept, [llength $sized] sized up: [join $sized {, }]"
 detailed_placement
 check_placement -verbose
 

@@ -62,8 +62,8 @@ puts "route: $overflow gcell edges over their adjusted capacity"
 # of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -25,6 +25,14 @@ PLACE_SETUP_MARGIN := 0.5
 CTS_MAX_SKEW := 0.3
 HOLD_MARGIN := 0.1
 
+# setup slack that hold repair keeps at the pins where it adds delay
+# On run rtl-19 the hold repair at global route put a 0.64 ns delay cell on
+# the D pin of u_front.u_ingress.beat_checksum[25], which a setup-critical
+# branch from west_tvalid shares with the short branches that needed it,
+# and that path ended at +0.002 ns at sign-off. Kept slack there moves the
+# delay onto the short branches.
+HOLD_SETUP_MARGIN := 0.3
+
 # clock pin slew
 # Sign-off holds every register clock pin to 150 ps at the typical corner,
 # which the flow does not time. The clock buffers' output transition is
@@ -49,16 +57,26 @@ STACK_BANDS := 2816:2847 1693:1724
 STACK_REACH := 175
 STACK_PITCH := 2.4
 
+# setup margin of the repair on global routes
+ROUTE_SETUP_MARGIN := 0.1
+
 # repair on the routed database
 # With extracted wires a margin of 0.1 ns put 6,660 hold buffers on the
 # first routed layout, whose worst hold slack was already +0.04 ns.
 ECO_HOLD_MARGIN := 0.05
+# The routed repairs aimed at zero on run rtl-19, and the closing repair at
+# 0.05 ns, which left the sequencer's decision paths at +0.05 ns and no
+# room for a later change. Both now keep the margin that sign-off is to show.
+ECO_SETUP_MARGIN := 0.15
 # percent of each slew and capacitance limit kept in hand
 ECO_ELECTRICAL_MARGIN := 10
 
 # closing repair on the open extractor's parasitics of the filled layout
-FINISH_SETUP_MARGIN := 0.05
+FINISH_SETUP_MARGIN := 0.15
 FINISH_HOLD_MARGIN := 0.05
+# margins of the transmit bus in the closing repair (see finish.tcl)
+TX_SETUP_MARGIN := 1.45
+TX_HOLD_MARGIN := 0.15
 
 # extraction rules of the sign-off corners
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -73,7 +91,7 @@ CORE_WIDTH ?= 4255.2
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS='$(RCP_MACROS)' \
 	TOP=$(RCP_TOP) BUILD_DIR=$(RCP_BUILD) SDC_FILE=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) \
 	PLACE_DENSITY=$(PLACE_DENSITY) PNR_THREADS=$(PNR_THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_SINK_SLEW=$(CTS_SINK_SLEW) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN) \
-	HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) STACK_BANDS="$(STACK_BANDS)" STACK_REACH=$(STACK_REACH) STACK_PITCH=$(STACK_PITCH) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
+	HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) TX_SETUP_MARGIN=$(TX_SETUP_MARGIN) TX_HOLD_MARGIN=$(TX_HOLD_MARGIN) STACK_BANDS="$(STACK_BANDS)" STACK_REACH=$(STACK_REACH) STACK_PITCH=$(STACK_PITCH) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
 
 # clock reports
 # insertion delay, skew and clock pin slew of a stage's layout at each
@@ -165,7 +183,7 @@ place: $(RCP_BUILD)/place.odb
 
 # clock tree and repair behind it
 $(RCP_BUILD)/cts.stamp: $(RCP_BUILD)/place.stamp flow-force
-	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/cts.tcl $(CTS_OPTIONS),$(CTS_MAX_SKEW) $(CTS_SINK_SLEW) $(CTS_LEAF_SPAN) $(PLACE_SETUP_MARGIN) $(HOLD_MARGIN) $(PNR_THREADS))
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/cts.tcl $(CTS_OPTIONS),$(CTS_MAX_SKEW) $(CTS_SINK_SLEW) $(CTS_LEAF_SPAN) $(PLACE_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_SETUP_MARGIN) $(PNR_THREADS))
 
 $(RCP_BUILD)/cts.odb: $(RCP_BUILD)/cts.stamp $(RCP_BUILD)/place.odb
 	$(call run_stage,cts,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
@@ -178,7 +196,7 @@ cts: $(RCP_BUILD)/cts.odb $(RCP_BUILD)/cts_clock.rpt
 
 # global and detailed routing, filler cells
 $(RCP_BUILD)/route.stamp: $(RCP_BUILD)/cts.stamp flow-force
-	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/route.tcl,$(HOLD_MARGIN) $(PNR_THREADS) $(RCX_RULES))
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/route.tcl,$(HOLD_MARGIN) $(HOLD_SETUP_MARGIN) $(ROUTE_SETUP_MARGIN) $(PNR_THREADS) $(RCX_RULES))
 
 $(RCP_BUILD)/route.odb: $(RCP_BUILD)/route.stamp $(RCP_BUILD)/cts.odb $(RCP_BUILD)/cts_clock.rpt
 	$(call run_stage,route,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
@@ -193,11 +211,32 @@ route-global: $(RCP_BUILD)/cts.odb
 	@grep '^route: ' $(RCP_BUILD)/route_global.log
 	@cat $(RCP_BUILD)/route_global_slack.rpt
 
-# timing repair on the routed database
-$(RCP_BUILD)/eco.stamp: $(RCP_BUILD)/route.stamp flow-force
-	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/eco.tcl flow/supply_stacks.tcl,$(ECO_HOLD_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(PNR_THREADS) $(RCX_RULES) $(STACK_BANDS) $(STACK_REACH) $(STACK_PITCH))
+# parasitics from the open extractor
+# The kit has one set of extraction rules, the nominal one. The sign-off
+# corners take maximum RC at the slow corner and minimum RC at the fast one,
+# 12% above and below nominal capacitance, and the repairs read the same.
+RC_SCALE_SLOW := 1.12
+RC_SCALE_FAST := 0.88
 
-$(RCP_BUILD)/eco.odb: $(RCP_BUILD)/eco.stamp $(RCP_BUILD)/route.odb
+define open_extraction
+	$(call run_stage,$(1),$(RCP_TOP),EXTRACT_LAYOUT=$(2) $(FLOW_ENV) openroad -exit -threads $(PNR_THREADS) flow/extract.tcl)
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(RC_SCALE_SLOW) PF/' $@ > $(RCP_BUILD)/$(2)_slow.spef
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(RC_SCALE_FAST) PF/' $@ > $(RCP_BUILD)/$(2)_fast.spef
+	@grep -m1 '^\*C_UNIT 1 PF' $@ > /dev/null
+endef
+
+# parasitics of the routed layout
+$(RCP_BUILD)/route_extract.stamp: $(RCP_BUILD)/route.stamp flow-force
+	$(call content_stamp,$< flow/extract.tcl,$(RCX_RULES) $(RC_SCALE_SLOW) $(RC_SCALE_FAST))
+
+$(RCP_BUILD)/route.spef: $(RCP_BUILD)/route_extract.stamp $(RCP_BUILD)/route.odb
+	$(call open_extraction,route_extract,route)
+
+# timing repair on the routed database
+$(RCP_BUILD)/eco.stamp: $(RCP_BUILD)/route_extract.stamp flow-force
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/eco.tcl flow/supply_stacks.tcl,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(PNR_THREADS) $(RCX_RULES) $(STACK_BANDS) $(STACK_REACH) $(STACK_PITCH))
+
+$(RCP_BUILD)/eco.odb: $(RCP_BUILD)/eco.stamp $(RCP_BUILD)/route.odb $(RCP_BUILD)/route.spef
 	$(call run_stage,eco,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
 	@cat $(RCP_BUILD)/eco_slack.rpt
 
@@ -220,24 +259,15 @@ $(RCP_BUILD)/fill.def: $(RCP_BUILD)/fill.stamp $(RCP_BUILD)/eco.odb $(RCP_BUILD)
 	$(call run_stage,fill,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/fill.tcl)
 
 # parasitics of the filled layout from the open extractor
-# The kit has one set of extraction rules, the nominal one. The sign-off
-# corners take maximum RC at the slow corner and minimum RC at the fast one,
-# 12% above and below nominal capacitance, and the repair reads the same.
-RC_SCALE_SLOW := 1.12
-RC_SCALE_FAST := 0.88
-
 $(RCP_BUILD)/extract.stamp: $(RCP_BUILD)/fill.stamp flow-force
 	$(call content_stamp,$< flow/extract.tcl,$(RCX_RULES) $(RC_SCALE_SLOW) $(RC_SCALE_FAST))
 
 $(RCP_BUILD)/fill.spef: $(RCP_BUILD)/extract.stamp $(RCP_BUILD)/fill.def
-	$(call run_stage,extract,$(RCP_TOP),$(FLOW_ENV) openroad -exit -threads $(PNR_THREADS) flow/extract.tcl)
-	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(RC_SCALE_SLOW) PF/' $@ > $(RCP_BUILD)/fill_slow.spef
-	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(RC_SCALE_FAST) PF/' $@ > $(RCP_BUILD)/fill_fast.spef
-	@grep -m1 '^\*C_UNIT 1 PF' $@ > /dev/null
+	$(call open_extraction,extract,fill)
 
 # closing repair on those parasitics, fill again
 $(RCP_BUILD)/finish.stamp: $(RCP_BUILD)/extract.stamp flow-force
-	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/finish.tcl,$(ECO_ELECTRICAL_MARGIN) $(FINISH_SETUP_MARGIN) $(FINISH_HOLD_MARGIN) $(PNR_THREADS))
+	$(call content_stamp,$< $(SDC_FILES) $(LOAD_SCRIPTS) flow/layout_sdc.tcl flow/report.tcl flow/finish.tcl,$(ECO_ELECTRICAL_MARGIN) $(FINISH_SETUP_MARGIN) $(FINISH_HOLD_MARGIN) $(TX_SETUP_MARGIN) $(TX_HOLD_MARGIN) $(PNR_THREADS))
 
 $(RCP_BUILD)/finish.def: $(RCP_BUILD)/finish.stamp $(RCP_BUILD)/fill.odb $(RCP_BUILD)/fill.spef
 	$(call run_stage,finish,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/finish.tcl)
