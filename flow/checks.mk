@@ -6,7 +6,7 @@ CHECK_DEF ?= $(RCP_BUILD)/final.def
 CHECK_GDS ?= $(RCP_BUILD)/rcp.gds
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-.PHONY: check-clock-width check-topmetal2 check-grid-current check-layout
+.PHONY: check-clock-width check-topmetal2 check-grid-current check-layout macro-leads
 
 # clock nets above the last buffer stage at twice the least width
 check-clock-width:
@@ -22,3 +22,7 @@ check-grid-current:
 		$(foreach macro,$(RCP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 check-layout: check-clock-width check-topmetal2 check-grid-current
+
+# clock lead of each macro port over its read registers (a report)
+macro-leads:
+	$(FLOW_ENV) $(PNR_RUN) scripts/macro_leads.tcl

@@ -32,9 +32,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_thread_count $::env(PNR_THREADS)
 
-# insertion delay is reported without the derates
-unset_timing_derate
-
 # parasitics
 # Routed layouts are extracted with the kit's rules, and the capacitance is
 # scaled to the corner as the sign-off corners take it: maximum at slow,
@@ -62,6 +59,15 @@ switch $parasitics {
     }
     default { error "clock report: no parasitics called $parasitics" }
 }
+
+# slack of this corner
+# with the derates of the constraints, before they are taken off below, so
+# that the finished layout's figures can be set beside sign-off's.
+source flow/report.tcl
+report_clock_slacks $build/${stage}_slack_$corner.rpt
+
+# insertion delay is reported without the derates
+unset_timing_derate
 
 # sinks by clock
 # register clock pins are the flops' and the SRAMs'. Clock gates are not
