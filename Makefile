@@ -20,7 +20,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?= --record
 FUNCTION_CHECKS := lock,design,bench,mutants
 
-.PHONY: help ci function early check signoff release lock bist-power check-bist-power
+.PHONY: help ci function early check signoff release lock bist-power check-bist-power decks
 
 help:
 	@echo "make ci        the checks that run on every landing"
@@ -30,6 +30,7 @@ help:
 	@echo "make finish    fill and GDS"
 	@echo "make signoff   every level from a clean build, then the whole sign-off"
 	@echo "make release   the same, with sign-off's release bars, after make signoff"
+	@echo "make decks     the kit's whole DRC deck with extra and density rules"
 	@echo "make model     the protocol models (needs rumur)"
 
 lock:
@@ -59,6 +60,14 @@ signoff: finish views
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# the kit's whole DRC deck, extra and density rules included, on the same
+# layout as the whole run. It runs alone, after the whole run and not
+# inside it, because it needs about 35 GB of its own and over an hour.
+DECKS_CONFIG := signoff/rcp_decks.toml
+
+decks: finish
+	$(SIGNOFF) run $(DECKS_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(SIGNOFF_OUT)/decks
 
 # power of the memory BIST run, by sign-off's power check, below the workload's
 BIST_POWER_CONFIG := signoff/rcp_bist_power.toml

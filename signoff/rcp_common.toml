@@ -64,9 +64,6 @@ reason = "each reset is asserted asynchronously and released through its own two
 sources.VDD = [["TopMetal1", 427.54, 1441.34], ["TopMetal1", 1282.61, 1441.34], ["TopMetal1", 2137.68, 1441.34], ["TopMetal1", 2992.75, 1441.34], ["TopMetal1", 3847.82, 1441.34]]
 sources.VSS = [["TopMetal1", 427.54, 1416.34], ["TopMetal1", 1282.61, 1416.34], ["TopMetal1", 2137.68, 1416.34], ["TopMetal1", 2992.75, 1416.34], ["TopMetal1", 3847.82, 1416.34]]
 
-[decks]
-extra_rules = false
-
 [[allow]]
 what = "constant_output"
 names = ["east_tkeep[0]", "south_tkeep[0]"]
