@@ -570,6 +570,9 @@ about 67,000 of the ``config`` run's cycles and the BIST of
    * - ``refill_no_gap``
      - ``misses``
      - ``+test=refill_no_gap``
+   * - ``first_pair_holds``
+     - none (Known misses)
+     - ``+test=first_pair_holds``
 
 Measured figures
 ----------------
@@ -1145,21 +1148,107 @@ been changed (``runs/fill_latency.rst``), and such packets are now judged by
 the rule behind misses (Commit latency).
 
 A case written for two mutant survivors of the record queue (Mutant
-survivors) sent, three times, a maximum packet of minimum chunks of one
-association, lone packets of four others whose SACKs were due after 16
-cycles, and 40 one-beat packets of a fifth with a packet of a cold
-association after every seven, so that fills and SACK snapshots held the
-lanes while the remaining records drained. The tracker's own assertion that
-a passed packet's first record is taken within four cycles of its verdict
-(rcp_tracker.sv, line 370) then failed at cycle 5,673 of the ``review`` run.
-The lanes stop as a whole whenever lane 1 holds a record of another slot in
-a snapshot, eviction or fill read cycle. In a flood of one-beat packets a
-verdict comes every cycle, so the queue of waiting first pairs does not drain
-and each stop adds a cycle to every later first pair. The ports showed no
-late commit, because the packets behind a miss are not timed, and the bench
-build of the sign-off check, which has no assertions, passed the case. With
-two snapshots and no fills in each flood the assertion held, but neither
-mutant was caught, so the case is not part of the bench.
+survivors, numbers 106 and 17) failed the tracker's own assertion at
+rcp_tracker.sv, line 370, at cycle 5,673 of the ``review`` run, and was taken
+out of that run. It was rebuilt from its description as the case
+``first_pair_holds``, which is not a run of design.json, so sign-off never
+runs it. ``make bench-known-miss`` builds the bench, runs the case alone
+(``+test=first_pair_holds``) and prints its result, and it fails for as long
+as the case fails. On this RTL it prints::
+
+  test=first_pair_holds FAIL    0.3 s       - cycles  [13132000] %Error: rcp_tracker.sv:370: Assertion failed in rcp_tb.dut.u_tracker: 'assert' failed.
+
+With the delayed-ACK time at 16 cycles, fifteen cold associations (110 to
+124) are set and send a packet each, and then association 100, the flood
+association 101 and four lone associations (102 to 105). Each of those sends
+a packet, so that they are in the context file of eight entries. In each of
+three rounds, association 100 sends a maximum packet of 73 minimum chunks
+(1,472 bytes), 102 to 105 send one chunk each, and 101 sends 40 one-beat
+packets back to back with a packet of the next cold association after every
+seventh. Every output is ready. Every input lies within the Interface
+specification: the packets are at most 1,480 bytes, 16 cycles is the
+smallest delayed-ACK time allowed, every association was set, and the
+stream ranges and TSNs are in range. More associations are active than the
+context file holds, which removes the promise of the full input rate, but
+not the commit limit of packets whose association is in the context file.
+
+The assertion states that a passed packet with records has its first record
+taken by a lane within four cycles of its verdict. It first fails at cycle
+1,642 (13,132 ns), in the first round, and the four-state simulator fails at
+the same time. A monitor on the record queue and the tracker, in a scratch
+copy of the bench that was not kept, showed the sequence. A packet of association 101
+with its last beat at cycle 1,632 (L) hit, and got its verdict at L + 6 behind the
+fill of a cold packet. Its first record was taken five cycles after the
+verdict, at cycle 1,643, so it committed at L + 12. In cycles 1,625 and 1,626,
+1,633 and 1,634, and 1,641 and 1,642, the read and eviction cycles of the
+fills for three cold packets, lane 0 held a remaining record of the maximum
+packet (slot 7) and lane 1 the one-record first pair of a flood packet
+(slot 0), and both lanes stopped.
+
+The record queue puts a first pair of one record in lane 1 beside the oldest
+remaining record when the two lie in opposite banks (``pair_mixed`` in
+rcp_front_end_record_queue.sv). The tracker drops ``lane_ready`` for both
+lanes whenever lane 1 holds a record of another slot in an eviction or
+snapshot cycle, or in a cycle in which a fill can start (rcp_tracker_control.sv).
+A flood of one-beat packets brings one first pair a cycle, so the queue of
+four waiting first pairs never drains, and each stop adds a cycle to every
+later first pair of the flood. Once four wait, verdicts are held
+(``verdict_room``). The Specification states that in a snapshot or eviction
+cycle only the record in lane 1 waits, that a packet's first pair is never
+held there, and that a first pair never waits in a fill's read cycle. Its
+Commit latency section lists no lane stop among the cycles left out. This is
+therefore a fault of the RTL against the Specification, which is passed to
+the RTL's owner. The RTL was not changed, and no fix was tried.
+
+Over the whole case the lanes stopped in 34 cycles (15 fill reads, 15
+evictions and 4 snapshots) and the assertion failed in 52 cycles. The
+snapshot stops came only in the second and third rounds, so fills alone
+cause the first failure. The monitor also judged every first pair of
+a hit against the Commit latency section, with L + 8 as the limit, or three
+cycles after the verdict of the packet before where that verdict left after
+L + 5, plus the cycles in which the verdict was held. No beat waited for
+room in the splitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pairs
+     - Count
+   * - taken 1 cycle after the verdict
+     - 110
+   * - taken 3 or 4 cycles after the verdict
+     - 30
+   * - taken 5 to 7 cycles after the verdict (assertion fails)
+     - 52
+   * - of hits, committed within the limit
+     - 66
+   * - of hits, committed 2 to 6 cycles after the limit
+     - 61 (33 by 4, 6 by 6)
+
+For a hit the Commit latency section allows the first record to be taken at
+most four cycles after a verdict at L + 3, and the limit moves with a held
+verdict, so every failure of the assertion on a hit is also a commit later
+than the Specification allows. For a packet that missed, the Specification
+gives no limit, and the assertion holds the RTL to its own design.
+
+With the assertion turned off (``+verilator+noassert`` on the bench's own
+build, and the four-state simulator with its assertions off), the case runs
+to its end at cycle 2,926. All 192 packets pass, and every frame, descriptor,
+SACK (75, 21 judged exactly) and reply is right, with no chunk refused. The
+only errors come from the commit rule behind misses (Commit latency), which
+judges 98 first pairs late, the first being::
+
+  packet 57 (assoc 101 messages, assoc 101, last beat at cycle 1624): first
+  pair committed at L+61 (descriptor at cycle 1696), over L+8 behind 1 misses
+
+The monitor found 60 of those 98 late. The other 38, packet 57 among them,
+committed within the limit, and their descriptors waited behind the
+remaining records of the maximum packet, which reach the stream sequencer
+in packet order. The rule reads that wait as commit latency, because it
+judges held descriptors when a miss lies ahead, so its figures in this case
+are too large. Three late hits were not flagged. The check was left as it
+is. Not checked: the two mutants against this case, the case on the
+netlists, and other arrangements of the stops.
 
 The earlier misses (a 48-cycle
 input stall in ``reorder`` and an unordered first fragment held beside an

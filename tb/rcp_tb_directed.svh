@@ -1781,6 +1781,61 @@
     end_test();
   endtask
 
+  // first_pair_holds: a maximum packet of minimum chunks drains its remaining records in lane 0
+  // beside the one-record first pairs of a one-beat flood, while the fills of cold packets and
+  // SACK snapshots stop the lanes. It fails on this RTL, so it stays out of design.json.
+  task automatic first_pair_holds_case();
+    rcp_peer big;
+    rcp_peer flood;
+    rcp_peer lone[$];
+    rcp_peer cold[$];
+    write_register(REG_DELAYED_ACK, 16);
+
+    // cold associations first, so that the hot ones are set last
+    for (int k = 0; k < 15; k++) begin
+      rcp_peer peer = new(9'(110 + k), 32'h6C01_0000 + k, 32'h6C02_0000 + k, 32'd9000 + 32'(50 * k),
+                          400 + 4 * k, 4);
+      cold.push_back(peer);
+      set_context(peer);
+      send(messages(peer, 1));
+    end
+    big = new(9'd100, 32'h6C03_0001, 32'h6C03_0002, 32'd3000, 340, 8);
+    flood = new(9'd101, 32'h6C04_0001, 32'h6C04_0002, 32'd6000, 348, 8);
+    set_context(big);
+    set_context(flood);
+    for (int k = 0; k < 4; k++) begin
+      rcp_peer peer = new(9'(102 + k), 32'h6C05_0000 + k, 32'h6C06_0000 + k, 32'd7000 + 32'(100 * k),
+                          360 + 4 * k, 4);
+      lone.push_back(peer);
+      set_context(peer);
+    end
+    send(messages(big, 1));
+    send(messages(flood, 1));
+    foreach (lone[k])
+      send(messages(lone[k], 1));
+    quiet(300);
+
+    // a cold packet after every seventh flood packet
+    for (int round = 0; round < 3; round++) begin
+      send(messages(big, 73));
+      foreach (lone[k])
+        send(messages(lone[k], 1));
+      for (int i = 0; i < 40; i++) begin
+        send(messages(flood, 1, i % 8));
+        if (i % 7 == 6)
+          send(messages(cold[5 * round + i / 7], 1));
+      end
+      quiet(300);
+    end
+    write_register(REG_DELAYED_ACK, DELAYED_ACK_RESET);
+  endtask
+
+  task automatic test_first_pair_holds();
+    start(9000);
+    first_pair_holds_case();
+    end_test();
+  endtask
+
   // every opcode and status
   task automatic test_config();
     rcp_peer a;

@@ -326,6 +326,7 @@
       "sack_meets_due": test_sack_meets_due();
       "refill_no_gap": test_refill_no_gap();
       "packet_rows": test_packet_rows();
+      "first_pair_holds": test_first_pair_holds();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
