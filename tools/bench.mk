@@ -23,7 +23,7 @@ BENCH_CELLS := tb/cells/sg13g2_slgcp_1.v
 
 BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-poppy bench-known-miss
 
 $(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
 	@mkdir -p $(BENCH_DIR)
@@ -46,10 +46,11 @@ bench-build: $(BENCH_BIN)
 
 # A run passes as sign-off judges it: the last line that the bench printed is
 # BENCH PASS, with no BENCH FAIL, error or failed assertion and a zero exit.
-# The second argument names the logs, the third is the time budget or none.
+# The second argument names the logs, the third is the time budget or none,
+# and the fourth, if given, lists the runs in place of design.json.
 define bench_runs
 	@mkdir -p $(BENCH_DIR)/logs
-	@jq -r '.bench.plusargs[]' design.json | { \
+	@$(or $(4),jq -r '.bench.plusargs[]' design.json) | { \
 	passed=0; failed=0; total_start=$$(date +%s.%N); \
 	while read -r args; do \
 		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
@@ -85,3 +86,11 @@ bench: $(BENCH_BIN)
 bench-poppy: $(BENCH_DIR)/files.f
 	$(call bench_runs,$(BENCH_SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
 		--timescale $(BENCH_TIMESCALE) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy,poppy,none)
+
+# The known miss is a case of its own outside design.json, so sign-off never
+# runs it. It fails on this RTL, and so does this target until the RTL is fixed.
+KNOWN_MISS := first_pair_holds
+
+bench-known-miss: $(BENCH_BIN)
+	@echo "$(KNOWN_MISS) is a known miss of this RTL (Verification, Known misses)"
+	$(call bench_runs,$(BENCH_BIN),verilator,none,echo +test=$(KNOWN_MISS))
