@@ -62,7 +62,11 @@ switch $parasitics {
 
 # slack of this corner
 # with the derates of the constraints, before they are taken off below, so
-# that the finished layout's figures can be set beside sign-off's.
+# that the finished layout's figures can be set beside sign-off's. The
+# constraints are read again first, because the port budgets count from the
+# clock arrivals, which the parasitics change.
+source flow/layout_sdc.tcl
+set_propagated_clock [all_clocks]
 source flow/report.tcl
 report_clock_slacks $build/${stage}_slack_$corner.rpt
 
