@@ -62,3 +62,11 @@ band-1,rtl c3925e3,eco,0.074,0.0,1.579,0.094,,0,,66,grid_current.rst
 band-1,rtl c3925e3,finish,0.018,0.0,1.420,0.098,,0,,66,grid_current.rst
 rtl-19,rtl c3925e3,eco,0.074,0.0,1.564,0.093,,0,,66,signoff_rtl19.rst
 rtl-19,rtl c3925e3,finish,0.018,0.0,1.433,0.098,,0,7927569,66,signoff_rtl19.rst
+margin-1,rtl c3925e3,route,0.045,0.0,1.425,-0.003,2670,0,,66,setup_classes.rst
+margin-1,rtl c3925e3,eco,0.152,0.0,1.481,0.094,,0,,66,setup_classes.rst
+margin-1,rtl c3925e3,finish,0.070,0.0,1.153,0.093,,0,,66,setup_classes.rst
+margin-2,rtl c3925e3,eco,0.083,0.0,1.060,0.093,,0,,66,setup_classes.rst
+margin-2,rtl c3925e3,finish,0.154,0.0,1.145,0.093,,0,,66,setup_classes.rst
+rtl-20,rtl c3925e3,route,0.045,0.0,1.425,-0.003,2670,0,,66,setup_classes.rst
+rtl-20,rtl c3925e3,eco,0.083,0.0,1.060,0.093,,0,,66,setup_classes.rst
+rtl-20,rtl c3925e3,finish,0.154,0.0,1.462,0.093,,0,7969905,66,setup_classes.rst
