@@ -242,3 +242,51 @@ the whole sign-off run of the release layout is ``runs/signoff_rtl19.rst``.
    * - The whole run was not recorded and needed 47 GB with swap.
      - ``make signoff`` runs four checks at a time and records the run.
      - ``runs/signoff_rtl18.rst``. See the README for time and memory.
+
+Release 1.1 findings
+--------------------
+
+Release 1.0 was read as a block about to be handed to the chip, and each
+gap below was worked for release 1.1. The states are those of run rtl-20
+and of the bench of this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Finding
+     - Fix
+     - Run or test, and state
+   * - Every class of ``clk`` paths ended within 70 ps of zero at sign-off
+       (+0.002 ns worst), so the block had no room for an ECO.
+     - Port buffers sized for their load and kept; hold repair keeps setup
+       slack on the pins it delays; every SRAM clocked ahead of its read
+       registers; the routed repair on the open extractor's parasitics;
+       repair margins of 0.1 and 0.15 ns.
+     - ``runs/setup_classes.rst``: +0.127 ns in func and mbist at sign-off
+       (slack check on rtl-20), hold +0.093 ns, the finished layout's
+       report 0 ps from sign-off. Closed on rtl-20; the recorded whole run
+       is still to come.
+   * - The kit's extra rules and density rules had never run on the block.
+     - A deck run of its own with both (``make decks``), alone on the
+       machine because of its memory.
+     - ``runs/decks_rtl20.rst``.
+   * - Four mutant survivors of the default draw had no case, and a second
+       draw was never made.
+     - Cases from the specification for each survivor that can change an
+       output; the draw with ``--seed 2``.
+     - doc/verification.rst, Mutant survivors: four of the default draw's
+       survivors and two of seed 2's are killed; the rest are listed with
+       their state. Open.
+   * - A hit held behind misses was counted as held and not judged.
+     - The bench judges every hit with misses ahead of it by L+7+k.
+     - ``misses`` run (256 hits behind misses); a copy of the RTL that
+       holds the verdict a cycle longer fails it with 220 errors. Closed.
+       A case written for the record queue found a first pair at L+12
+       (``first_pair_holds``, a known miss of the RTL). Open.
+   * - The release was named by a tag that the repository does not carry,
+       and the bench ran over its 40 s budget under load.
+     - Releases are named by commit in doc/releases.rst; the README gives
+       the bench time with the load it was measured under.
+     - doc/releases.rst; README. The bench is still 38 to 46 s under load.
+       Open.

@@ -1,10 +1,22 @@
 Releases
 ========
 
+Each release is named by its commit; the repository carries no tags.
+
+=========  =========  ============  =========================================
+Release    Commit     Layout        State
+=========  =========  ============  =========================================
+1.0        c5bb658    rtl-19        signed off: whole run and release run
+                                    ``SIGNOFF PASS``
+1.1        (open)     rtl-20        layout closed at +0.127 ns; the whole
+                                    run with ``--record``, the release run
+                                    and the views are still to run
+=========  =========  ============  =========================================
+
 Release 1.0
 -----------
 
-Commit c5bb658, tagged ``v1.0``.
+Commit c5bb658. It stays buildable from that commit.
 
 Design
   RTL of commit c3925e3, ``CONTEXT_ENTRIES`` = 8, all 24 SRAMs; the layout
@@ -68,3 +80,37 @@ Known limits
   overflows 2,561 gcell edges before detailed routing, which ends clean.
   Five mutants of the fifty drawn survive. The README lists each with its
   run.
+
+Release 1.1
+-----------
+
+In preparation on the layout of run rtl-20: the RTL of commit c3925e3
+unchanged, the flow of commit 7c4df1f.
+
+What changed from 1.0, and why
+  The setup margin of 2 ps left no room for an ECO. The flow now sizes and
+  keeps the port buffers, keeps setup slack where hold repair adds delay,
+  clocks every SRAM ahead of its read registers, times the routed repair on
+  the open extractor's parasitics and keeps repair margins
+  (``runs/setup_classes.rst``). ``clk`` setup is +0.127 ns in func and
+  mbist at the slow corner, hold +0.093 ns at the fast corner. The kit's
+  whole DRC deck, with its extra and density rules, runs on the finished
+  layout in a run of its own (``make decks``). The bench judges every hit
+  held behind misses by L+7+k, has cases for four mutant survivors, and
+  keeps a known-miss case of the tracker (Verification, Known misses).
+
+Run so far
+  ``signoff run signoff/rcp.toml --only slack,electrical,clocks`` on the
+  finished layout: slack (60 items) and electrical (28 items) pass; the
+  clock check was stopped before it ended. ``make decks``: see
+  ``runs/decks_rtl20.rst``.
+
+Still to run
+  The whole run with ``--record`` (``make signoff``, with the project's
+  checks), ``make release`` after it, and ``make views`` with
+  ``make update-views``. Each rebuilds the layout from the committed files.
+  From a clean checkout the flow takes about 30 minutes to the final DEF on
+  this machine, and the whole run took 287 minutes in the reproduction of
+  1.0 (README, Use), so the record run, the deck run and the release run
+  are planned as three separate starts, each early in a session.
+

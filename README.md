@@ -17,11 +17,23 @@ recorded in `runs/signoff.csv` on commit c5bb658 and described in
 is open. Only `SIGNOFF PASS` of the `signoff` command counts as signed off.
 The release run on commit c5bb658 (`make release`, sign-off's release bars
 with every figure compared with the record) also ends in `SIGNOFF PASS`,
-with 31 checks, the record's 24 figures among them. Commit c5bb658
-is tagged `v1.0`; `doc/releases.rst` is the release record. One of the
-project's own layout checks still fails and stands in `signoff/pending`:
-2,115 um of clock wire that the router narrowed near pins, after three
-attempts. The setup margin is 2 ps.
+with 31 checks, the record's 24 figures among them. Release 1.0 is commit
+c5bb658 (the repository carries no tags); `doc/releases.rst` is the
+release record. One of the project's own layout checks still fails and
+stands in `signoff/pending`: 2,115 um of clock wire that the router
+narrowed near pins, after three attempts. The setup margin is 2 ps.
+
+**Release 1.1: in preparation on run rtl-20, not signed off.** The flow of
+commit 7c4df1f closes each class of setup paths at its cause
+(`runs/setup_classes.rst`): `clk` setup is +0.127 ns in func and mbist at
+the slow corner and hold +0.093 ns at the fast corner, from sign-off's
+slack check on the finished layout (`signoff run signoff/rcp.toml --only
+slack,electrical,clocks`, where slack and electrical passed and the clock
+check was stopped before it ended). The kit's whole DRC deck runs on that
+layout with `make decks` (`runs/decks_rtl20.rst`). The whole run with
+`--record`, the release run and the renewed views have not been run on
+rtl-20, so the figures of the table below stay those of rtl-19 where the
+row does not name rtl-20.
 
 RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
 input stall in the `reorder` run, the commit latency behind a context fill
@@ -32,23 +44,25 @@ sequencer commit 98b68b2).
 
 Every figure below is from the whole sign-off run of rtl-19 on commit
 7e95d6f (recorded on c5bb658), or from the project's checks on the same
-layout, unless the row says otherwise.
+layout, unless the row names rtl-20 or another run. The rtl-20 timing rows
+come from sign-off's slack check on the finished layout of commit 7c4df1f's
+flow (`runs/setup_classes.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, rtl-19 |
 | Release run | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks; 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
 | Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`) | bench in the sign-off run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12; 15.1 s together | `make bench`, commit c3925e3 |
-| Commit latency | first pair by L+8 on a hit | at most 8 on every timed hit, 6 in the workload run; L+7+k behind k back-to-back misses | bench; `runs/fill_latency.rst` |
-| Core clock | 8.0 ns, slow corner | +0.002 ns setup (func, mbist) | sign-off, rtl-19 |
-| Transmit clock | 6.4 ns | +1.442 ns setup (slow), +0.113 ns hold (fast) | sign-off timing reports, rtl-19 |
-| Hold | every mode and corner | +0.087 ns (fast corner) | sign-off, rtl-19 |
-| Scan shift | 20 ns | +8.005 ns setup, +0.104 ns hold | sign-off, rtl-19 |
-| Flow timing | within 25 ps of sign-off | +0.018 ns (16 ps apart) | finish stage of rtl-19 |
+| Bench on the RTL | every run passes, 40 s | 12 of 12; 46.2 s together with the machine under a load of 6 to 7 (over the budget; 15.1 s alone on c3925e3's bench) | `make bench`, commit dc78466 |
+| Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged, 256 behind misses in the `misses` run; fails in the known-miss case `first_pair_holds` (L+12 on a hit, see Open) | bench; `make bench-known-miss` |
+| Core clock | 8.0 ns, slow corner | +0.127 ns setup (func, mbist) on rtl-20; +0.002 ns on rtl-19 | sign-off slack check, rtl-20 |
+| Transmit clock | 6.4 ns | +1.440 ns setup (slow), +0.142 ns hold (fast) on rtl-20 | sign-off slack check, rtl-20 |
+| Hold | every mode and corner | +0.093 ns (fast corner) on rtl-20 | sign-off slack check, rtl-20 |
+| Scan shift | 20 ns | +8.598 ns setup, +0.093 ns hold on rtl-20 | sign-off slack check, rtl-20 |
+| Flow timing | within 25 ps of sign-off | +0.127 ns on the finished layout's extracted report (0 ps apart); the closing repair's own view +0.154 ns | `finish_slack_slow.rpt`, rtl-20 |
 | Clock pin slew | 150 ps at typical | 71.1 ps | sign-off, rtl-19 |
 | Clock insertion, spread | see the specification | 3.31 ns mean at slow; 1.01 ns spread; 0.39 ns at port registers | sign-off; `build/rcp/finish_clock.rpt` |
-| Global route | no overflow | 2,561 gcell edges over capacity; setup +0.060 ns | route stage of rtl-18, which rtl-19 shares |
+| Global route | no overflow | 2,670 gcell edges over capacity; setup -0.349 ns after its repair | route stage of rtl-20 |
 | Static IR drop | 2% at 1.25 x peak | 1.93% (VDD), 1.60% (VSS), from 18.5 and 15.3 mV at 201.1 mW | sign-off, rtl-19 |
 | Grid current | 0.336 of the DC limit at peak | passes: Metal1 0.294 (VDD) and 0.307 (VSS), Via1 to Via4 0.260, Metal5 0.281 | `make check-grid-current`, rtl-19 |
 | Memory BIST power | below the workload's | 160.4 mW against 201.1 mW | `make bist-power`, `make check-bist-power` |
@@ -78,30 +92,61 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   again; the worst is 0.307 against 0.336 (`runs/grid_current.rst`,
   `doc/power_grid.rst`).
 
+## Closed for release 1.1 (on rtl-20, not yet in a recorded run)
+
+- Setup margin: +0.127 ns at sign-off in func and mbist, from +0.002 ns,
+  with no endpoint under 0.1 ns. Port buffers are sized and kept, hold
+  repair keeps setup slack on the pins it delays, every SRAM is clocked
+  ahead of its read registers (least lead 0.014 ns, `make macro-leads`),
+  and the routed repair times on the open extractor's parasitics
+  (`runs/setup_classes.rst`).
+- Hits behind misses: the bench judges each hit with misses ahead of it by
+  L+7+k, and a copy of the RTL that holds the verdict one cycle longer
+  fails the `misses` run (doc/verification.rst, Commit latency).
+- Mutant survivors 4 and 15 of the default draw, and 6 and 15 of seed 2,
+  have cases that kill them.
+
 ## Open
 
+- Release 1.1 is not signed off: the whole run with `--record`, `make
+  release` and the views have not been run on rtl-20, and sign-off's clock
+  check on rtl-20 was stopped before it ended. The whole run from a clean
+  checkout takes longer than one working session here (Use), so the record
+  run, the deck run and the release run are each started early in a
+  session of their own.
+- Commit latency, a fault of the RTL: in the known-miss case
+  `first_pair_holds` (`make bench-known-miss`, outside the sign-off runs),
+  the tracker stops both lanes in each context fill's read and eviction
+  cycles when a leftover record of a 73-chunk packet sits beside another
+  packet's first pair. A first pair of an association in the context file
+  then commits at L+12 against the specification's L+8, and the tracker's
+  own assertion fires (doc/verification.rst, Known misses). Fixing it is a
+  change of the RTL and of the layout. Every other output of that case is
+  correct, and the twelve sign-off runs pass.
+- Mutant survivors: both of sign-off's draws (default and seed 2) leave
+  survivors without a killing case or a proof; seed 2 misses both bars
+  (22 of 30 and 12 of 20 before the new cases). doc/verification.rst lists
+  each with its state.
+- Bench time: the twelve runs take 38 to 46 s with the machine loaded,
+  against the 40 s budget; the `config` run alone takes about 22 s.
 - Clock wire width: 2,115 um of clock wire above the last stage is below
-  twice the least width after three attempts, where another net's wire
-  runs on the next track (`runs/clock_width_stage.rst`).
-- Setup margin: 2 ps at sign-off on a port path of the ingress, which
-  leaves no room for an ECO.
+  twice the least width after three attempts on rtl-19, where another
+  net's wire runs on the next track (`runs/clock_width_stage.rst`); the
+  clock-width stage leaves 2,256 um on rtl-20.
+- Transmit bus and shift margins: on rtl-20 `tx_clk` setup is 2 ps and
+  shift hold 11 ps short of rtl-19's figures (+1.440 against +1.442 ns,
+  +0.093 against +0.104 ns).
 - Grid-current margin: Metal1 at the corridor's top carries 0.307 of the
-  LEF limit against the bar of 0.336, where a rail runs 45 um past the
-  other rail's fingers.
-- Congestion: global routing overflows 2,561 gcell edges, because channel
-  S is too small for the stream sequencer, which the placer spreads over
-  five zones. A larger channel S is a change of the floorplan.
+  LEF limit against the bar of 0.336 on rtl-19; not yet measured on
+  rtl-20.
+- Congestion: global routing overflows 2,670 gcell edges on rtl-20, because
+  channel S is too small for the stream sequencer, which the placer spreads
+  over five zones. A larger channel S is a change of the floorplan.
 - Clock structure: the tree is the tree builder's own, with a spread of
-  1.01 ns at the slow corner; a designed trunk (trial trunk-1) missed
-  setup by 2.3 ns at global route (`runs/clock_slew.rst`).
-- Commit latency: a hit directly behind k back-to-back misses commits at
-  L+7+k, a limit of the single-port context and bitmap SRAMs
-  (doc/specification.rst, Commit latency). The bench times commits from
-  the descriptor link, so a hit held behind a miss is counted as held and
-  not judged.
-- Mutant survivors: five of the fifty drawn (the thermometer's compare,
-  the CRC state's reset, the BIST's wait count, one packet row's tag bit
-  and one record-queue select), listed in doc/verification.rst.
+  1.07 ns over the flops at the slow corner on rtl-20; a designed trunk
+  (trial trunk-1) missed setup by 2.3 ns at global route
+  (`runs/clock_slew.rst`). The SRAM clock pins that the tree stage moves up
+  the tree see edges of up to 227.6 ps at typical (`u_hold_6`).
 
 ## Use
 
@@ -123,13 +168,27 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - `make signoff` builds everything to GDS, runs the whole sign-off (four
   checks at a time, recorded in `runs/signoff.csv`) and the BIST power run,
   and then the BIST power, clock-width, TopMetal2, grid-current, views,
-  scan-flush and reset checks. On commit 7e95d6f, with the layout already
-  built, the whole run took 107 minutes and the target 121, and the summed
-  memory of its processes peaked at 41.8 GB with no swap used, on a
-  47 GB machine; run it alone. The flow from a clean build added about
-  25 minutes on rtl-18 and rebuilt its final DEF byte for byte; on rtl-19
-  the stages from the routed repair to the finished layout's clock report
-  took 20 minutes.
+  scan-flush and reset checks. It exits with an error while any of them
+  fails, and so it does today, because check-clock-width fails (Open). On
+  commit 7e95d6f, with the layout already built, the whole run took 107
+  minutes and the target 121, and the summed memory of its processes
+  peaked at 41.8 GB with no swap used, on a 47 GB machine; run it alone.
+  A reproduction of release 1.0 on a fresh clone of commit 9195c9f, alone
+  on a 15-core, 47 GB machine with no swap, took much longer: the final
+  DEF after 38 minutes, the GDS after 45, the views after 70, the sign-off
+  run 287 minutes, and the whole target 6 h 23 min, with 43.5 GB in use at
+  most (the largest process 30.5 GB). It rewrote `runs/signoff.csv` byte
+  for byte. On this machine an empty build folder reached rtl-19's final
+  DEF in 20 minutes and its GDS in 29 (this project's rebuild of rtl-19 on
+  commit 9195c9f). Start the whole run early in a working session, apart
+  from the deck run and the release run.
+- `make decks` runs the kit's whole DRC deck, its extra and density rules
+  included, on the finished layout, alone: it needs about 35 GB of memory
+  of its own (`runs/decks_rtl20.rst`).
+- `make macro-leads` reports each SRAM port's clock lead over its read
+  registers on the finished layout.
+- `make bench-known-miss` runs the known-miss case `first_pair_holds`,
+  which fails on this RTL.
 - `make release` runs the same with sign-off's release bars in place of
   `--record`, comparing every figure with the record; run it after `make
   signoff`.
