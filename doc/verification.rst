@@ -375,7 +375,9 @@ counters.
        bad CRC; 1,500 and 1,481 bytes, with no stall; exactly 1,480 bytes
        passing; a 2,100-byte packet of more than 63 beats; a chunk Length of
        65,535; duplicate, beyond, the same TSN twice in a packet, an invalid
-       stream, a last chunk without padding; ``verdict_hold``: with the
+       stream, a last chunk without padding; eight one-beat packets back to
+       back whose beat holds a 4-byte chunk and then a chunk of Length 0,
+       which must be taken in with no stall; ``verdict_hold``: with the
        descriptor link held off, three maximum packets of minimum chunks,
        each followed by a one-beat packet, and a last one-beat packet, so
        that verdicts wait for room in the record queue; then, 0 or 1 cycles
@@ -388,14 +390,18 @@ counters.
        failed request changes nothing; a request of four beats; set,
        invalidate with parked chunks (count-0 tag-done descriptors), set again;
        counter reads right after packets, which check that the reply follows
-       their descriptors; then, after a core reset, ``tag_reuse``, and then
+       their descriptors; ``flush_rows``: association 293 opens a
+       three-fragment message at its point and sends the later fragments 20
+       cycles apart, then opens a message on each of 32 streams above a lost
+       chunk and is invalidated; then, after a core reset, ``tag_reuse``, and then
        ``sack_before_request``: with the delayed-ACK time at 16 cycles, two
        one-beat packets of one association make a SACK due, and a read of the
        ``sack`` counter or an invalidate follows 0 to 7 cycles after them (8
        rounds each), and last the BIST. The SACK must leave before the reply,
        and the read must count it.
      - requests meeting traffic; tags that wrap; a request or BIST meeting a
-       SACK that is due or being built
+       SACK that is due or being built; an invalidate that frees stream rows
+       holding only an open message
    * - ``misses``
      - 65 associations, more than any context file, each opening a
        three-fragment message at its point, then all middle and all last
@@ -438,12 +444,16 @@ counters.
        chunk, with its last fragment 0 to 5 cycles later; two associations
        whose lost chunk returns after 250 and 234 later TSNs, alone and as a
        pair that also fills the next gap, so that the point jumps across the
-       window's wrap (last SACK exact at the end of the run); an association
+       window's wrap (last SACK exact at the end of the run);
+       ``pair_second_gap``: the first pair of a packet fills the point at
+       residue 240 and the only gap below the wrap, at residue 200, and the
+       point moves to residue 230 (last SACK 3,301); an association
        at point 712 whose chunk at the point is the last record of a
        ten-chunk packet and drains beside one-beat packets of another
        association, so that the second commit unit moves the point across
        the wrap from residue 200 to residue 144 (``second_unit_wrap``, last
-       SACK 912); then, after a core reset, the open-messages case followed
+       SACK 912), and once more from point 732 over 246 TSNs, from residue
+       220 to residue 210; then, after a core reset, the open-messages case followed
        by ``tag_pool_full_store`` (``tag_pool_after_open``), and
        ``tag_pool_full_store`` three more times, after 4, 11 and 18 packets
        of another association that park behind a lost chunk and are then
@@ -453,8 +463,8 @@ counters.
        that packet row p holds tag p, and the lost chunk then releases all 62
      - findings 3, 4 and 7; every packet row's tag; second gap, 65 open messages above the point
        (second reading); a fragment that reads its message in the cycle
-       after the message was opened; the first-zero search of the second
-       commit unit
+       after the message was opened; the first-zero search of both commit
+       units
    * - ``review``
      - Three rounds of a maximum packet of minimum chunks of one association
        followed by one-beat packets of another, both hot and with no SACK
@@ -467,7 +477,8 @@ counters.
      - findings 1, 2, 5 and 6; the stale-offset case (second reading); commit
        latency while SACKs are built from the context file
    * - ``sack``
-     - Delayed-ACK time 100: a lone packet; two packets; a duplicate; a gap and
+     - Delayed-ACK time 100: a lone packet, of association 70 and of
+       association 162; two packets; a duplicate; a gap and
        its closing; five gaps (four blocks, nearest first); ``a_rwnd``;
        delayed-ACK time 16; a 73-chunk packet followed by three one-beat
        packets of the same association, three times; four associations due at
@@ -643,8 +654,8 @@ reorder_1     3        coupling     pass             fail
 Mutant survivors
 ----------------
 
-The sign-off mutant check was run on the RTL and bench of this commit's parent,
-with the default draw and with seed 2, each with four cores:
+The sign-off mutant check was run on the RTL and an earlier bench, with the
+default draw and with seed 2, each with four cores:
 
 .. list-table::
    :header-rows: 1
@@ -668,14 +679,22 @@ with the default draw and with seed 2, each with four cores:
 The check writes the mutated design as one netlist (mutants/mutated.v), in
 which the plusarg ``+signoff_mutant=N`` switches on mutant N. Each survivor
 was tried by building the bench with the new cases against that netlist, in
-a folder under build/, so that the mutant is exactly the one that sign-off
-drew. With no mutant switched on, the runs that hold the new cases pass in
-that build, and every run passes in ``make bench`` on the RTL.
+a folder under build/, with the Verilator command and plusargs of the check's
+own bench build (mutants/bench0), so that the mutant is exactly the one that
+sign-off drew. With no mutant switched on, the runs that hold the new cases
+pass in that build, and every run passes in ``make bench`` on the RTL. Every
+mutant that the check had caught in the ``checks``, ``config``, ``reorder``
+and ``sack`` runs, whose stimulus changed, was run again in its run with the
+new bench and is still caught.
 
 With the new cases these runs catch 28 of the 30 mutants of the default draw
-and 19 of 20 in control logic, and 24 of 30 and 12 of 20 of the seed-2 draw,
-so the seed-2 draw still misses both bars. These figures come from the runs on
-the mutated netlists, not from a new run of the sign-off check.
+and 19 of 20 in control logic, and 25 of 30 and 17 of 20 of the seed-2 draw.
+The seed-2 draw therefore meets the bar in control logic and misses the one
+for all modules by one mutant. Of its five open mutants there, mutant 30 is
+proved equivalent (Equivalent mutants, below), which the check itself could
+not show on the whole block, and so are mutants 94 and 108 in control logic.
+These figures come from the runs on the mutated netlists, not from a new run
+of the sign-off check.
 
 Default draw:
 
@@ -702,27 +721,29 @@ Default draw:
      - no run fails
    * - 12
      - ``wait_count == 2'd0`` stuck at 0 in ``u_memories.u_mbist.block``
-     - open
+     - open, argued
      - no run fails. The wrappers unblock the functional ports in the first
-       cycle after ``BIST_EN`` falls instead of the second. Every unit is idle
-       during a BIST, because the request waits for them and ``west_tready``
-       stays low, so no functional port operates there. This is argued, not
-       proved.
+       cycle after ``BIST_EN`` falls instead of the second. Every unit stays
+       idle until ``bist_done`` at the end of ``CLOSE``, because the request
+       waits for them and ``west_tready`` stays low, so no functional port
+       operates in the cycle that the mutant opens and no input can make one
+       do so.
    * - 15
      - bit 5 of ``u_sequencer.u_packets.g_row[60].tag_q`` stuck at 0
      - ``packet_rows`` (``reorder``)
-     - fails at cycle 29,052: ``descriptor 000700018d000000 of cycle 29052
+     - fails at cycle 30,330: ``descriptor 000700018d000000 of cycle 30330
        names tag 28, which is not live, and every frame has started``
    * - 106
      - write of ``first_run[1]`` in the record queue stuck at 0, so that a
        first pair queued behind another keeps a stale run
      - open
-     - no run fails. The case of Known misses catches it (at cycle 1,721 when
-       run alone: ``assoc 101 TSN 6009 (stream 0 SSN 1 BE, packet 38 chunk 0)
-       not delivered after traffic stopped``, and the ``review`` run hangs
-       until its watchdog), but it also breaks the tracker's assertion that
-       a first record is taken within four cycles of its verdict. With only
-       two snapshots in a flood the mutant is not caught.
+     - no run fails. An earlier form of the known-miss case caught it (at
+       cycle 1,721 when run alone: ``assoc 101 TSN 6009 (stream 0 SSN 1 BE,
+       packet 38 chunk 0) not delivered after traffic stopped``), but that
+       case also fails on the RTL (Known misses, ``first_pair_holds``), so
+       it cannot stand in a sign-off run. ``first_pair_holds`` as it now
+       stands was not run against this mutant. With only two snapshots in a
+       flood the mutant is not caught.
 
 Seed-2 draw:
 
@@ -742,15 +763,17 @@ Seed-2 draw:
        no control chunk due``
    * - 9
      - ``u_sequencer_reset.stage[0]`` stuck at 1
-     - open
-     - no run fails. The stream sequencer leaves reset one cycle early, which
-       can only move the first rise of ``west_tready`` after a reset by a
-       cycle, and the Interface specification allows any time within 600
-       cycles.
+     - open, argued
+     - no run fails. The stream sequencer leaves reset, and starts its
+       rebuild, one cycle before the other units. The only effect seen is
+       that the first rise of ``west_tready`` after a reset can come a cycle
+       earlier, and the Interface specification allows any time within 600
+       cycles and gives no exact cycle to test. This is argued, not proved.
    * - 11
      - ``state[0]`` inverted in ``state == CLOSE`` of ``u_mbist.block``
-     - open
-     - no run fails; the same effect as mutant 12 of the default draw
+     - open, argued
+     - no run fails. ``CLOSE`` with bit 0 inverted is an unused state code,
+       so the term is never true, which is mutant 12 of the default draw.
    * - 15
      - ``accept`` stuck at 1 as the condition of ``if (accept)`` in the
        logic of ``u_front.u_ingress.config_wait_next``
@@ -762,60 +785,133 @@ Seed-2 draw:
      - ``u_front.u_queue.verdict_room`` stuck at 1
      - open
      - no run fails. The queue of first pairs fills only when a first pair
-       waits longer than the tracker's assertion allows. The case of Known
-       misses catches it in the ``review`` run at cycle 6,089 (``assoc 101
-       TSN 6016 (stream 0 SSN 3 BE, packet 571 chunk 0) not delivered after
-       traffic stopped``).
+       waits longer than the tracker's assertion allows. An earlier form of
+       the known-miss case caught it in the ``review`` run at cycle 6,089
+       (``assoc 101 TSN 6016 (stream 0 SSN 3 BE, packet 571 chunk 0) not
+       delivered after traffic stopped``); ``first_pair_holds`` as it now
+       stands was not run against it.
    * - 18
      - ``u_sequencer.u_slots.g_slot[293].valid_q`` stuck at 0
-     - open
-     - no run fails. It needs a message of association 293 open at its
-       point, and the runs open such messages only in associations 7k.
+     - ``flush_rows`` (``config``): association 293 opens a three-fragment
+       message at its point and sends the later fragments 20 cycles apart
+     - fails at cycle 2,583: ``assoc 293 TSN 6002 (stream 0 SSN 0 , packet 85
+       chunk 0) not delivered after traffic stopped, although stream 1000
+       expects it``. The middle fragment finds no open message and waits.
    * - 19
      - ``descending`` inverted in the March address (``u_mbist.u_march``)
-     - open
+     - open, argued
      - no run fails. March C- then runs with every element in the opposite
-       direction, which finds the same stuck-at and coupling faults, so the
-       fail flags do not change for any fault that the SRAM models inject.
-       Only the order of words at the macro pins changes.
+       direction. March C- needs only that its two directions are opposite
+       orders, so the mirrored test finds every stuck-at cell and every
+       coupling pair that the SRAM models inject, with either cell first, and
+       the fail flags, the only result at the ports, do not change.
    * - 30
      - bit 0 of ``start_last_byte`` stuck at 0 in the egress control
        extractor
-     - open
-     - no run fails. A packet of even length whose last chunk is a control
-       chunk without padding is the likely case, and none is sent.
+     - proved equivalent
+     - no run fails. The last byte is compared only with the parse cursor,
+       which is always a multiple of 4 (Equivalent mutants).
    * - 90
      - ``quiet_rest`` stuck at 0 in the SACK builder
      - open
-     - no run fails. The gap scan then goes on to the end of the window,
-       which delays a SACK by at most 16 cycles, inside its 200-cycle bound.
+     - no run fails. The gap scan then steps through the rest of the window
+       16 bits a cycle, which delays a SACK by at most 16 cycles. The blocks
+       come from the snapshot taken before the scan, so the SACK itself does
+       not change, and the Interface specification bounds its departure only
+       by the 200 cycles of SACK timing.
    * - 94
      - ``snap_slot`` loaded in every state
-     - open
-     - no run fails; not analysed
-   * - 95, 109
-     - two nodes of the first-zero trees of the commit units
-       (``u_single`` level 2 pair 52, ``u_pair`` level 2 pair 54)
-     - open
-     - no run fails. Each needs a cumulative-point advance whose first zero
-       lies in one group of window positions, in that unit.
-   * - 98, 108
-     - ``free_hit`` of stream row 28 stuck at 0, and the key gate of row 35
-       stuck in ``chain_valid_next``
-     - open
-     - no run fails. A row that is never freed only lowers the point at
-       which chunks are refused, which the bench does not predict.
+     - proved equivalent
+     - no run fails. The register is read only in ``STATE_SNAP_FILE``, which
+       always follows ``STATE_SNAP_LOOK``, where both versions load it
+       (Equivalent mutants).
+   * - 95
+     - ``high_one`` stuck at 0 in node 52 of level 2 of the first-zero tree
+       below the point, in the second commit unit (``u_single``), which hides
+       a missing TSN at residue 210 or 211
+     - third round of ``second_unit_wrap`` (``reorder``): the chunk at the
+       point takes the second unit and moves the point from 732 (residue
+       220) over 246 TSNs to 978 (residue 210)
+     - fails at cycle 16,818: ``SACK for assoc 30 (cum 979, 1 blocks):
+       acknowledges TSN 979, which was not received``
+   * - 98
+     - ``free_hit`` of stream row 28 stuck at 0
+     - ``flush_rows`` (``config``): above a lost chunk, 32 streams of
+       association 293 open a message each, which takes stream rows 0 to 31
+       with no parked chunk, and the association is invalidated
+     - fails at cycle 6,680: ``no reply to request 2 within 4000 cycles``.
+       The flush picks row 28 again and again, since it is never freed.
    * - 99
      - ``bad[place_1]`` stuck at 0 in ``u_front.u_splitter.more``
-     - open
-     - no run fails. The splitter then walks one place past a bad second
-       header in the same beat, which costs a cycle of input but still drops
-       the packet as malformed.
+     - eight packets back to back whose only beat holds a 4-byte chunk and
+       then a chunk of Length 0 (``checks``)
+     - fails at cycle 716: ``west_tready dropped for 6 cycles during packets
+       whose beat starts two chunks, the first at cycle 704``. The walk
+       cannot leave a chunk of Length 0, so the beat starts two chunks, and
+       the Interface specification allows a stall only for a beat that
+       starts more than two.
    * - 100
      - ``tick`` stuck at 1 in the delayed-ACK ageing of association 162
-     - open
-     - no run fails. A lone packet of association 162 would get its SACK
-       early, and no run sends one.
+     - a lone packet of association 162 with the delayed-ACK time at 100
+       (``sack``)
+     - fails at cycle 706: ``SACK for assoc 162 29 cycles after its only DATA
+       packet, less than half the delayed-ACK time 100``
+   * - 108
+     - the key gate's enable (``alloc_hit``) stuck at 0 in
+       ``chain_valid_next`` of stream row 35
+     - proved equivalent
+     - no run fails. A row is allocated only when it is the first with
+       ``valid_q`` low, and ``chain_valid_q`` is low whenever ``valid_q`` is,
+       so the dropped term never acts (Equivalent mutants).
+   * - 109
+     - ``low_two`` stuck at 1 in node 54 of level 2 of the first-zero tree
+       below the point, in the first commit unit (``u_pair``), which claims
+       two missing TSNs at residues 216 to 219
+     - ``pair_second_gap`` (``reorder``): the first pair of a packet fills
+       the point at residue 240 and the only gap below the wrap, at residue
+       200, with TSNs received up to residue 229
+     - fails at cycle 14,889: ``SACK for assoc 33 (cum 3294, 1 blocks): gap
+       block 0 starts at offset 1``. The point moves to 3,295 instead of
+       3,302.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Mutants 30, 94 and 108 of the seed-2 draw were proved with SBY (smtbmc with
+z3, k-induction) on the module that holds each, which covers the block
+because no output of that module changes in a cycle in which it is used.
+
+For mutant 30, two copies of ``rcp_egress_control`` were joined in a miter,
+one with bit 0 of ``start_last_byte`` forced to 0, with the same free inputs
+and every register starting at zero, as the sign-off check assumes. The
+assertions state that all outputs are equal in every cycle, valid or not,
+with the lemmas that every other register is equal, that ``last_byte``
+differs at most in bit 0 and that ``cursor`` is a multiple of 4. The proof
+passes at depth 4. The same miter with bits 2 to 0 forced to 0 fails on
+``more`` at step 2.
+
+For mutant 94, a copy of ``rcp_tracker_control`` (eight context entries,
+its assertion removed) was given a second register that loads
+``probe_slot`` in every cycle, as the mutant does. The assertions state that
+``snap_filing`` is high exactly in ``STATE_SNAP_FILE`` and that the two
+registers are equal whenever ``snap_filing`` is high and ``evicting`` is
+low. In those cycles alone ``borrow_slot`` carries ``snap_slot`` while
+``borrow`` is high, and the commit unit, its only reader, takes lane 1's
+slot in its place whenever ``borrow`` is low. The proof passes by induction
+from any state after the first clock. With the second register loaded only
+in ``STATE_IDLE`` it fails at step 1.
+
+For mutant 108, a copy of ``rcp_sequencer_rows`` with its clock-gate cells
+(the bench's model of the kit cell, with ``multiclock`` on) was given the
+assumption that the allocation index is the first free row, as
+``rcp_sequencer`` connects it (``row_alloc_index`` is ``rows_free_first``).
+The assertions state that ``chain_valid_q`` of row 35 is low whenever its
+``valid_q`` is, and whenever the row is allocated without a chain write,
+which are the only cycles in which the mutant's ``chain_valid_next``
+differs. The proof passes at depth 4. With the allocation index fixed at
+35, so that a used row can be allocated, it fails at step 3.
+
+The proof files were kept under build/ and are not part of the project.
 
 CRC state reset
 ~~~~~~~~~~~~~~~
@@ -878,12 +974,18 @@ build/bench/logs.
 Results
 -------
 
-The table gives the Verilator runs with the cases above, on the RTL of commit
-9195c9f, with ``clk`` at 8.0 ns. The times are wall-clock seconds on a shared
-machine, whose load from other work changes them by a factor of two or more.
-The runs took 38.5 s together (``make bench``, load average 4.4), against
-the budget of 40 s. The same runs without the new cases took 47.8 s at a
-load average of about 9, and 13.0 s on an idle machine at commit ed2a131.
+The table gives the Verilator runs with the cases above, including those for
+the mutant survivors, on the RTL of this commit, with ``clk`` at 8.0 ns. The
+times are wall-clock seconds on a shared machine, whose load from other work
+changes them by a factor of two or more. The runs took 44.0 s together
+(``make bench``, load average 1.7 to 1.9), and 41.9 s and 46.4 s in two
+earlier passes at the same load, so they are over the budget of 40 s. The
+cases for the mutant survivors add 1,725 cycles (27 in ``checks``, 1,278 in
+``reorder``, 161 in ``sack`` and 259 in ``config``), about 0.3 s at the
+speed of these runs. The bench without them had taken 38.5 s at a load
+average of 4.4 and 47 to 48 s in later passes, and 13.0 s on an idle machine
+at commit ed2a131. The ``config`` run takes almost half of the total, in the
+65,537 frames of ``tag_reuse`` and the BIST of ``sack_before_request``.
 Each BIST takes about 26,000 cycles, and the ``mbist`` run has two of them.
 Its second BIST flagged 981024h, the six macros with faults.
 
@@ -898,43 +1000,43 @@ Its second BIST flagged 981024h, the six macros with faults.
    * - ``workload``
      - pass
      - 3,192
-     - 0.8
+     - 1.0
    * - ``mbist``
      - pass
      - 55,618
-     - 7.2
+     - 8.1
    * - ``resets``
      - pass
      - 7,369
-     - 1.5
+     - 1.6
    * - ``checks``
      - pass
-     - 2,602
-     - 0.3
+     - 2,629
+     - 0.4
    * - ``misses``
      - pass
-     - 13,132
-     - 1.7
+     - 13,899
+     - 1.9
    * - ``backpressure``
      - pass
      - 6,408
-     - 0.9
+     - 1.0
    * - ``reorder``
      - pass
-     - 29,446
-     - 4.5
+     - 30,724
+     - 4.8
    * - ``review``
      - pass
      - 5,416
-     - 0.8
+     - 0.7
    * - ``sack``
      - pass
-     - 11,094
-     - 1.4
+     - 11,255
+     - 1.5
    * - ``config``
      - pass
-     - 96,866
-     - 16.5
+     - 97,125
+     - 19.7
    * - ``random``, seed 1
      - pass
      - 4,460
@@ -942,7 +1044,7 @@ Its second BIST flagged 981024h, the six macros with faults.
    * - ``random``, seed 2
      - pass
      - 4,430
-     - 0.9
+     - 1.5
 
 The figures of those runs:
 
@@ -975,11 +1077,12 @@ The figures of those runs:
      - 29 cycles
 
 The commit latency of each run (Commit latency), from the ``commit rules``
-lines of ``make bench`` on the frozen RTL with the bench described in that
-section. A margin is the limit less the commit, in cycles. That pass of
-``make bench`` took 48.3 s for all runs, and a second pass 47.0 s, against the
-budget of 40 s, on a shared machine under load, where the bench before this
-check took 44.6 s. The ``misses`` run grew by 767 cycles, about 0.4 s.
+lines of the ``make bench`` pass of Results, with the cases for the mutant
+survivors. A margin is the limit less the commit, in cycles. When this check
+was added, ``make bench`` took 48.3 s for all runs, and a second pass 47.0 s,
+against the budget of 40 s, on a shared machine under load, where the bench
+before this check took 44.6 s. The ``misses`` run grew by 767 cycles, about
+0.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -1015,7 +1118,7 @@ check took 44.6 s. The ``misses`` run grew by 767 cycles, about 0.4 s.
      - none
      - 1
    * - ``misses``
-     - 36
+     - 38
      - 3
      - 256 (220 with k = 1, 36 with k of 2 to 4)
      - 0 (1 for k of 2 to 4)
@@ -1027,11 +1130,11 @@ check took 44.6 s. The ``misses`` run grew by 767 cycles, about 0.4 s.
      - none
      - 12
    * - ``reorder``
-     - 10
+     - 11
      - 3
      - 0
      - none
-     - 2
+     - 3
    * - ``review``
      - 413
      - 3
@@ -1040,7 +1143,7 @@ check took 44.6 s. The ``misses`` run grew by 767 cycles, about 0.4 s.
      - 9
    * - ``sack``
      - 85
-     - 1
+     - 3
      - 0
      - none
      - 9
@@ -1273,8 +1376,9 @@ Limits
   cycles.
 - Some faults change nothing at the ports, so no run can catch them: the
   reset value of the CRC state, which the first beat of every packet loads,
-  and BIST waits that only widen the idle cycles around a change of
-  ``BIST_EN`` (Mutant survivors).
+  BIST waits that only widen the idle cycles around a change of
+  ``BIST_EN``, bit 0 of the control extractor's last byte and the snapshot
+  slot outside the cycle that reads it (Mutant survivors).
 - Commit is timed only for packets of one or two chunks that were
   deliverable on arrival, with every output ready, and the 11-cycle delay
   from commit to descriptor is a figure of this RTL (Commit latency). The

@@ -461,6 +461,31 @@
         body.push_back(tail[n]);
       send(raw(a.assoc, body, 1, $sformatf("Length 3 after %0d chunks", k)));
     end
+    // A Length of 0 as the second chunk of a beat ends the walk there, so the beat starts two
+    // chunks. Eight such packets back to back must be taken without a stall, since the ingress
+    // register would hide a single lost cycle.
+    begin
+      bytes_t pad = chunk_bytes(TYPE_HEARTBEAT, 0, 4, 4);
+      bytes_t empty = chunk_bytes(TYPE_HEARTBEAT, 0, 0, 4);
+      bytes_t tail = chunk_bytes(TYPE_HEARTBEAT, 0, 8, 8);
+      body.delete();
+      foreach (pad[n])
+        body.push_back(pad[n]);
+      foreach (empty[n])
+        body.push_back(empty[n]);
+      foreach (tail[n])
+        body.push_back(tail[n]);
+      drain();
+      idle(20);
+      stalls = west_stalls;
+      stall_mark = cycle;
+      for (int copy = 0; copy < 8; copy++)
+        send(raw(a.assoc, body, 1, "Length 0 after one chunk"));
+      drain();
+      if (west_stalls != stalls)
+        model.error($sformatf("west_tready dropped for %0d cycles during packets whose beat starts two chunks, the first at cycle %0d",
+                              west_stalls - stalls, first_stall));
+    end
     send(raw(a.assoc, chunk_bytes(TYPE_HEARTBEAT, 0, 40, 20), 1, "Length past the end"));
     body = chunk_bytes(TYPE_HEARTBEAT, 0, 8, 8);
     body.push_back(8'h04);
@@ -1227,31 +1252,62 @@
       send(pair.packet(fill, "fills the point and the first gap"));
     end
 
+    // pair_second_gap: the first pair of a packet fills the point at residue 240 and the only
+    // gap below the wrap, at residue 200, and the point moves to the next missing TSN at residue
+    // 230, so that the second missing TSN lies above a group of four received residues
+    begin
+      rcp_peer pair = new(9'd33, 32'h0EDE_00A1, 32'h0EDE_00A2, 32'd3055, 92, 4);
+      rcp_chunk chunks[$];
+      rcp_chunk fill[$];
+      set_context(pair);
+      for (int i = 0; i < 246; i++)
+        chunks.push_back(pair.unordered(i % 4));
+      for (int i = 1; i < 246; i += 10) begin
+        rcp_chunk list[$];
+        for (int k = i; k < i + 10 && k < 246; k++)
+          if (k != 216)
+            list.push_back(chunks[k]);
+        send(pair.packet(list, "around two lost chunks"));
+      end
+      quiet(60);
+      fill.push_back(chunks[0]);
+      fill.push_back(chunks[216]);
+      send(pair.packet(fill, "fills the point and the first gap"));
+      quiet(model.quiet_cycles + 20);
+      await_still();
+      probe(pair);
+      quiet(100);
+      check_last_sack(pair.assoc, 32'd3301, 0, "pair_second_gap");
+    end
+
     // second_unit_wrap: the chunk at the point comes in a one-beat packet right behind a packet
     // of another association, first of 21 chunks and then of 20, so that it shares its cycle
     // with a remaining record of that packet and in one of the rounds takes the second commit
-    // unit. The point then moves from residue 200 across the wrap to residue 144.
+    // unit. The point then moves from residue 200 across the wrap to residue 144. A third round
+    // behind 21 chunks takes the second unit from residue 220 to residue 210.
     begin
       rcp_peer other = new(9'd25, 32'h0EDE_0091, 32'h0EDE_0092, 32'd4000, 76, 4);
       set_context(other);
       send(messages(other, 1));
-      for (int round = 0; round < 2; round++) begin
-        rcp_peer wide = new(9'(28 + round), 32'h0EDE_0081 + round, 32'h0EDE_0181 + round, 32'd712,
-                            68 + 4 * round, 4);
+      for (int round = 0; round < 3; round++) begin
+        int above = round < 2 ? 200 : 246;
+        bit [31:0] point = round < 2 ? 32'd712 : 32'd732;
+        rcp_peer wide = new(9'(28 + round), 32'h0EDE_0081 + round, 32'h0EDE_0181 + round, point,
+                            round < 2 ? 68 + 4 * round : 84, 4);
         rcp_chunk chunks[$];
         set_context(wide);
-        for (int i = 0; i < 200; i++)
+        for (int i = 0; i < above; i++)
           chunks.push_back(wide.unordered(i % 4));
-        for (int i = 1; i < 200; i += 10)
+        for (int i = 1; i < above; i += 10)
           send(wide.packet(part(chunks, i, 10), "above the point"));
         quiet(60);
-        send(messages(other, 21 - round));
+        send(messages(other, 21 - round % 2));
         send(wide.one(chunks[0], "fills the point"));
         quiet(model.quiet_cycles + 20);
         await_still();
         probe(wide);
         quiet(100);
-        check_last_sack(wide.assoc, 32'd912, 0, $sformatf("second_unit_wrap round %0d", round));
+        check_last_sack(wide.assoc, point + 32'(above), 0, $sformatf("second_unit_wrap round %0d", round));
       end
     end
     final_checks();
@@ -1536,6 +1592,13 @@
     p = messages(a, 1);
     send(p);
     expect_sack(a, p, delay / 2, 1, a.next_tsn - 1, 0, "lone packet");
+    begin
+      rcp_peer other = new(9'd162, 32'h5AC0_0021, 32'h5AC0_0022, 32'd800, 700, 4);
+      set_context(other);
+      p = messages(other, 1);
+      send(p);
+      expect_sack(other, p, delay / 2, 1, other.next_tsn - 1, 0, "lone packet of association 162");
+    end
 
     // the second packet makes it due
     idle(pause);
@@ -1904,6 +1967,7 @@
     for (int i = 0; i < 3; i++)
       send(messages(a, 1));
     read_counter(CNT_DESCRIPTOR);
+    flush_rows_case();
     final_checks();
 
     // tag_reuse, after a reset
@@ -1912,6 +1976,32 @@
     quiet(300);
     sack_before_request_case();
     end_test();
+  endtask
+
+  // flush_rows: association 293 opens a message at its point and sends the later fragments
+  // once the open message is stored. Then, above a lost chunk, 32 of its streams open a message
+  // each, so that the stream rows from 0 to 31 hold an open message and no parked chunk, and an
+  // invalidate frees them all.
+  task automatic flush_rows_case();
+    rcp_peer c = new(9'd293, 32'hC0F3_0001, 32'hC0F3_0002, 32'd6000, 1000, 40);
+    rcp_chunk message[$];
+    set_context(c);
+    c.fragments(0, 3, 0, message);
+    foreach (message[i]) begin
+      send(c.one(message[i], "fragment at the point"));
+      idle(20);
+    end
+    quiet(100);
+    void'(c.message(0));
+    for (int stream = 1; stream <= 32; stream++) begin
+      rcp_chunk halves[$];
+      c.fragments(stream, 2, 0, halves);
+      send(c.one(halves[0], "opens a message above a lost chunk"));
+    end
+    drain();
+    quiet(100);
+    invalidate(c.assoc);
+    quiet(200);
   endtask
 
   // sack_before_request: two one-beat packets make a SACK due, and a counter read, an invalidate
