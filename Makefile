@@ -20,7 +20,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?= --record
 FUNCTION_CHECKS := lock,design,bench,mutants
 
-.PHONY: help ci function early check signoff release lock bist-power check-bist-power decks
+.PHONY: help ci function early check signoff release lock bist-power check-bist-power decks mutant-proofs
 
 help:
 	@echo "make ci        the checks that run on every landing"
@@ -68,6 +68,10 @@ DECKS_CONFIG := signoff/rcp_decks.toml
 
 decks: finish
 	$(SIGNOFF) run $(DECKS_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(SIGNOFF_OUT)/decks
+
+# module-level proofs of three mutants that change no output
+mutant-proofs:
+	scripts/mutant_proofs.sh
 
 # power of the memory BIST run, by sign-off's power check, below the workload's
 BIST_POWER_CONFIG := signoff/rcp_bist_power.toml

@@ -911,7 +911,16 @@ which are the only cycles in which the mutant's ``chain_valid_next``
 differs. The proof passes at depth 4. With the allocation index fixed at
 35, so that a used row can be allocated, it fails at step 3.
 
-The proof files were kept under build/ and are not part of the project.
+The proofs stand in proofs/mutants: for each, a patch that turns the RTL
+module into the proof's copy, the miter where there is one, the SBY job,
+and a patch for the broken variant. ``make mutant-proofs``
+(scripts/mutant_proofs.sh) builds each copy from the RTL of the commit,
+runs the proof and its broken variant, and fails unless every proof passes
+and every broken variant fails. On commit 115e812 all six ended as
+expected, in about 90 s. These are proofs on one module each, under the
+assumptions written in them (the allocation index of mutant 108 is the
+first free row, as ``rcp_sequencer`` connects it); sign-off's own
+equivalence analysis of the whole block did not decide them.
 
 CRC state reset
 ~~~~~~~~~~~~~~~
