@@ -110,6 +110,27 @@ foreach round {1 2} {
 }
 puts "finish: [llength $lead_skews] read registers clocked later: [join $lead_skews {, }]"
 
+# clock wires above the new buffers
+# A leaf whose registers all took a buffer, and the net between two
+# buffers of one register, now drive buffers alone, so they are above the
+# last stage and take the double rule of the tree stage (on run rtl-20, 51
+# nets were routed without it). They are routed again below, since their
+# pins changed.
+set ruled {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+    if {![llength $loads]} continue
+    set buffers_only 1
+    foreach iterm $loads {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffers_only 0; break }
+    }
+    if {!$buffers_only} continue
+    assign_ndr -ndr clock_double -net [$net getName]
+    lappend ruled [$net getName]
+}
+puts "finish: [llength $ruled] clock nets above the new buffers take the double rule"
+
 repair_timing -hold -hold_margin $::env(FINISH_HOLD_MARGIN) -setup_margin $::env(FINISH_SETUP_MARGIN)
 # an end that only a pin inside the setup margin can pad is mended last
 repair_timing -hold -hold_margin 0
