@@ -159,6 +159,21 @@ net of eight loads from the tree's eleventh level), 182.2 ps on
 rtl-19. The macros' Liberty allows 1 ns, and sign-off's clock-pin slew
 figure of rtl-19 (71.1 ps) counted the flops alone.
 
+Run rtl-21
+----------
+
+The read-register buffers of the closing stage left 51 clock nets driving
+buffers alone: a leaf whose registers all took a buffer, and the net between
+two buffers of one register. Those nets are above the last stage but were
+routed without the double rule, and ``make check-clock-width`` on rtl-20
+failed them (1,693.6 um on 51 nets without a rule, 3,955.3 um narrow in
+all). The closing stage now gives them the rule before they are routed
+again. Run rtl-21 repeats rtl-20 from the closing stage with that change:
+2,290.7 um is narrow, all on ruled nets (2,114.9 um on rtl-19), and the
+finished layout's extracted report reads +0.126 ns ``clk`` setup and
++1.439 ns ``tx_clk`` setup at the slow corner, 1 ps below rtl-20. Sign-off
+has not timed rtl-21, and the deck run is on rtl-20.
+
 Not done or left open
 ---------------------
 

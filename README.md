@@ -23,8 +23,8 @@ release record. One of the project's own layout checks still fails and
 stands in `signoff/pending`: 2,115 um of clock wire that the router
 narrowed near pins, after three attempts. The setup margin is 2 ps.
 
-**Release 1.1: in preparation on run rtl-20, not signed off.** The flow of
-commit 7c4df1f closes each class of setup paths at its cause
+**Release 1.1: in preparation, not signed off.** The flow of
+commit 7c4df1f (run rtl-20) closes each class of setup paths at its cause
 (`runs/setup_classes.rst`): `clk` setup is +0.127 ns in func and mbist at
 the slow corner and hold +0.093 ns at the fast corner, from sign-off's
 slack check on the finished layout (`signoff run signoff/rcp.toml --only
@@ -33,7 +33,11 @@ check was stopped before it ended). The kit's whole DRC deck runs on that
 layout with `make decks` (`runs/decks_rtl20.rst`). The whole run with
 `--record`, the release run and the renewed views have not been run on
 rtl-20, so the figures of the table below stay those of rtl-19 where the
-row does not name rtl-20.
+row does not name rtl-20. The flow of this commit builds run rtl-21, which
+repeats rtl-20 from the closing stage and gives the double clock rule to
+51 nets that rtl-20 left without it; its finished layout reads +0.126 ns at
+the slow corner on the flow's extracted report, and sign-off has not timed
+it yet.
 
 RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
 input stall in the `reorder` run, the commit latency behind a context fill
@@ -53,7 +57,7 @@ flow (`runs/setup_classes.rst`).
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, rtl-19 |
 | Release run | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks; 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
 | Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`) | bench in the sign-off run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12; 46.2 s together with the machine under a load of 6 to 7 (over the budget; 15.1 s alone on c3925e3's bench) | `make bench`, commit dc78466 |
+| Bench on the RTL | every run passes, 40 s | 12 of 12; 44 to 52 s together with the machine under load (over the budget), the `config` run about 20 s of it; 15.1 s alone on c3925e3's bench in an earlier session | `make bench`, commit 115e812 |
 | Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged, 256 behind misses in the `misses` run; fails in the known-miss case `first_pair_holds` (L+12 on a hit, see Open) | bench; `make bench-known-miss` |
 | Core clock | 8.0 ns, slow corner | +0.127 ns setup (func, mbist) on rtl-20; +0.002 ns on rtl-19 | sign-off slack check, rtl-20 |
 | Transmit clock | 6.4 ns | +1.440 ns setup (slow), +0.142 ns hold (fast) on rtl-20 | sign-off slack check, rtl-20 |
@@ -66,10 +70,10 @@ flow (`runs/setup_classes.rst`).
 | Static IR drop | 2% at 1.25 x peak | 1.93% (VDD), 1.60% (VSS), from 18.5 and 15.3 mV at 201.1 mW | sign-off, rtl-19 |
 | Grid current | 0.336 of the DC limit at peak | passes: Metal1 0.294 (VDD) and 0.307 (VSS), Via1 to Via4 0.260, Metal5 0.281 | `make check-grid-current`, rtl-19 |
 | Memory BIST power | below the workload's | 160.4 mW against 201.1 mW | `make bist-power`, `make check-bist-power` |
-| Clock nets above last stage | 2 x minimum width | fails: 2,115 of 1,183,608 um narrower | `make check-clock-width` |
+| Clock nets above last stage | 2 x minimum width | fails: 2,291 of 1,177,133 um narrower on rtl-21 (2,115 um on rtl-19) | `make check-clock-width`, rtl-21 |
 | TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2` |
 | Coverage | 90% of lines and branches | 97.6% and 96.4% | sign-off, rtl-19 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off, rtl-19 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in sign-off's run on rtl-19; with this commit's cases, on sign-off's mutated netlists, 28 of 30 and 19 of 20 (default draw), 25 of 30 and 17 of 20 (seed 2) | sign-off, rtl-19; doc/verification.rst |
 | Gate level | every run, synthesized and final | 24 of 24; BIST passes on all 24 macros | sign-off, rtl-19 |
 | Equivalence | proved | finished netlist equal to the RTL | `make equivalence`, rtl-19 |
 | Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk | `make scan-flush` |
@@ -103,8 +107,11 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 - Hits behind misses: the bench judges each hit with misses ahead of it by
   L+7+k, and a copy of the RTL that holds the verdict one cycle longer
   fails the `misses` run (doc/verification.rst, Commit latency).
-- Mutant survivors 4 and 15 of the default draw, and 6 and 15 of seed 2,
-  have cases that kill them.
+- Mutant survivors: cases kill 4 and 15 of the default draw and 6, 15,
+  18, 95, 98, 99, 100 and 109 of seed 2; mutants 30, 94 and 108 of seed 2
+  are proved to change no output of their module (`make mutant-proofs`).
+- Clock wires: the closing stage gives the double rule to the nets that
+  its read-register buffers leave above the last stage (rtl-21).
 
 ## Open
 
@@ -123,16 +130,18 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   own assertion fires (doc/verification.rst, Known misses). Fixing it is a
   change of the RTL and of the layout. Every other output of that case is
   correct, and the twelve sign-off runs pass.
-- Mutant survivors: both of sign-off's draws (default and seed 2) leave
-  survivors without a killing case or a proof; seed 2 misses both bars
-  (22 of 30 and 12 of 20 before the new cases). doc/verification.rst lists
-  each with its state.
-- Bench time: the twelve runs take 38 to 46 s with the machine loaded,
-  against the 40 s budget; the `config` run alone takes about 22 s.
-- Clock wire width: 2,115 um of clock wire above the last stage is below
-  twice the least width after three attempts on rtl-19, where another
-  net's wire runs on the next track (`runs/clock_width_stage.rst`); the
-  clock-width stage leaves 2,256 um on rtl-20.
+- Mutant survivors: the default draw leaves 5 (CRC state reset, which the
+  equivalence checker could not decide), 12 (BIST wait count) and 106
+  (record-queue first run), and seed 2 leaves 9, 11, 17, 19 and 90, each
+  argued or open in doc/verification.rst. Seed 2 is one short of the bar
+  of 26 of 30 on the mutated netlists (25), and sign-off's mutant check
+  has not been run again with the new cases.
+- Bench time: the twelve runs take 44 to 52 s with the machine loaded,
+  against the 40 s budget; the `config` run alone takes about 20 s.
+- Clock wire width: 2,291 um of clock wire above the last stage is below
+  twice the least width on rtl-21 (2,115 um on rtl-19, after three
+  attempts), where another net's wire runs on the next track
+  (`runs/clock_width_stage.rst`).
 - Transmit bus and shift margins: on rtl-20 `tx_clk` setup is 2 ps and
   shift hold 11 ps short of rtl-19's figures (+1.440 against +1.442 ns,
   +0.093 against +0.104 ns).
