@@ -8,9 +8,10 @@ Release    Commit     Layout        State
 =========  =========  ============  =========================================
 1.0        c5bb658    rtl-19        signed off: whole run and release run
                                     ``SIGNOFF PASS``
-1.1        (open)     rtl-20        layout closed at +0.127 ns; the whole
-                                    run with ``--record``, the release run
-                                    and the views are still to run
+1.1        (open)     rtl-21        +0.127 ns at sign-off on rtl-20; the
+                                    whole run with ``--record``, the deck
+                                    run and the release run are still to
+                                    run
 =========  =========  ============  =========================================
 
 Release 1.0
@@ -84,8 +85,10 @@ Known limits
 Release 1.1
 -----------
 
-In preparation on the layout of run rtl-20: the RTL of commit c3925e3
-unchanged, the flow of commit 7c4df1f.
+In preparation on the layout of run rtl-21: the RTL of commit c3925e3
+unchanged, the flow of commit 402235b. Run rtl-20 (the flow of commit
+7c4df1f) is the same layout up to the closing stage, and is the one that
+sign-off has timed.
 
 What changed from 1.0, and why
   The setup margin of 2 ps left no room for an ECO. The flow now sizes and
@@ -100,15 +103,17 @@ What changed from 1.0, and why
   keeps a known-miss case of the tracker (Verification, Known misses).
 
 Run so far
-  ``signoff run signoff/rcp.toml --only slack,electrical,clocks`` on the
-  finished layout: slack (60 items) and electrical (28 items) pass; the
-  clock check was stopped before it ended. ``make decks``: see
-  ``runs/decks_rtl20.rst``.
+  ``signoff run signoff/rcp.toml --only slack,electrical,clocks`` on
+  rtl-20: slack (60 items) and electrical (28 items) pass; the clock check
+  was stopped before it ended. ``make decks`` on rtl-20: not finished
+  (``runs/decks_rtl20.rst``). On rtl-21: the views are renewed and
+  committed, and check-views, equivalence, reset-x, check-route and
+  check-topmetal2 pass; check-clock-width fails as on 1.0 (2,291 um).
 
 Still to run
   The whole run with ``--record`` (``make signoff``, with the project's
-  checks), ``make release`` after it, and ``make views`` with
-  ``make update-views``. Each rebuilds the layout from the committed files.
+  checks), ``make decks`` to its end, and ``make release`` after the
+  record. Each rebuilds the layout from the committed files.
   From a clean checkout the flow takes about 30 minutes to the final DEF on
   this machine, and the whole run took 287 minutes in the reproduction of
   1.0 (README, Use), so the record run, the deck run and the release run

@@ -31,13 +31,13 @@ slack check on the finished layout (`signoff run signoff/rcp.toml --only
 slack,electrical,clocks`, where slack and electrical passed and the clock
 check was stopped before it ended). The kit's whole DRC deck runs on that
 layout with `make decks` (`runs/decks_rtl20.rst`). The whole run with
-`--record`, the release run and the renewed views have not been run on
-rtl-20, so the figures of the table below stay those of rtl-19 where the
-row does not name rtl-20. The flow of this commit builds run rtl-21, which
+`--record` and the release run have not been run on rtl-20, so the figures
+of the table below stay those of rtl-19 where the row names no later run. The flow of this commit builds run rtl-21, which
 repeats rtl-20 from the closing stage and gives the double clock rule to
 51 nets that rtl-20 left without it; its finished layout reads +0.126 ns at
 the slow corner on the flow's extracted report, and sign-off has not timed
-it yet.
+it yet. The committed views are rtl-21's, and its equivalence, reset,
+routing, TopMetal2 and view checks pass.
 
 RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
 input stall in the `reorder` run, the commit latency behind a context fill
@@ -71,14 +71,14 @@ flow (`runs/setup_classes.rst`).
 | Grid current | 0.336 of the DC limit at peak | passes: Metal1 0.294 (VDD) and 0.307 (VSS), Via1 to Via4 0.260, Metal5 0.281 | `make check-grid-current`, rtl-19 |
 | Memory BIST power | below the workload's | 160.4 mW against 201.1 mW | `make bist-power`, `make check-bist-power` |
 | Clock nets above last stage | 2 x minimum width | fails: 2,291 of 1,177,133 um narrower on rtl-21 (2,115 um on rtl-19) | `make check-clock-width`, rtl-21 |
-| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2` |
+| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn (rtl-19 and rtl-21) | `make check-topmetal2`, rtl-21 |
 | Coverage | 90% of lines and branches | 97.6% and 96.4% | sign-off, rtl-19 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in sign-off's run on rtl-19; with this commit's cases, on sign-off's mutated netlists, 28 of 30 and 19 of 20 (default draw), 25 of 30 and 17 of 20 (seed 2) | sign-off, rtl-19; doc/verification.rst |
 | Gate level | every run, synthesized and final | 24 of 24; BIST passes on all 24 macros | sign-off, rtl-19 |
-| Equivalence | proved | finished netlist equal to the RTL | `make equivalence`, rtl-19 |
+| Equivalence | proved | finished netlist equal to the RTL (rtl-19 and rtl-21, 93 s) | `make equivalence`, rtl-21 |
 | Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk | `make scan-flush` |
-| Control outputs after reset | known | 1,647 cycles | `make reset-x` |
-| Views | Liberty within 25 ps of flat timing | 13.9 ps worst | `make check-views` |
+| Control outputs after reset | known | 1,647 cycles (rtl-19 and rtl-21) | `make reset-x`, rtl-21 |
+| Views | Liberty within 25 ps of flat timing | 13.1 ps worst on rtl-21's views, committed in `views/` (13.9 ps on rtl-19) | `make check-views`, rtl-21 |
 | Cells | about 173,000 | 176,643 synthesized, 40,451 registers | sign-off size check |
 | Utilization | 62% at freeze | 65.7% finished | sign-off placement check |
 | Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2 | sign-off goals |
@@ -115,9 +115,17 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 
 ## Open
 
-- Release 1.1 is not signed off: the whole run with `--record`, `make
-  release` and the views have not been run on rtl-20, and sign-off's clock
-  check on rtl-20 was stopped before it ended. The whole run from a clean
+- Release 1.1 is not signed off: the whole run with `--record` and `make
+  release` have not been run on rtl-21 (or rtl-20), and sign-off's clock,
+  power and drop checks have not judged either layout; sign-off's clock
+  check on rtl-20 was stopped before it ended. The grid current, the drop
+  and the BIST power of rtl-21 are therefore not measured.
+- The kit's whole deck has not finished on any layout: on rtl-20 the
+  finished shards found no marker, and the run needs over three hours
+  alone (`runs/decks_rtl20.rst`). The density rules that only the chip can
+  judge (global density, 35%) read 22 to 35% over the block on rtl-19, and
+  the 800 um window rules for Metal2 and Metal3 failed 50 and 20 windows
+  there. The whole run from a clean
   checkout takes longer than one working session here (Use), so the record
   run, the deck run and the release run are each started early in a
   session of their own.
