@@ -63,7 +63,7 @@ release:
 
 # the kit's whole DRC deck, extra and density rules included, on the same
 # layout as the whole run. It runs alone, after the whole run and not
-# inside it, because it needs about 35 GB of its own and over an hour.
+# inside it, because it needs over 40 GB of its own and over three hours.
 DECKS_CONFIG := signoff/rcp_decks.toml
 
 decks: finish

@@ -4,7 +4,7 @@ include = ["signoff/rcp_common.toml"]
 mode = "func"
 workload = "test=workload"
 
-# The kit's extra rules take about 35 GB beside the other checks of the
+# The kit's extra rules take over 40 GB beside the other checks of the
 # whole run, which then no longer fits in 48 GB. They run on the same
 # layout in a deck run of their own (signoff/rcp_decks.toml, make decks).
 [decks]

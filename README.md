@@ -37,7 +37,11 @@ repeats rtl-20 from the closing stage and gives the double clock rule to
 51 nets that rtl-20 left without it; its finished layout reads +0.126 ns at
 the slow corner on the flow's extracted report, and sign-off has not timed
 it yet. The committed views are rtl-21's, and its equivalence, reset,
-routing, TopMetal2 and view checks pass.
+scan-flush, routing, TopMetal2 and view checks pass. Sign-off's power check
+passed on rtl-21 (`--only power,ir`, its instance table summing to
+204.7 mW against 201.1 mW on rtl-19); the drop analysis of that run was
+stopped for memory before it ended, so drop and grid current are not
+measured on rtl-21.
 
 RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
 input stall in the `reorder` run, the commit latency behind a context fill
@@ -76,7 +80,7 @@ flow (`runs/setup_classes.rst`).
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in sign-off's run on rtl-19; with this commit's cases, on sign-off's mutated netlists, 28 of 30 and 19 of 20 (default draw), 25 of 30 and 17 of 20 (seed 2) | sign-off, rtl-19; doc/verification.rst |
 | Gate level | every run, synthesized and final | 24 of 24; BIST passes on all 24 macros | sign-off, rtl-19 |
 | Equivalence | proved | finished netlist equal to the RTL (rtl-19 and rtl-21, 93 s) | `make equivalence`, rtl-21 |
-| Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk | `make scan-flush` |
+| Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk; passes on rtl-19 and rtl-21 | `make scan-flush`, rtl-21 |
 | Control outputs after reset | known | 1,647 cycles (rtl-19 and rtl-21) | `make reset-x`, rtl-21 |
 | Views | Liberty within 25 ps of flat timing | 13.1 ps worst on rtl-21's views, committed in `views/` (13.9 ps on rtl-19) | `make check-views`, rtl-21 |
 | Cells | about 173,000 | 176,643 synthesized, 40,451 registers | sign-off size check |
@@ -121,11 +125,13 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   check on rtl-20 was stopped before it ended. The grid current, the drop
   and the BIST power of rtl-21 are therefore not measured.
 - The kit's whole deck has not finished on any layout: on rtl-20 the
-  finished shards found no marker, and the run needs over three hours
-  alone (`runs/decks_rtl20.rst`). The density rules that only the chip can
-  judge (global density, 35%) read 22 to 35% over the block on rtl-19, and
-  the 800 um window rules for Metal2 and Metal3 failed 50 and 20 windows
-  there. The whole run from a clean
+  finished shards of extra rules found no marker, and the run needs over
+  three hours alone (`runs/decks_rtl20.rst`). Its density rules ran to
+  their end on rtl-20. The global rules, which only the chip can judge,
+  read 22.4 to 32.6% on Metal1 to Metal5 over the block against 35%, and
+  0% on TopMetal2, which is left to the chip. The 800 um window rules fail
+  48, 28, 12 and 2 windows on Metal2 to Metal5, which more fill in the
+  block would mend. The whole run from a clean
   checkout takes longer than one working session here (Use), so the record
   run, the deck run and the release run are each started early in a
   session of their own.
@@ -200,8 +206,8 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   commit 9195c9f). Start the whole run early in a working session, apart
   from the deck run and the release run.
 - `make decks` runs the kit's whole DRC deck, its extra and density rules
-  included, on the finished layout, alone: it needs about 35 GB of memory
-  of its own (`runs/decks_rtl20.rst`).
+  included, on the finished layout, alone: it reached 43.7 GB of memory
+  and needs well over three hours (`runs/decks_rtl20.rst`).
 - `make macro-leads` reports each SRAM port's clock lead over its read
   registers on the finished layout.
 - `make bench-known-miss` runs the known-miss case `first_pair_holds`,
