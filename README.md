@@ -61,7 +61,7 @@ flow (`runs/setup_classes.rst`).
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, rtl-19 |
 | Release run | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks; 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
 | Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`) | bench in the sign-off run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12; 44 to 52 s together with the machine under load (over the budget), the `config` run about 20 s of it; 15.1 s alone on c3925e3's bench in an earlier session | `make bench`, commit 115e812 |
+| Bench on the RTL | every run passes, 40 s | 12 of 12; 44 to 52 s together with the machine under load (over the budget), the `config` run about 20 s of it; sign-off's bench check passes (16 of 16 items) with a note that the runs took 64 s | `make bench`, commit 115e812; `make function`, commit 343831b |
 | Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged, 256 behind misses in the `misses` run; fails in the known-miss case `first_pair_holds` (L+12 on a hit, see Open) | bench; `make bench-known-miss` |
 | Core clock | 8.0 ns, slow corner | +0.127 ns setup (func, mbist) on rtl-20; +0.002 ns on rtl-19 | sign-off slack check, rtl-20 |
 | Transmit clock | 6.4 ns | +1.440 ns setup (slow), +0.142 ns hold (fast) on rtl-20 | sign-off slack check, rtl-20 |
