@@ -77,7 +77,7 @@ flow (`runs/setup_classes.rst`).
 | Clock nets above last stage | 2 x minimum width | fails: 2,291 of 1,177,133 um narrower on rtl-21 (2,115 um on rtl-19) | `make check-clock-width`, rtl-21 |
 | TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn (rtl-19 and rtl-21) | `make check-topmetal2`, rtl-21 |
 | Coverage | 90% of lines and branches | 97.6% and 96.4% | sign-off, rtl-19 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in sign-off's run on rtl-19; with this commit's cases, on sign-off's mutated netlists, 28 of 30 and 19 of 20 (default draw), 25 of 30 and 17 of 20 (seed 2) | sign-off, rtl-19; doc/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 28 of 30 and 19 of 20 in sign-off's check (survivors 5, 12 and 106); seed 2, on sign-off's mutated netlists with this commit's cases, 25 of 30 and 17 of 20 | `make function`, commit 343831b; doc/verification.rst |
 | Gate level | every run, synthesized and final | 24 of 24; BIST passes on all 24 macros | sign-off, rtl-19 |
 | Equivalence | proved | finished netlist equal to the RTL (rtl-19 and rtl-21, 93 s) | `make equivalence`, rtl-21 |
 | Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk; passes on rtl-19 and rtl-21 | `make scan-flush`, rtl-21 |
