@@ -12,8 +12,9 @@ include tools/reset_x.mk
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/rcp.toml
 SIGNOFF_OUT := build/signoff
-# four checks at a time keep the whole run inside a 48 GiB machine without swap
-SIGNOFF_JOBS := 4
+# three checks at a time: at four, the whole run of rtl-21 reached 47 GB of
+# its own and the kernel stopped it on a 48 GiB machine without swap
+SIGNOFF_JOBS := 3
 # The whole run writes its figures to runs/signoff.csv (--record). The
 # release run applies the release bars instead, where any open item fails
 # and each figure is compared with that record, so it follows a recorded run.
