@@ -8,16 +8,16 @@ rcp,bench_input_bits_per_cycle_after_loss,256
 rcp,bench_input_bits_per_cycle_fills,256
 rcp,bench_input_bits_per_cycle_largest,256
 rcp,bench_input_bits_per_cycle_same_bank,256
-rcp,cell_area_um2,4.54945e+06
+rcp,cell_area_um2,4.59179e+06
 rcp,core_area_um2,1.20635e+07
 rcp,die_area_um2,1.22176e+07
 rcp,excepted_endpoints,11336
 rcp,exceptions,8
-rcp,hold_slack_ns,0.087019
+rcp,hold_slack_ns,0.092947
 rcp,max_delays_ns,34.4
 rcp,period_ns,8
-rcp,power_mw,201.141
-rcp,setup_slack_ns,0.002432
+rcp,power_mw,204.682
+rcp,setup_slack_ns,0.126441
 rcp,synth_cells,176643
 rcp,timed_endpoints,272569
-rcp,wire_length_um,2.09784e+07
+rcp,wire_length_um,2.13895e+07
