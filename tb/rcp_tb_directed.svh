@@ -1532,6 +1532,7 @@
     // backlog: SACKs built from the context file during a burst of one-beat packets
     start(cycle + 6000);
     backlog_case();
+    first_pair_queue_case();
     end_test();
   endtask
 
@@ -1765,6 +1766,43 @@
       send(many[k].one(list[k]));
     quiet(300);
     sack_meets_due_case();
+    sack_behind_fills_case();
+    end_test();
+  endtask
+
+  // sack_behind_fills: two one-beat packets make a SACK due, and packets with a bad CRC of ten
+  // cold associations in turn follow them back to back. Each misses the context file, and the
+  // fills hold the tracker, so the SACK's snapshot waits until they end. The SACK is held to
+  // the bound of SACK timing, since no other association has one due and the dropped packets
+  // commit nothing. The 91 packets hold the snapshot for about 180 cycles, so that the SACK
+  // leaves close to its bound.
+  task automatic sack_behind_fills_case();
+    rcp_peer due = new(9'd150, 32'h5ACA_0001, 32'h5ACA_0002, 32'd2500, 620, 4);
+    rcp_packet cold[$];
+    rcp_packet cause;
+    set_context(due);
+    for (int k = 0; k < 10; k++) begin
+      rcp_peer peer = new(9'(151 + k), 32'h5ACB_0000 + k, 32'h5ACC_0000 + k, 32'd3000, 630 + 4 * k, 4);
+      set_context(peer);
+      cold.push_back(messages(peer, 1, 0));
+    end
+    send(messages(due, 1, 0));
+    quiet(100);
+    cause = messages(due, 1, 0);
+    send(cause);
+    for (int i = 0; i < 91; i++)
+      send(spoiled(cold[i % 10], 1, 0));
+    expect_sack(due, cause, 0, 0, due.next_tsn - 1, 0, "sack_behind_fills");
+    begin
+      rcp_sack sack = model.first_sack(due.assoc, cause.last_cycle);
+      if (sack != null)
+        $display("sack_behind_fills: SACK %0d cycles after the packet's last beat", sack.cycle - cause.last_cycle);
+    end
+  endtask
+
+  task automatic test_sack_behind_fills();
+    start(4000);
+    sack_behind_fills_case();
     end_test();
   endtask
 
@@ -1841,6 +1879,34 @@
   task automatic test_backlog();
     start(6000);
     backlog_case();
+    end_test();
+  endtask
+
+  // first_pair_queue: with the context file full, a maximum packet drains its remaining
+  // records in lane 0 beside the one-record first pairs of a one-beat flood, and a packet of a
+  // cold association ends the flood. On this RTL its fill stops both lanes in its read and
+  // eviction cycles, so that two first pairs wait, the second behind the first, each within
+  // the commit limit.
+  task automatic first_pair_queue_case();
+    rcp_peer big = new(9'd140, 32'h7F01_0001, 32'h7F01_0002, 32'd4000, 500, 4);
+    rcp_peer flood = new(9'd141, 32'h7F02_0001, 32'h7F02_0002, 32'd5000, 504, 4);
+    rcp_peer cold = new(9'd142, 32'h7F03_0001, 32'h7F03_0002, 32'd6000, 508, 4);
+    set_context(big);
+    set_context(flood);
+    set_context(cold);
+    send(messages(big, 1, 0));
+    send(messages(flood, 1, 0));
+    send(messages(big, 73, 0));
+    for (int i = 0; i < 24; i++)
+      send(messages(flood, 1, i % 4));
+    send(messages(cold, 1, 0));
+    quiet(300);
+  endtask
+
+  task automatic test_first_pair_queue();
+    start(6000);
+    backlog_case();
+    first_pair_queue_case();
     end_test();
   endtask
 

@@ -324,9 +324,11 @@
       "sack_before_request": test_sack_before_request();
       "verdict_hold": test_verdict_hold();
       "sack_meets_due": test_sack_meets_due();
+      "sack_behind_fills": test_sack_behind_fills();
       "refill_no_gap": test_refill_no_gap();
       "packet_rows": test_packet_rows();
       "first_pair_holds": test_first_pair_holds();
+      "first_pair_queue": test_first_pair_queue();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
