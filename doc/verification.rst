@@ -736,14 +736,17 @@ Default draw:
    * - 106
      - write of ``first_run[1]`` in the record queue stuck at 0, so that a
        first pair queued behind another keeps a stale run
-     - open
-     - no run fails. An earlier form of the known-miss case caught it (at
-       cycle 1,721 when run alone: ``assoc 101 TSN 6009 (stream 0 SSN 1 BE,
-       packet 38 chunk 0) not delivered after traffic stopped``), but that
-       case also fails on the RTL (Known misses, ``first_pair_holds``), so
-       it cannot stand in a sign-off run. ``first_pair_holds`` as it now
-       stands was not run against this mutant. With only two snapshots in a
-       flood the mutant is not caught.
+     - ``first_pair_queue`` (``review``): with the context file full, a
+       maximum packet of association 140 drains beside one-beat packets of
+       141, and a packet of the cold association 142 ends the flood
+     - fails at cycle 5,378: ``assoc 141 TSN 5025 (stream 3 SSN 5 BE, packet
+       555 chunk 0) not delivered after traffic stopped, although stream 507
+       expects it``. On this RTL the cold packet's fill stops both lanes in
+       its read and eviction cycles, so the first pairs of the last two
+       flood packets wait in the queue, the second behind the first, and the
+       mutant loses the second. On the RTL both are taken within three
+       cycles of their verdict, so they commit by L + 8. The case adds 233
+       cycles to the run, and it runs alone with ``+test=first_pair_queue``.
 
 Seed-2 draw:
 
@@ -765,10 +768,16 @@ Seed-2 draw:
      - ``u_sequencer_reset.stage[0]`` stuck at 1
      - open, argued
      - no run fails. The stream sequencer leaves reset, and starts its
-       rebuild, one cycle before the other units. The only effect seen is
-       that the first rise of ``west_tready`` after a reset can come a cycle
-       earlier, and the Interface specification allows any time within 600
-       cycles and gives no exact cycle to test. This is argued, not proved.
+       rebuild, one cycle before the other units. Traces of every output on
+       ``clk``, in every cycle of the ``resets``, ``review`` and ``checks``
+       runs with the mutant, equal those of the RTL, except that after each of
+       their 15 core resets ``west_tready`` first rises one cycle sooner (514
+       cycles after the release instead of 515) and every later output moves
+       with it. Near the end of the ``resets`` run the bench's own waits for
+       ``tx_clk`` edges move the later traffic by one more cycle. The
+       Interface specification allows any time within 600 cycles and fixes no
+       exact cycle, so no rule of it tells the two apart. This is argued, not
+       proved.
    * - 11
      - ``state[0]`` inverted in ``state == CLOSE`` of ``u_mbist.block``
      - open, argued
@@ -783,13 +792,20 @@ Seed-2 draw:
        taken as received, and the input never opens again.
    * - 17
      - ``u_front.u_queue.verdict_room`` stuck at 1
-     - open
-     - no run fails. The queue of first pairs fills only when a first pair
-       waits longer than the tracker's assertion allows. An earlier form of
-       the known-miss case caught it in the ``review`` run at cycle 6,089
-       (``assoc 101 TSN 6016 (stream 0 SSN 3 BE, packet 571 chunk 0) not
-       delivered after traffic stopped``); ``first_pair_holds`` as it now
-       stands was not run against it.
+     - open, argued; caught only by the known miss ``first_pair_holds``
+     - no run fails. The mutant differs from the RTL only while the queue
+       holds four first pairs. The queue grows only in a cycle in which the
+       lanes stop, and every other cycle moves each waiting pair up one place,
+       so when four pairs wait, the oldest has waited three cycles and is
+       taken by a lane five or more cycles after its verdict. The tracker's
+       assertion forbids that, and for a hit it is a commit after L + 8, so no
+       case that passes on this RTL can catch the mutant. ``first_pair_holds``
+       with assertions off fails with it at cycle 2,266 (``assoc 117 TSN 9352
+       (stream 3 SSN 0 BE, packet 122 chunk 0) not delivered after traffic
+       stopped``), and fails on the RTL as well (Known misses). There the
+       RTL's queue first holds four pairs at cycle 1,643, one cycle after the
+       assertion first fails. In the twelve runs it holds at most two, in
+       ``first_pair_queue``, which passes with the mutant.
    * - 18
      - ``u_sequencer.u_slots.g_slot[293].valid_q`` stuck at 0
      - ``flush_rows`` (``config``): association 293 opens a three-fragment
@@ -813,12 +829,20 @@ Seed-2 draw:
        which is always a multiple of 4 (Equivalent mutants).
    * - 90
      - ``quiet_rest`` stuck at 0 in the SACK builder
-     - open
-     - no run fails. The gap scan then steps through the rest of the window
-       16 bits a cycle, which delays a SACK by at most 16 cycles. The blocks
-       come from the snapshot taken before the scan, so the SACK itself does
-       not change, and the Interface specification bounds its departure only
-       by the 200 cycles of SACK timing.
+     - ``sack_behind_fills`` (``sack``): two one-beat packets of association
+       150 make its SACK due, and 91 one-beat packets with a bad CRC of ten
+       cold associations in turn follow them back to back
+     - fails at cycle 12,128: ``sack_behind_fills: no SACK for assoc 150 by
+       cycle 12123, 208 cycles after the packet's last beat``. Every packet
+       misses the context file, and the SACK's snapshot waits while the fills
+       follow each other, so the RTL's SACK leaves 200 cycles after the last
+       beat of the packet that made it due, against the bound of 208 (SACK
+       timing). The mutant's gap scan then takes 16 cycles instead of one, and
+       its SACK is late. The RTL passes by 8 cycles only. Run alone with 96
+       such packets (a copy of the case with the count changed), its own SACK
+       leaves at 210 cycles, past the bound, since a snapshot waits behind
+       every fill, however many follow. The case adds 612 cycles to the run,
+       and it runs alone with ``+test=sack_behind_fills``.
    * - 94
      - ``snap_slot`` loaded in every state
      - proved equivalent
@@ -993,8 +1017,13 @@ cases for the mutant survivors add 1,725 cycles (27 in ``checks``, 1,278 in
 ``reorder``, 161 in ``sack`` and 259 in ``config``), about 0.3 s at the
 speed of these runs. The bench without them had taken 38.5 s at a load
 average of 4.4 and 47 to 48 s in later passes, and 13.0 s on an idle machine
-at commit ed2a131. The ``config`` run takes almost half of the total, in the
-65,537 frames of ``tag_reuse`` and the BIST of ``sack_before_request``.
+at commit ed2a131. The cases ``first_pair_queue`` and ``sack_behind_fills``
+(commit 51b00fc) add 233 cycles to ``review`` and 612 to ``sack``, about
+0.1 s, and with them every run passed in two passes of ``make bench`` that
+took 39.4 s and 38.1 s (load average 3.9 to 6.1). The table gives the runs
+before those two cases. The ``config`` run takes almost half of the total,
+in the 65,537 frames of ``tag_reuse`` and the BIST of
+``sack_before_request``.
 Each BIST takes about 26,000 cycles, and the ``mbist`` run has two of them.
 Its second BIST flagged 981024h, the six macros with faults.
 
