@@ -171,6 +171,20 @@ has not been set again are dropped and counted. While ``tx_rst_n`` is low,
 ``txbus_in`` is ignored and ``txbus_out`` is 0. Counters and configuration
 registers return to their reset values only by ``rst_n``.
 
+The rebuild after ``rst_n`` takes a fixed number of cycles in this design,
+and the chip may rely on it. ``west_tready`` goes high with the 515th rising
+edge of ``clk`` after ``rst_n`` rises, so a beat offered at the input is
+taken at the 516th edge at the earliest. This holds when ``rst_n`` has been
+low for at least its minimum length, ``clk`` runs without a stop from the
+release to the rise, ``test_mode`` is low, and the release meets the
+recovery and removal times of the synchronizer's flops at a rising edge of
+``clk``. A release inside that window may be seen one edge later, at the
+516th. The figure does not depend on the state before the reset, on what is
+offered at the west port during the rebuild, or on ``tx_clk`` and
+``tx_rst_n``. The 600 cycles in the table above are the bound that the block
+must meet in any implementation. The ``resets`` run of the testbench holds
+the block to the exact figure (Verification, Checks).
+
 Ingress packets
 ---------------
 

@@ -258,6 +258,12 @@ module rcp_tb;
   int reset_edges = 0;
   bit rebuild_late = 1'b0;
   longint release_cycle = 0;
+
+  // The rebuild after a core reset takes a fixed number of cycles, and the resets run holds
+  // west_tready to it (Interface specification, Resets).
+  localparam int READY_AFTER_RESET = 515;
+  bit exact_ready = 1'b0;
+  int ready_rises = 0;
   bit east_hold = 1'b0;
   bit desc_hold = 1'b0;
   bit south_hold = 1'b0;
@@ -336,9 +342,15 @@ module rcp_tb;
         else
           model.error("an output valid is high while rst_n is low");
       end
-      if (rst_n && west_tready === 1'b1)
+      if (rst_n && west_tready === 1'b1) begin
         rebuilding = 1'b0;
-      else if (rst_n && cycle - release_cycle > 600 && !rebuild_late) begin
+        if (exact_ready) begin
+          ready_rises++;
+          if (cycle - 1 - release_cycle != READY_AFTER_RESET)
+            model.error($sformatf("west_tready rose %0d cycles after the core reset's release, not %0d",
+                                  cycle - 1 - release_cycle, READY_AFTER_RESET));
+        end
+      end else if (rst_n && cycle - release_cycle > 600 && !rebuild_late) begin
         model.error("west_tready did not rise within 600 cycles of the core reset's release");
         rebuild_late = 1'b1;
       end

@@ -233,6 +233,7 @@
   task automatic test_resets();
     rcp_peer peers[$];
     rcp_packet packet;
+    exact_ready = 1'b1;
     start(16000);
     for (int k = 0; k < 3; k++) begin
       rcp_peer peer = new(9'(30 + 100 * k), 32'hA5A5_0000 + k, 32'h5A5A_0000 + k, 32'd100 + 32'(1000 * k), 16 * k, 16);
@@ -342,6 +343,7 @@
       set_context(peers[i]);
     for (int i = 0; i < 12; i++)
       send(messages(peers[i % 3], $urandom_range(1, 9)));
+    $display("resets: %0d rises of west_tready after a core reset checked", ready_rises);
     end_test();
   endtask
 
@@ -1776,7 +1778,7 @@
   // the bound of SACK timing, since no other association has one due and the dropped packets
   // commit nothing. The 91 packets hold the snapshot for about 180 cycles, so that the SACK
   // leaves close to its bound.
-  task automatic sack_behind_fills_case();
+  task automatic sack_behind_fills_case(int packets = 91, string name = "sack_behind_fills");
     rcp_peer due = new(9'd150, 32'h5ACA_0001, 32'h5ACA_0002, 32'd2500, 620, 4);
     rcp_packet cold[$];
     rcp_packet cause;
@@ -1790,19 +1792,27 @@
     quiet(100);
     cause = messages(due, 1, 0);
     send(cause);
-    for (int i = 0; i < 91; i++)
+    for (int i = 0; i < packets; i++)
       send(spoiled(cold[i % 10], 1, 0));
-    expect_sack(due, cause, 0, 0, due.next_tsn - 1, 0, "sack_behind_fills");
+    expect_sack(due, cause, 0, 0, due.next_tsn - 1, 0, name);
     begin
       rcp_sack sack = model.first_sack(due.assoc, cause.last_cycle);
       if (sack != null)
-        $display("sack_behind_fills: SACK %0d cycles after the packet's last beat", sack.cycle - cause.last_cycle);
+        $display("%s: SACK %0d cycles after the packet's last beat", name, sack.cycle - cause.last_cycle);
     end
   endtask
 
   task automatic test_sack_behind_fills();
     start(4000);
     sack_behind_fills_case();
+    end_test();
+  endtask
+
+  // sack_behind_many_fills: five more packets hold the snapshot past the bound of SACK timing.
+  // It fails on this RTL, so it stays out of design.json.
+  task automatic test_sack_behind_many_fills();
+    start(4000);
+    sack_behind_fills_case(96, "sack_behind_many_fills");
     end_test();
   endtask
 

@@ -325,6 +325,7 @@
       "verdict_hold": test_verdict_hold();
       "sack_meets_due": test_sack_meets_due();
       "sack_behind_fills": test_sack_behind_fills();
+      "sack_behind_many_fills": test_sack_behind_many_fills();
       "refill_no_gap": test_refill_no_gap();
       "packet_rows": test_packet_rows();
       "first_pair_holds": test_first_pair_holds();
