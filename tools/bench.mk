@@ -87,10 +87,10 @@ bench-poppy: $(BENCH_DIR)/files.f
 	$(call bench_runs,$(BENCH_SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
 		--timescale $(BENCH_TIMESCALE) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy,poppy,none)
 
-# The known miss is a case of its own outside design.json, so sign-off never
-# runs it. It fails on this RTL, and so does this target until the RTL is fixed.
-KNOWN_MISS := first_pair_holds
+# Each known miss is a case of its own outside design.json, so sign-off never
+# runs it. They fail on this RTL, and so does this target until the RTL is fixed.
+KNOWN_MISS := first_pair_holds sack_behind_many_fills
 
 bench-known-miss: $(BENCH_BIN)
-	@echo "$(KNOWN_MISS) is a known miss of this RTL (Verification, Known misses)"
-	$(call bench_runs,$(BENCH_BIN),verilator,none,echo +test=$(KNOWN_MISS))
+	@echo "known misses of this RTL (Verification, Known misses): $(KNOWN_MISS)"
+	$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS))
