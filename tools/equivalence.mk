@@ -50,3 +50,11 @@ equivalence: $(EQUIV_STAGE)
 	status=$$?; \
 	grep -h 'Verdict' $(EQUIV_WORK)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
 	[ $$status -eq 0 ] || { echo "equivalence: not proved, exit $$status (log in $(EQUIV_WORK))"; exit 1; }
+
+# module-level proofs of mutant survivors, with their broken variants (make mutant-proofs)
+MUTANT_EQUIV_WORK := build/mutant_equivalence
+MUTANT_EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	@tools/mutant_equivalence.sh $(MUTANT_EQUIV_WORK) $(MUTANT_EQUIV_LIBERTY)
