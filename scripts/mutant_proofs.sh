@@ -1,6 +1,6 @@
 #!/bin/bash
-# module-level proofs that mutants 30, 94 and 108 of sign-off's seed-2 draw
-# change no output; each proof must pass, and its broken variant must fail
+# module-level proofs that mutant survivors of sign-off's draws change no output;
+# each proof must pass, and its broken variant must fail
 set -u
 cd "$(dirname "$0")/.."
 proofs=proofs/mutants
@@ -11,7 +11,8 @@ mkdir -p "$out"
 # proof name, RTL module patched into the proof's copy, copy's name, other files
 cases="m30:rtl/rcp_egress_control.sv:ctl.sv:rtl/rcp_pkg.sv,$proofs/m30_miter.sv=miter.sv
 m94:rtl/rcp_tracker_control.sv:control.sv:rtl/rcp_pkg.sv,rtl/rcp_tracker_received.sv,rtl/rcp_tracker_thermometer.sv
-m108:rtl/rcp_sequencer_rows.sv:rows.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v"
+m108:rtl/rcp_sequencer_rows.sv:rows.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v
+default_m5:rtl/rcp_front_end_crc.sv:crc.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v,rtl/rcp_front_end_ingress.sv,$proofs/default_m5_miter.sv=miter.sv"
 
 failed=0
 for entry in $cases; do
@@ -20,8 +21,13 @@ for entry in $cases; do
         dir=$out/$name/$variant
         mkdir -p "$dir"
         cp "$module" "$dir/$copy"
+
+        # the formal front end reads no concurrent assertion, so the other files lose theirs;
+        # each patch takes out those of its own copy
         for file in ${others//,/ }; do
-            cp "${file%%=*}" "$dir/$(basename "${file##*=}")"
+            target=$dir/$(basename "${file##*=}")
+            cp "${file%%=*}" "$target"
+            perl -0pi -e 's/^ *assert property \(.*?\);\n//gms' "$target"
         done
         patch -s -d "$dir" "$copy" < "$proofs/$name.patch" || { echo "$name: patch failed"; failed=1; continue; }
         sed 's/^depth .*/depth 12/' "$proofs/$name.sby" > "$dir/$name.sby"
@@ -30,11 +36,15 @@ for entry in $cases; do
         else
             cp "$proofs/$name.sby" "$dir/$name.sby"
         fi
+        start=$(date +%s)
         (cd "$dir" && timeout 1800 sby -f -d run "$name.sby" > sby.log 2>&1)
         status=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | cut -d'(' -f2)
         expected=$([ "$variant" = proof ] && echo PASS || echo FAIL)
-        echo "$name $variant: ${status:-no result} (expected $expected)"
+        echo "$name $variant: ${status:-no result} (expected $expected), $(( $(date +%s) - start )) s"
         [ "$status" = "$expected" ] || failed=1
     done
 done
+
+# proofs by the equivalence checker, in its own make include
+make --no-print-directory mutant-equivalence || failed=1
 exit $failed
