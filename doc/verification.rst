@@ -752,17 +752,18 @@ Default draw:
        packet then closes a gap that was never there.
    * - 5
      - ``u_front.u_crc.state`` never reset
-     - open, argued (CRC state reset, below)
-     - no run fails
+     - proved equivalent
+     - no run fails. The state is read only once a first beat has loaded it
+       since the last reset, and the ingress marks the first beat after a
+       reset as a first beat (CRC state reset).
    * - 12
      - ``wait_count == 2'd0`` stuck at 0 in ``u_memories.u_mbist.block``
-     - open, argued
+     - proved equivalent, with a condition on the units
      - no run fails. The wrappers unblock the functional ports in the first
-       cycle after ``BIST_EN`` falls instead of the second. Every unit stays
-       idle until ``bist_done`` at the end of ``CLOSE``, because the request
-       waits for them and ``west_tready`` stays low, so no functional port
-       operates in the cycle that the mutant opens and no input can make one
-       do so.
+       cycle in which the macros see ``BIST_EN`` low instead of the cycle
+       after it. With no functional request in that cycle the macro pins are
+       those of the RTL (Equivalent mutants). On the mutated design the SRAM
+       models report any operation in that cycle, and no run reported one.
    * - 15
      - bit 5 of ``u_sequencer.u_packets.g_row[60].tag_q`` stuck at 0
      - ``packet_rows`` (``reorder``)
@@ -814,9 +815,10 @@ Seed-2 draw:
        design.
    * - 11
      - ``state[0]`` inverted in ``state == CLOSE`` of ``u_mbist.block``
-     - open, argued
-     - no run fails. ``CLOSE`` with bit 0 inverted is an unused state code,
-       so the term is never true, which is mutant 12 of the default draw.
+     - proved equivalent, with a condition on the units
+     - no run fails. ``CLOSE`` with bit 0 inverted is state code 5, which
+       the register never holds, so the term is never true and the mutant
+       acts as mutant 12 of the default draw (Equivalent mutants).
    * - 15
      - ``accept`` stuck at 1 as the condition of ``if (accept)`` in the
        logic of ``u_front.u_ingress.config_wait_next``
@@ -849,12 +851,13 @@ Seed-2 draw:
        expects it``. The middle fragment finds no open message and waits.
    * - 19
      - ``descending`` inverted in the March address (``u_mbist.u_march``)
-     - open, argued
-     - no run fails. March C- then runs with every element in the opposite
-       direction. March C- needs only that its two directions are opposite
-       orders, so the mirrored test finds every stuck-at cell and every
-       coupling pair that the SRAM models inject, with either cell first, and
-       the fail flags, the only result at the ports, do not change.
+     - equal fail flags for every injected fault, argued on the proved
+       mirror of the address order
+     - no run fails. March C- then runs on the words numbered from the other
+       end. With the ``mbist`` run's faults, and with every coupling pair of
+       them swapped and two more added, the BIST gives the expected fail
+       flags with and without the mutant, and the first BIST replies after
+       26,133 cycles in each run (Equivalent mutants).
    * - 30
      - bit 0 of ``start_last_byte`` stuck at 0 in the egress control
        extractor
@@ -935,9 +938,13 @@ Seed-2 draw:
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Mutants 30, 94 and 108 of the seed-2 draw were proved with SBY (smtbmc with
-z3, k-induction) on the module that holds each, which covers the block
-because no output of that module changes in a cycle in which it is used.
+Mutants 30, 94 and 108 of the seed-2 draw and mutant 5 of the default draw
+were proved with SBY on the modules that hold them, and mutant 12 of the
+default draw and mutants 11 and 19 of seed 2 with the equivalence checker on
+a wrapper of the BIST modules. Each proof covers the block because no output
+of its part changes in a cycle in which that output is used, under the
+conditions stated with it. Mutants 30, 94 and 108 were proved with smtbmc and
+z3 by k-induction, and mutant 5 with abc pdr (CRC state reset, below).
 
 For mutant 30, two copies of ``rcp_egress_control`` were joined in a miter,
 one with bit 0 of ``start_last_byte`` forced to 0, with the same free inputs
@@ -969,45 +976,132 @@ which are the only cycles in which the mutant's ``chain_valid_next``
 differs. The proof passes at depth 4. With the allocation index fixed at
 35, so that a used row can be allocated, it fails at step 3.
 
+For mutants 12 and 11, the wrapper ``mbist_port`` holds ``rcp_mbist``, one
+group stage, which passes ``block`` on as every group's stage does, and a
+functional port. The port's request is held off in the first cycle in which
+the stage's ``BIST_EN`` is low, and is free otherwise. The equivalence checker
+compared the wrapper of the RTL with that of the patched copy from the reset
+on, every stage output and the port's enable among them, and proved them
+equal. Without the hold on the request it finds a difference at the port's
+enable at the end of the first BIST. Mutant 11 compares state with code 5,
+which the register never holds (an unknown code returns to ``IDLE``), and
+the same job proves it.
+
+The hold on the request is a condition on the enclosing design. Every unit
+stays idle until ``bist_done``, which rises in the cycle after the one that
+the mutant opens, because the BIST request waits for the units to be idle
+and ``west_tready`` stays low while it runs. No assertion holds this on the
+RTL. The SRAM models report an operation in the cycle in which a port's
+``BIST_EN`` changes (SRAM models), but on the RTL the wrapper blocks a
+request in that cycle before it reaches the model, so only the mutated
+design is checked that way. A bench assertion at every wrapper that its
+functional requests (``wr_en``, ``rd_en``, and ``en`` of the single-port
+wrappers) are low in the cycle in which its ``bist_enable`` falls would hold
+the condition on the RTL.
+
+For mutant 19, the checker proved that the mutant's ``rcp_mbist_march``
+equals the RTL's with every address complemented (``march_mirror``) from the
+reset, so the mutant runs the RTL's pass over the words numbered from the
+other end, 511 - a. The 256-word macros take an address with bit 8 set as out
+of range, so they see 255 - a in the same way. With the complement left out
+the checker finds a difference at bit 0 of the address.
+
+The fail flag of a macro with the mutant is therefore that of the RTL with
+its faults renumbered. The SRAM models inject a stuck cell and an idempotent
+coupling pair, and renumbering turns either into a fault of the same kind in
+the same macro, where an aggressor above its victim comes to lie below it.
+March C- finds every stuck cell through its reads of 0 and of 1, and every
+such coupling pair in either order: the ascending (r0,w1) element finds an
+aggressor below its victim, and the descending one an aggressor above it. A
+fault outside the macro's words acts in neither order, and each pass starts
+by writing 0 to every word, so passes do not depend on one another. The fail
+flags and the BIST time are therefore equal for every fault that the models
+inject. This is argued from the proved mirror, and the fault coverage itself
+is not proved: a pass is 5,120 cycles, and a bounded SBY check of a pass
+with a symbolic fault (abc bmc3) reached 740 cycles in two minutes and was
+stopped.
+
+The bench shows the same on sign-off's mutated netlist of the seed-2 draw,
+built as for the cases above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Faults of the second BIST (``+test=mbist +sram_faults=...``)
+     - No mutant
+     - ``+signoff_mutant=19``
+   * - the ``mbist`` run's six, every aggressor above its victim
+     - 981024h
+     - 981024h
+   * - the same with every pair swapped (``hold_2:coupling:300:301:12``,
+       ``link_0:coupling:17:411:3``, ``reorder_1:coupling:479:480:40``),
+       and ``sack_0:coupling:3:250:7`` and ``ssn_1:coupling:500:2:9``
+     - d89024h
+     - d89024h
+
+Each of the four runs passes with the expected flags, and in each the first
+BIST, with no faults, replies 26,133 cycles after its request.
+
 The proofs stand in proofs/mutants: for each, a patch that turns the RTL
-module into the proof's copy, the miter where there is one, the SBY job,
-and a patch for the broken variant. ``make mutant-proofs``
-(scripts/mutant_proofs.sh) builds each copy from the RTL of the commit,
-runs the proof and its broken variant, and fails unless every proof passes
-and every broken variant fails. On commit 115e812 all six ended as
-expected, in about 90 s. These are proofs on one module each, under the
-assumptions written in them (the allocation index of mutant 108 is the
-first free row, as ``rcp_sequencer`` connects it); sign-off's own
-equivalence analysis of the whole block did not decide them.
+module into the proof's copy, the miter or wrapper where there is one, the
+SBY job where SBY proves it, and a patch for the broken variant. The
+equivalence checker's jobs are set up by a make include in the tools folder.
+``make mutant-proofs`` (scripts/mutant_proofs.sh) builds each copy from the
+RTL of the commit, runs every proof and its broken variant, and fails unless
+every proof passes and every broken variant fails. On commit ced00dc all
+fourteen ended as expected, in 2 min 35 s with the machine under load:
+
+=============  ======================  =============  ======================
+Proof          Method                  Proof          Broken variant
+=============  ======================  =============  ======================
+m30            SBY, smtbmc z3          passes, 1 s    fails, 0 s
+m94            SBY, smtbmc z3          passes, 24 s   fails, 5 s
+m108           SBY, smtbmc z3          passes, 15 s   fails, 18 s
+default_m5     SBY, abc pdr            passes, 21 s   fails, 3 s
+default_m12    equivalence checker     proved, 12 s   difference, 22 s
+m11            equivalence checker     proved, 12 s   difference, 21 s
+m19            equivalence checker     proved, 0 s    difference, 0 s
+=============  ======================  =============  ======================
+
+The times of the checker's jobs include the synthesis of the copy. These
+are proofs on a module or a wrapper each, under the assumptions written in
+them and above (the allocation index of mutant 108 is the first free row, as
+``rcp_sequencer`` connects it). Sign-off's own equivalence analysis of the
+whole block did not decide them.
 
 CRC state reset
 ~~~~~~~~~~~~~~~
 
 Survivor 5 removes the reset of the CRC state, which the first beat of every
-packet loads. The equivalence checker was given the reference of the RTL and
-the synthesized netlist of a copy without that reset, with the job of
-``make equivalence``, once as it stands and once with both resets named. Both
-runs used their whole wall budget of 600 s and ended with no answer, because
-the checker found no relation between the registers of the two designs
-(tools/mutant_equivalence.rst gives the jobs and what the checker printed).
-It cannot decide this sequential difference in the whole block.
+packet loads. The equivalence checker did not decide it, on the whole block
+(600 s, twice) or on the ingress and the CRC unit alone (245 s), because the
+state differs between the two designs from the reset until that first beat
+(Mutant equivalence, in the tools folder).
 
-An SBY proof was then tried in its place, on the smallest part that holds
-the argument: the RTL's ingress register feeding the RTL's CRC unit and a
-copy without the reset, with a splitter that may take or hold each beat and
-west packets as the Interface specification gives them. It was to show that
-``check_valid``, ``check_packet``, and ``check_ok`` while ``check_valid`` is
-high, agree after the first reset. The verdict reads ``check_ok`` only with
-``check_valid`` (``check_now``), so that would cover every output. The base
-case passed to depth 3. Induction without lemmas did not finish in 30
-minutes, abc pdr was stopped after two minutes on the ``check_ok`` output,
-and with lemmas on the two states and the ingress registers the induction
-failed at depth 3, on the lemma that a later beat in the spare register has
-an earlier beat of its packet in the main register, and did not finish at
-depth 8 within 15 minutes. The proof is therefore not done and no script for
-it is kept. Survivor 5 stays argued: the first beat of every packet loads the
-state (``beat_first``), and the ingress marks the first beat after a reset as
-a first beat, because ``in_packet`` is reset.
+The SBY proof joins the RTL's ``rcp_front_end_ingress`` to a copy of
+``rcp_front_end_crc`` that holds a second state register, loaded as the
+mutant loads it and never reset, and a flag that the reset clears and a first
+beat taken by the CRC unit sets. The splitter may take any beat that is not a
+request, in any cycle, and the request's done and the other inputs of the
+ingress are free. The assertions state that a later beat reaches the CRC unit
+only while the flag is set, that the two states are equal while it is set,
+and that ``check_valid`` comes only with the flag set and then with equal
+``check_ok``. ``check_valid`` and ``check_packet`` come from registers that
+the mutant leaves alone. abc pdr proves the assertions from the reset in
+21 s (``make mutant-proofs`` on commit ced00dc). With the reset value of the
+ingress's ``in_packet`` set to 1, so that the first beat after a reset is
+taken as a later beat, it fails at step 5 on the first assertion. smtbmc with
+z3 did not finish the induction step on the CRC unit alone in 20 minutes.
+
+The proof covers the block under two conditions of the enclosing design.
+``scan_en`` is low, as in every bench run. The verdict reads ``check_ok``
+only with ``check_valid``: ``crc_ok`` loads with ``check_valid``, and a
+verdict is loaded only when ``oldest_ready``, which needs ``check_now`` while
+the oldest packet's ``crc_done`` is low. This follows from the verdict unit's
+expressions and is held by no assertion. An assertion in the verdict unit
+that a load with ``crc_done`` of the oldest entry low comes with
+``check_now`` would hold it.
 
 Verdict register
 ~~~~~~~~~~~~~~~~
