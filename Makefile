@@ -70,7 +70,7 @@ DECKS_CONFIG := signoff/rcp_decks.toml
 decks: finish
 	$(SIGNOFF) run $(DECKS_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(SIGNOFF_OUT)/decks
 
-# module-level proofs of three mutants that change no output
+# module-level proofs of mutant survivors that change no output
 mutant-proofs:
 	scripts/mutant_proofs.sh
 

@@ -12,7 +12,8 @@ mkdir -p "$out"
 cases="m30:rtl/rcp_egress_control.sv:ctl.sv:rtl/rcp_pkg.sv,$proofs/m30_miter.sv=miter.sv
 m94:rtl/rcp_tracker_control.sv:control.sv:rtl/rcp_pkg.sv,rtl/rcp_tracker_received.sv,rtl/rcp_tracker_thermometer.sv
 m108:rtl/rcp_sequencer_rows.sv:rows.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v
-default_m5:rtl/rcp_front_end_crc.sv:crc.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v,rtl/rcp_front_end_ingress.sv,$proofs/default_m5_miter.sv=miter.sv"
+default_m5:rtl/rcp_front_end_crc.sv:crc.sv:rtl/rcp_pkg.sv,rtl/rcp_clock_gate.sv,tb/cells/sg13g2_slgcp_1.v,rtl/rcp_front_end_ingress.sv,$proofs/default_m5_miter.sv=miter.sv
+m19_reduced:rtl/rcp_mbist_march.sv:march.sv:$proofs/m19_reduced_miter.sv=miter.sv"
 
 failed=0
 for entry in $cases; do
