@@ -430,3 +430,5 @@ module rcp_tb;
     run_test();
   end
 endmodule
+
+`include "rcp_tb_unit_checks.svh"
