@@ -286,6 +286,128 @@ of its ten core resets, the first being at cycle 524::
 
   west_tready rose 515 cycles after the core reset's release, not 516
 
+Unit checks
+-----------
+
+Three proofs of mutant survivors hold for the block only under one of two
+conditions on the units around the proved part (Equivalent mutants). The
+bench holds both conditions with assertions that it binds into RTL modules
+(tb/rcp_tb_unit_checks.svh, included at the end of tb/rcp_tb.sv). Unlike the
+rest of the bench they read signals inside the units, and the RTL itself is
+not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Bound into
+     - Assertion
+     - Condition of
+   * - ``rcp_front_end_verdict`` (``u_front.u_verdict``)
+     - a verdict load (``load``) while ``crc_done`` of the oldest entry is
+       low comes with ``check_valid`` for the oldest packet
+       (``check_packet`` equal to ``oldest``). ``crc_ok`` loads only with
+       ``check_valid``, so the unit then reads ``check_ok`` only with
+       ``check_valid``
+     - mutant 5 of the default draw
+   * - the 24 SRAM wrappers (``rcp_sram_1p_512x64``,
+       ``rcp_sram_2p_512x32``, ``rcp_sram_2p_512x16``,
+       ``rcp_sram_2p_256x32``)
+     - ``wr_en`` and ``rd_en`` (``en`` of the single-port wrappers) are low
+       in the first cycle in which ``bist_enable`` is low after a cycle in
+       which it was high. The earlier cycle is read from a register that
+       ``rst_n`` clears, as in the proof's wrapper ``mbist_port``
+     - mutant 12 of the default draw and mutant 11 of seed 2
+
+Both assertions are off while ``rst_n`` is low. A failed assertion prints
+the simulator's ``Assertion failed`` message and stops the run, which then
+fails as sign-off and ``make bench`` judge it.
+
+The assertions exist only where the simulated design holds those modules.
+At its first clock edge every run prints what was bound::
+
+  UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers
+
+Every build on the RTL binds all 25: ``make bench`` and sign-off's bench and
+coverage checks. Sign-off's gate-level check simulates the flattened
+synthesized and final netlists, and its mutant check a flattened netlist of
+the mutated ``rcp``. The RTL files are compiled there as well, but none of
+their modules is part of the design, so nothing is bound and each run
+prints::
+
+  UNIT CHECKS none bound, since this build holds no RTL units: the verdict's checksum read and the SRAM requests at BIST_EN low go unchecked
+
+The conditions are therefore not checked at gate level or on mutants. On a
+mutated design the SRAM models still report an operation in the cycle in
+which ``BIST_EN`` changes (SRAM models), which is where a request that
+mutant 11 or 12 let through would show.
+
+Each assertion was seen to fail on a broken copy of its unit. Both copies
+were built together, in a folder under build/ and never committed, with
+sign-off's bench build command (below) and the two RTL files replaced. Each
+copy is broken only under a plusarg of its own, and without them the
+``workload`` and ``mbist`` runs pass in that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Broken copy
+     - Run
+     - Result
+   * - ``rcp_front_end_verdict`` with ``+break_verdict``: the oldest packet
+       counts as ended in the cycle in which the splitter ends it, and its
+       checksum result as known, so its verdict can load a cycle before
+       ``check_valid``
+     - ``workload``
+     - fails at cycle 899 (7,188 ns): ``Assertion failed in
+       rcp_tb.dut.u_front.u_verdict.u_bench_check: verdict loaded with the
+       oldest packet's checksum result neither stored nor in check_valid``.
+       With assertions off the model finds the wrong frame at cycle 909.
+   * - ``rcp_memories`` with ``+break_sram``: ``wr_en`` of ``u_hold_0`` is
+       also high in every cycle in which the hold stage's ``bist_block`` is
+       high and ``bist_enable`` low
+     - ``mbist``
+     - fails at cycle 27,039 (216,308 ns), at the end of the first BIST:
+       ``Assertion failed in rcp_tb.dut.u_memories.u_hold_0.u_bench_check:
+       functional request in the cycle in which bist_enable fell``. With
+       assertions off (``+verilator+noassert``) the run passes, since the
+       wrapper blocks the request before it reaches the macro.
+
+Sign-off builds the bench in five ways. Each build was repeated on commit
+3777391 in a folder under build/, with the Verilator and make commands
+that sign-off's build folder records for it, run with one make job, and
+against the same netlists of this RTL. Each build made sign-off's runs
+with its plusargs, except that the mutant build ran only with no mutant on
+and with two of the survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Build
+     - Design
+     - Result
+   * - bench (RTL)
+     - RTL, with sign-off's macro and clock-gate models and its probe
+     - 12 of 12 runs pass in 54 s, all 25 bound
+   * - coverage (RTL, ``--coverage-line``)
+     - RTL
+     - 12 of 12 runs pass, all 25 bound. The unit checks are built without
+       coverage, so the RTL's line points in the ``checks`` run are the same
+       3,518 as in sign-off's run
+   * - gate level, synthesized
+     - sign-off's flattened netlist of ``rcp``
+     - 48 of 48 runs of sign-off's list pass (12 runs from four start
+       states) in 341 s, none bound
+   * - gate level, final
+     - sign-off's flattened final netlist
+     - 48 of 48 runs pass in 323 s, none bound
+   * - mutants
+     - sign-off's mutated netlist of the default draw, with every RTL file
+     - the 12 runs pass with no mutant on (``+signoff_mutant=150``), and so
+       do ``mbist`` with mutant 12 and ``workload`` with mutant 5, none bound
+
 SACK timing
 -----------
 
@@ -755,15 +877,19 @@ Default draw:
      - proved equivalent
      - no run fails. The state is read only once a first beat has loaded it
        since the last reset, and the ingress marks the first beat after a
-       reset as a first beat (CRC state reset).
+       reset as a first beat (CRC state reset). The proof's condition on the
+       verdict unit is held by a bench assertion in every run on the RTL
+       (Unit checks).
    * - 12
      - ``wait_count == 2'd0`` stuck at 0 in ``u_memories.u_mbist.block``
      - proved equivalent, with a condition on the units
      - no run fails. The wrappers unblock the functional ports in the first
        cycle in which the macros see ``BIST_EN`` low instead of the cycle
        after it. With no functional request in that cycle the macro pins are
-       those of the RTL (Equivalent mutants). On the mutated design the SRAM
-       models report any operation in that cycle, and no run reported one.
+       those of the RTL (Equivalent mutants). A bench assertion at every
+       wrapper holds that condition in every run on the RTL (Unit checks).
+       On the mutated design the SRAM models report any operation in that
+       cycle, and no run reported one.
    * - 15
      - bit 5 of ``u_sequencer.u_packets.g_row[60].tag_q`` stuck at 0
      - ``packet_rows`` (``reorder``)
@@ -818,7 +944,8 @@ Seed-2 draw:
      - proved equivalent, with a condition on the units
      - no run fails. ``CLOSE`` with bit 0 inverted is state code 5, which
        the register never holds, so the term is never true and the mutant
-       acts as mutant 12 of the default draw (Equivalent mutants).
+       acts as mutant 12 of the default draw (Equivalent mutants), under the
+       same condition, which the same bench assertion holds (Unit checks).
    * - 15
      - ``accept`` stuck at 1 as the condition of ``if (accept)`` in the
        logic of ``u_front.u_ingress.config_wait_next``
@@ -852,7 +979,8 @@ Seed-2 draw:
    * - 19
      - ``descending`` inverted in the March address (``u_mbist.u_march``)
      - equal fail flags for every injected fault, argued on the proved
-       mirror of the address order
+       mirror of the address order at full size, and proved with the done
+       time on a reduced March of 8 words
      - no run fails. March C- then runs on the words numbered from the other
        end. With the ``mbist`` run's faults, and with every coupling pair of
        them swapped and two more added, the BIST gives the expected fail
@@ -944,7 +1072,10 @@ default draw and mutants 11 and 19 of seed 2 with the equivalence checker on
 a wrapper of the BIST modules. Each proof covers the block because no output
 of its part changes in a cycle in which that output is used, under the
 conditions stated with it. Mutants 30, 94 and 108 were proved with smtbmc and
-z3 by k-induction, and mutant 5 with abc pdr (CRC state reset, below).
+z3 by k-induction, and mutant 5 with abc pdr (CRC state reset, below). The
+fail flags of mutant 19 are proved equal with abc pdr on a reduced March.
+The conditions that the proofs of mutants 5, 11 and 12 place on the units
+around them are held by bench assertions on the RTL (Unit checks).
 
 For mutant 30, two copies of ``rcp_egress_control`` were joined in a miter,
 one with bit 0 of ``start_last_byte`` forced to 0, with the same free inputs
@@ -990,14 +1121,14 @@ the same job proves it.
 The hold on the request is a condition on the enclosing design. Every unit
 stays idle until ``bist_done``, which rises in the cycle after the one that
 the mutant opens, because the BIST request waits for the units to be idle
-and ``west_tready`` stays low while it runs. No assertion holds this on the
-RTL. The SRAM models report an operation in the cycle in which a port's
-``BIST_EN`` changes (SRAM models), but on the RTL the wrapper blocks a
-request in that cycle before it reaches the model, so only the mutated
-design is checked that way. A bench assertion at every wrapper that its
+and ``west_tready`` stays low while it runs. An assertion bound into every
+SRAM wrapper holds the condition in every bench run on the RTL: its
 functional requests (``wr_en``, ``rd_en``, and ``en`` of the single-port
-wrappers) are low in the cycle in which its ``bist_enable`` falls would hold
-the condition on the RTL.
+wrappers) are low in the first cycle of ``bist_enable`` low (Unit checks).
+It does not run on netlists or mutants. The SRAM models report an operation
+in the cycle in which a port's ``BIST_EN`` changes (SRAM models), but on the
+RTL the wrapper blocks a request in that cycle before it reaches the model,
+so the models check only the mutated design that way.
 
 For mutant 19, the checker proved that the mutant's ``rcp_mbist_march``
 equals the RTL's with every address complemented (``march_mirror``) from the
@@ -1016,10 +1147,38 @@ aggressor below its victim, and the descending one an aggressor above it. A
 fault outside the macro's words acts in neither order, and each pass starts
 by writing 0 to every word, so passes do not depend on one another. The fail
 flags and the BIST time are therefore equal for every fault that the models
-inject. This is argued from the proved mirror, and the fault coverage itself
-is not proved: a pass is 5,120 cycles, and a bounded SBY check of a pass
-with a symbolic fault (abc bmc3) reached 740 cycles in two minutes and was
-stopped.
+inject. At full size this is argued from the proved mirror: a pass is 5,120
+cycles, and a bounded SBY check of a pass with a symbolic fault (abc bmc3)
+reached 740 cycles in two minutes and was stopped.
+
+On a reduced size it is proved. The SBY job ``m19_reduced`` takes a copy of
+``rcp_mbist_march`` narrowed to a 3-bit address and runs it twice, once in
+the RTL's order and once with the mutant's address, each copy driving its
+own model of a macro with two-bit words. The model acts as the bench's SRAM
+models do. Every bit of a word is written alike, as the data background
+is, a stuck cell reads as its value, and a write that takes the aggressor's
+bit from 0 to 1 sets the same bit of the victim. One stuck cell and one
+coupling pair, each with its words, bit and value and each present or not,
+are free but fixed for the run, and so are the start contents of the
+macro. A pass starts only while the last one is not running or in the cycle
+in which it ends, as the session scheduler starts it. A read whose word
+differs from the expected value sets the fail flag, as the wrapper's compare
+does two cycles later. Two sizes are proved in one job: 8 words with every
+address in range, and 4 words swept by 8 addresses with the upper half
+skipped, as the 256-word wrappers skip it. The assertions state that both
+orders make the same operations in the same cycles on complemented
+addresses and end each pass together, and that once a pass has ended the
+two fail flags are equal, and equal to whether a stuck cell or a coupling
+pair of two different words is present. abc pdr proves them (table below).
+With the second copy running every element upward and the address
+assertion taken out, the job fails at step 82, at the end of the first
+pass, on a coupling pair with the aggressor at word 2 above its victim at
+word 0, which the RTL's order flags and the broken one misses.
+
+This proof is on a reduced size, 8 words of 2 bits against the macros' 256
+or 512 words of 16 to 64 bits, and on the March controller alone. That the
+rest of the BIST passes the complemented addresses on unchanged rests on the
+checker's proof of the mirror at full size.
 
 The bench shows the same on sign-off's mutated netlist of the seed-2 draw,
 built as for the cases above:
@@ -1049,25 +1208,26 @@ SBY job where SBY proves it, and a patch for the broken variant. The
 equivalence checker's jobs are set up by a make include in the tools folder.
 ``make mutant-proofs`` (scripts/mutant_proofs.sh) builds each copy from the
 RTL of the commit, runs every proof and its broken variant, and fails unless
-every proof passes and every broken variant fails. On commit ced00dc all
-fourteen ended as expected, in 2 min 35 s with the machine under load:
+every proof passes and every broken variant fails. On commit 3777391 all
+sixteen ended as expected, in 5 min 17 s with the machine under load:
 
 =============  ======================  =============  ======================
 Proof          Method                  Proof          Broken variant
 =============  ======================  =============  ======================
-m30            SBY, smtbmc z3          passes, 1 s    fails, 0 s
-m94            SBY, smtbmc z3          passes, 24 s   fails, 5 s
-m108           SBY, smtbmc z3          passes, 15 s   fails, 18 s
-default_m5     SBY, abc pdr            passes, 21 s   fails, 3 s
-default_m12    equivalence checker     proved, 12 s   difference, 22 s
-m11            equivalence checker     proved, 12 s   difference, 21 s
-m19            equivalence checker     proved, 0 s    difference, 0 s
+m30            SBY, smtbmc z3          passes, 1 s    fails, 1 s
+m94            SBY, smtbmc z3          passes, 23 s   fails, 5 s
+m108           SBY, smtbmc z3          passes, 16 s   fails, 19 s
+default_m5     SBY, abc pdr            passes, 19 s   fails, 3 s
+m19_reduced    SBY, abc pdr            passes, 142 s  fails, 16 s
+default_m12    equivalence checker     proved, 14 s   difference, 21 s
+m11            equivalence checker     proved, 12 s   difference, 22 s
+m19            equivalence checker     proved, 0 s    difference, 1 s
 =============  ======================  =============  ======================
 
 The times of the checker's jobs include the synthesis of the copy. These
 are proofs on a module or a wrapper each, under the assumptions written in
 them and above (the allocation index of mutant 108 is the first free row, as
-``rcp_sequencer`` connects it). Sign-off's own equivalence analysis of the
+``rcp_sequencer`` connects it), and m19_reduced is a proof on a reduced size. Sign-off's own equivalence analysis of the
 whole block did not decide them.
 
 CRC state reset
@@ -1099,9 +1259,10 @@ The proof covers the block under two conditions of the enclosing design.
 only with ``check_valid``: ``crc_ok`` loads with ``check_valid``, and a
 verdict is loaded only when ``oldest_ready``, which needs ``check_now`` while
 the oldest packet's ``crc_done`` is low. This follows from the verdict unit's
-expressions and is held by no assertion. An assertion in the verdict unit
-that a load with ``crc_done`` of the oldest entry low comes with
-``check_now`` would hold it.
+expressions, and an assertion bound into the verdict unit holds it in every
+bench run on the RTL: a load while ``crc_done`` of the oldest entry is low
+comes with ``check_valid`` for the oldest packet, which is ``check_now``
+(Unit checks). It does not run on netlists or mutants.
 
 Verdict register
 ~~~~~~~~~~~~~~~~
@@ -1153,6 +1314,14 @@ in the 65,537 frames of ``tag_reuse`` and the BIST of
 ``sack_before_request``.
 Each BIST takes about 26,000 cycles, and the ``mbist`` run has two of them.
 Its second BIST flagged 981024h, the six macros with faults.
+
+With the unit checks bound (Unit checks), ``make bench`` on commit 3777391
+passed 12 of 12 in 38.8 s at a load average of 5.9 to 6.2, every run with
+the cycle count of the table, and the ``mbist`` run in 7.0 s and ``config``
+in 16.4 s. That bench was built with ``OPT_FAST=-O1`` and Verilator's
+``--output-split 20000 --output-split-cfuncs 1000``, because the stock
+build was stopped twice for lack of memory while a sign-off run shared the
+machine, so its times compare with the table's only roughly.
 
 .. list-table::
    :header-rows: 1
@@ -1593,6 +1762,9 @@ Limits
   ready (SACK timing), and a lone packet's delayed-ACK time is taken to run
   from its first delivery. A request that comes less than the delayed-ACK time
   after that delivery may pass without its SACK.
+- The unit checks hold the conditions of the mutant proofs only where the
+  RTL's units are simulated, not on the gate-level netlists or on mutated
+  designs (Unit checks).
 - Scan and ``test_mode`` are not exercised here. ``make scan-flush`` shifts
   through the chains of the final netlist (Integration notes, Test).
 - Most runs clock ``tx_clk`` in phase with ``clk``; the asynchronous
