@@ -329,8 +329,10 @@ At its first clock edge every run prints what was bound::
   UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers
 
 Every build on the RTL binds all 25: ``make bench`` and sign-off's bench and
-coverage checks. Sign-off's gate-level check simulates the flattened
-synthesized and final netlists, and its mutant check a flattened netlist of
+coverage checks. The four-state simulator binds them as well, and its 12
+runs (the second target of tools/bench.mk, on commit a987ad9) pass with
+them. Sign-off's gate-level check simulates the flattened synthesized and
+final netlists, and its mutant check a flattened netlist of
 the mutated ``rcp``. The RTL files are compiled there as well, but none of
 their modules is part of the design, so nothing is bound and each run
 prints::
