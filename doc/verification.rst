@@ -848,10 +848,14 @@ With the new cases these runs catch 29 of the 30 mutants of the default draw
 and 20 of 20 in control logic. Of the seed-2 draw they catch 27 of 30 and 19
 of 20, mutant 9 among them, which the exact rise of ``west_tready`` in the
 ``resets`` run catches (26 of 30 and 18 of 20 without it). Both draws
-therefore meet both bars. Of the mutants that no run catches, mutants 30, 94
-and 108 of seed 2 are proved equivalent (Equivalent mutants, below), which
-the check itself could not show on the whole block, and the others are
-argued in the tables. Mutant 9 was run with the bench of commit 7fba767.
+therefore meet both bars. Of the mutants that no run catches, mutant 5 of
+the default draw and mutants 30, 94 and 108 of seed 2 are proved equivalent,
+mutant 12 of the default draw and mutant 11 of seed 2 are proved under a
+condition that the bench's unit checks hold (Unit checks), and mutant 19 of
+seed 2 is proved on a reduced March and argued at full size (Equivalent
+mutants, below). The check itself could not show any of them on the whole
+block. Mutant 17 of seed 2 stays open: only the known miss
+``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit 7fba767.
 These figures come from the runs on the mutated netlists, not from a new run
 of the sign-off check.
 
