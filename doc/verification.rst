@@ -277,7 +277,7 @@ Checks
        ``tx_clk`` cycles before, allowing 0 for six cycles after the release
 
 The exact rise of ``west_tready`` holds at all ten core resets of the
-``resets`` run on the RTL (``make bench``, commit fa1e885), and on
+``resets`` run on the RTL (``make bench``, commit c4f574e), and on
 sign-off's seed-2 mutated netlist with no mutant switched on, with every
 register starting at zero, at one or at random (Mutant survivors). It was
 tried on a copy of the bench under build/, never
@@ -330,7 +330,7 @@ At its first clock edge every run prints what was bound::
 
 Every build on the RTL binds all 25: ``make bench`` and sign-off's bench and
 coverage checks. The four-state simulator binds them as well, and its 12
-runs (the second target of tools/bench.mk, on commit a987ad9) pass with
+runs (the second target of tools/bench.mk, on commit 1f4affd) pass with
 them. Sign-off's gate-level check simulates the flattened synthesized and
 final netlists, and its mutant check a flattened netlist of
 the mutated ``rcp``. The RTL files are compiled there as well, but none of
@@ -377,7 +377,7 @@ copy is broken only under a plusarg of its own, and without them the
        wrapper blocks the request before it reaches the macro.
 
 Sign-off builds the bench in five ways. Each build was repeated on commit
-3777391 in a folder under build/, with the Verilator and make commands
+2b6d8da in a folder under build/, with the Verilator and make commands
 that sign-off's build folder records for it, run with one make job, and
 against the same netlists of this RTL. Each build made sign-off's runs
 with its plusargs, except that the mutant build ran only with no mutant on
@@ -855,7 +855,7 @@ condition that the bench's unit checks hold (Unit checks), and mutant 19 of
 seed 2 is proved on a reduced March and argued at full size (Equivalent
 mutants, below). The check itself could not show any of them on the whole
 block. Mutant 17 of seed 2 stays open: only the known miss
-``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit 7fba767.
+``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit 1b4902f.
 These figures come from the runs on the mutated netlists, not from a new run
 of the sign-off check.
 
@@ -1214,7 +1214,7 @@ SBY job where SBY proves it, and a patch for the broken variant. The
 equivalence checker's jobs are set up by a make include in the tools folder.
 ``make mutant-proofs`` (scripts/mutant_proofs.sh) builds each copy from the
 RTL of the commit, runs every proof and its broken variant, and fails unless
-every proof passes and every broken variant fails. On commit 3777391 all
+every proof passes and every broken variant fails. On commit 2b6d8da all
 sixteen ended as expected, in 5 min 17 s with the machine under load:
 
 =============  ======================  =============  ======================
@@ -1255,7 +1255,7 @@ only while the flag is set, that the two states are equal while it is set,
 and that ``check_valid`` comes only with the flag set and then with equal
 ``check_ok``. ``check_valid`` and ``check_packet`` come from registers that
 the mutant leaves alone. abc pdr proves the assertions from the reset in
-21 s (``make mutant-proofs`` on commit ced00dc). With the reset value of the
+21 s (``make mutant-proofs`` on commit 7dee30b). With the reset value of the
 ingress's ``in_packet`` set to 1, so that the first beat after a reset is
 taken as a later beat, it fails at step 5 on the first assertion. smtbmc with
 z3 did not finish the induction step on the CRC unit alone in 20 minutes.
@@ -1303,13 +1303,13 @@ Results
 -------
 
 The table gives the Verilator runs with every case above, including those
-for the mutant survivors, from ``make bench`` on commit fa1e885, with
+for the mutant survivors, from ``make bench`` on commit c4f574e, with
 ``clk`` at 8.0 ns. The times are wall-clock seconds on a shared machine,
 whose load from other work changes them by a factor of two or more. Every
 run passed in two passes, which took 44.5 s (load average 6.0 to 5.9) and
 40.1 s (load average 5.7 to 4.8), so both were just over the budget of
 40 s. The table gives the second pass. The cases ``first_pair_queue`` and
-``sack_behind_fills`` (commit 51b00fc) add 233 cycles to ``review`` and 612
+``sack_behind_fills`` (commit 20bc5f9) add 233 cycles to ``review`` and 612
 to ``sack``, about 0.1 s, and the exact rise of ``west_tready`` in
 ``resets`` adds none. The earlier cases for the mutant survivors add 1,725
 cycles (27 in ``checks``, 1,278 in ``reorder``, 161 in ``sack`` and 259 in
@@ -1321,7 +1321,7 @@ in the 65,537 frames of ``tag_reuse`` and the BIST of
 Each BIST takes about 26,000 cycles, and the ``mbist`` run has two of them.
 Its second BIST flagged 981024h, the six macros with faults.
 
-With the unit checks bound (Unit checks), ``make bench`` on commit 3777391
+With the unit checks bound (Unit checks), ``make bench`` on commit 2b6d8da
 passed 12 of 12 in 38.8 s at a load average of 5.9 to 6.2, every run with
 the cycle count of the table, and the ``mbist`` run in 7.0 s and ``config``
 in 16.4 s. That bench was built with ``OPT_FAST=-O1`` and Verilator's
@@ -1600,7 +1600,7 @@ out of that run. It was rebuilt from its description as the case
 runs it. ``make bench-known-miss`` builds the bench, runs each known-miss
 case alone (this one and ``sack_behind_many_fills``, below) and prints the
 result of each, and it fails for as long as any of them fails. On commit
-fa1e885 it prints::
+c4f574e it prints::
 
   test=first_pair_holds FAIL    0.3 s       - cycles  [13132000] %Error: rcp_tracker.sv:370: Assertion failed in rcp_tb.dut.u_tracker: 'assert' failed.
   test=sack_behind_many_fills FAIL    0.3 s    1556 cycles  ERROR cycle 1125: sack_behind_many_fills: SACK for assoc 150 left 210 cycles after the packet's last beat, 2 past its deadline
