@@ -247,7 +247,7 @@ Release 1.1 findings
 --------------------
 
 Release 1.0 was read as a block about to be handed to the chip, and each
-gap below was worked for release 1.1. The states are those of run rtl-20
+gap below was worked for release 1.1. The states are those of run rtl-21
 and of the bench of this commit.
 
 .. list-table::
@@ -263,30 +263,42 @@ and of the bench of this commit.
        slack on the pins it delays; every SRAM clocked ahead of its read
        registers; the routed repair on the open extractor's parasitics;
        repair margins of 0.1 and 0.15 ns.
-     - ``runs/setup_classes.rst``: +0.127 ns in func and mbist at sign-off
-       (slack check on rtl-20), hold +0.093 ns, the finished layout's
-       report 0 ps from sign-off. Closed on rtl-20; the recorded whole run
-       is still to come.
+     - ``runs/signoff_rtl21.rst``: +0.126 ns in func and mbist in the
+       recorded whole run of rtl-21, hold +0.093 ns, the finished layout's
+       report 0 ps from sign-off; each class before and after in
+       ``runs/setup_classes.rst``. Closed.
    * - The kit's extra rules and density rules had never run on the block.
      - A deck run of its own with both (``make decks``), alone on the
        machine because of its memory.
-     - ``runs/decks_rtl20.rst``.
+     - ``runs/decks_rtl20.rst``: density reported, two extra shards clean
+       on rtl-20; the whole deck has not finished on rtl-21. Open.
    * - Four mutant survivors of the default draw had no case, and a second
        draw was never made.
      - Cases from the specification for each survivor that can change an
-       output; the draw with ``--seed 2``.
-     - doc/verification.rst, Mutant survivors: four of the default draw's
-       survivors and two of seed 2's are killed; the rest are listed with
-       their state. Open.
+       output; module proofs with broken variants for those that cannot;
+       the draw with ``--seed 2``.
+     - doc/verification.rst, Mutant survivors; ``make mutant-proofs``.
+       Sign-off's check on commit 14598a4: 28 of 30 and 20 of 20 (default),
+       26 of 30 and 18 of 20 (seed 2). Every survivor has a case or a
+       proof except mutant 17 of seed 2, which only a known miss of the
+       RTL reaches, and mutant 19 of seed 2 is proved on a reduced size.
+       Open for mutant 17.
    * - A hit held behind misses was counted as held and not judged.
      - The bench judges every hit with misses ahead of it by L+7+k.
      - ``misses`` run (256 hits behind misses); a copy of the RTL that
        holds the verdict a cycle longer fails it with 220 errors. Closed.
-       A case written for the record queue found a first pair at L+12
-       (``first_pair_holds``, a known miss of the RTL). Open.
+       Cases written for the survivors found two faults of the RTL, a
+       first pair at L+12 (``first_pair_holds``) and a SACK 2 cycles past
+       its bound (``sack_behind_many_fills``), kept as known misses. Open.
    * - The release was named by a tag that the repository does not carry,
        and the bench ran over its 40 s budget under load.
      - Releases are named by commit in doc/releases.rst; the README gives
        the bench time with the load it was measured under.
-     - doc/releases.rst; README. The bench is still 38 to 46 s under load.
-       Open.
+     - doc/releases.rst; README. The bench is 38.8 to 44.5 s under load,
+       51 to 55 s in sign-off's check beside other runs. Open.
+   * - Release 1.1 needed a new layout with the whole run recorded, the
+       release run and the project's checks.
+     - Run rtl-21 and ``make signoff``.
+     - ``runs/signoff_rtl21.rst``: ``SIGNOFF PASS``, 30 checks; the
+       project's checks pass except the clock-wire width. ``make release``
+       not yet run. Open.

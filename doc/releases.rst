@@ -8,10 +8,9 @@ Release    Commit     Layout        State
 =========  =========  ============  =========================================
 1.0        c5bb658    rtl-19        signed off: whole run and release run
                                     ``SIGNOFF PASS``
-1.1        (open)     rtl-21        +0.127 ns at sign-off on rtl-20; the
-                                    whole run with ``--record``, the deck
-                                    run and the release run are still to
-                                    run
+1.1        (open)     rtl-21        whole run ``SIGNOFF PASS``, recorded on
+                                    892495b; the release run and the deck
+                                    run with extra rules are still to run
 =========  =========  ============  =========================================
 
 Release 1.0
@@ -85,37 +84,59 @@ Known limits
 Release 1.1
 -----------
 
-In preparation on the layout of run rtl-21: the RTL of commit c3925e3
-unchanged, the flow of commit 402235b. Run rtl-20 (the flow of commit
-7c4df1f) is the same layout up to the closing stage, and is the one that
-sign-off has timed.
+The layout of run rtl-21: the RTL of commit c3925e3 unchanged, built by
+the flow of commit 402235b. Its whole run is recorded on commit 892495b;
+the commit of the release is named when its release run passes.
 
 What changed from 1.0, and why
   The setup margin of 2 ps left no room for an ECO. The flow now sizes and
   keeps the port buffers, keeps setup slack where hold repair adds delay,
   clocks every SRAM ahead of its read registers, times the routed repair on
   the open extractor's parasitics and keeps repair margins
-  (``runs/setup_classes.rst``). ``clk`` setup is +0.127 ns in func and
-  mbist at the slow corner, hold +0.093 ns at the fast corner. The kit's
-  whole DRC deck, with its extra and density rules, runs on the finished
-  layout in a run of its own (``make decks``). The bench judges every hit
-  held behind misses by L+7+k, has cases for four mutant survivors, and
-  keeps a known-miss case of the tracker (Verification, Known misses).
+  (``runs/setup_classes.rst``). The closing stage gives the double clock
+  rule to the nets that its read-register buffers leave above the last
+  stage. The kit's whole DRC deck, with its extra and density rules, runs
+  on the finished layout in a run of its own (``make decks``). The bench
+  judges every hit held behind misses by L+7+k, holds the rebuild after a
+  core reset to its exact 515 cycles, binds unit checks into the verdict
+  unit and the SRAM wrappers, and has cases or module proofs for the
+  mutant survivors of two draws (Verification, Mutant survivors). Two
+  known-miss cases of the RTL stand outside the sign-off runs
+  (Verification, Known misses). The whole run takes three checks at a
+  time, because at four it ran out of memory.
 
-Run so far
-  ``signoff run signoff/rcp.toml --only slack,electrical,clocks`` on
-  rtl-20: slack (60 items) and electrical (28 items) pass; the clock check
-  was stopped before it ended. ``make decks`` on rtl-20: not finished
-  (``runs/decks_rtl20.rst``). On rtl-21: the views are renewed and
-  committed, and check-views, equivalence, reset-x, check-route and
-  check-topmetal2 pass; check-clock-width fails as on 1.0 (2,291 um).
+Sign-off
+  The whole run on rtl-21 (``make signoff`` on commit 7292687,
+  ``--record``) ended in ``SIGNOFF PASS``: 30 checks passed, and frozen,
+  levels, faults and record had nothing to judge
+  (``runs/signoff_rtl21.rst``). It took 199 minutes, the target 3 h 34 min.
+
+Project checks on the same layout
+  check-bist-power, check-grid-current, check-topmetal2, check-views,
+  scan-flush and reset-x pass in that target, and equivalence and
+  check-route on the same layout. check-clock-width fails with 2,290.7 um
+  narrower on 2,476 of 5,121 nets, and stays the one open item.
+
+Figures
+  Setup +0.126 ns (``clk``, slow corner) and +1.439 ns (``tx_clk``); hold
+  +0.093 ns (fast corner); shift +8.598 ns setup and +0.093 ns hold. Clock
+  pin slew 75.5 ps at typical. Workload power 204.7 mW; static drop
+  19.2 mV (1.597%, bar 1.6%) on VDD and 11.9 mV (0.99%) on VSS. Worst grid
+  current at peak 0.301 of the LEF's DC limit (Metal1, VSS) against 0.336.
+  Memory BIST power 162.8 mW (0.80 of peak). Coverage 97.67% of lines and
+  96.44% of branches. 176,643 cells, 40,451 registers, 66% utilization,
+  die 12,217,611 um2.
 
 Still to run
-  The whole run with ``--record`` (``make signoff``, with the project's
-  checks), ``make decks`` to its end, and ``make release`` after the
-  record. Each rebuilds the layout from the committed files.
-  From a clean checkout the flow takes about 30 minutes to the final DEF on
-  this machine, and the whole run took 287 minutes in the reproduction of
-  1.0 (README, Use), so the record run, the deck run and the release run
-  are planned as three separate starts, each early in a session.
+  ``make decks`` to its end on rtl-21, with every marker of the extra
+  rules at zero, and ``make release`` on the commit of the release after
+  the record. Each rebuilds the layout from the committed files, and each
+  takes more than three hours alone, so each is a start of its own early
+  in a session.
 
+Known limits
+  The static drop on VDD is 0.003% of the supply under its bar. The known
+  misses of the RTL (a first pair at L+12 when fills stop both lanes, a
+  SACK at 210 cycles behind a long run of context fills) and mutant 17 of
+  seed 2, which only the first of them reaches, stay open. ``tx_clk``
+  setup is 3 ps and shift hold 11 ps short of 1.0's figures.

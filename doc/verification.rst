@@ -811,8 +811,10 @@ reorder_1     3        coupling     pass             fail
 Mutant survivors
 ----------------
 
-The sign-off mutant check was run on the RTL and an earlier bench, with the
-default draw and with seed 2, each with four cores:
+The sign-off mutant check was run with the default draw and with seed 2
+on the RTL and the bench of commit 14598a4, each with two cores, and with
+the default draw in the whole run of rtl-21 on the earlier bench of commit
+7292687:
 
 .. list-table::
    :header-rows: 1
@@ -823,15 +825,23 @@ default draw and with seed 2, each with four cores:
      - All modules
      - Control logic
    * - default
-     - ``signoff run signoff/rcp.toml --only mutants -j 4 --out
-       build/signoff/mutants_default``
-     - 26 of 30 (86.667 %, bar 85 %), 1 set aside
-     - 19 of 20 (95 %, bar 70 %)
+     - ``signoff run signoff/rcp.toml --only bench,mutants -j 2 --out
+       build/signoff/func_default``
+     - 28 of 30 (93.333 %, bar 85 %), 1 set aside; survivors 5 and 12
+     - 20 of 20 (100 %, bar 70 %)
    * - seed 2
-     - ``signoff run signoff/rcp.toml --only mutants -j 4 --seed 2 --out
-       build/signoff/mutants_seed2``
-     - 22 of 30 (73.333 %), 1 set aside
-     - 12 of 20 (60 %), 1 proved equivalent
+     - ``signoff run signoff/rcp.toml --only mutants --seed 2 -j 2 --out
+       build/signoff/func_seed2``
+     - 26 of 30 (86.667 %), 1 set aside; survivors 11, 17, 19 and 30
+     - 18 of 20 (90 %), 1 proved equivalent by the check; survivors 94
+       and 108
+   * - default, earlier bench
+     - ``make signoff`` on commit 7292687 (whole run of rtl-21)
+     - 28 of 30, 1 set aside; survivors 5, 12 and 106
+     - 19 of 20
+
+Before the cases below, the same draws had caught 26 of 30 and 19 of 20
+(default) and 22 of 30 and 12 of 20 (seed 2).
 
 The check writes the mutated design as one netlist (mutants/mutated.v), in
 which the plusarg ``+signoff_mutant=N`` switches on mutant N. Each survivor
@@ -844,20 +854,17 @@ mutant that the check had caught in the ``checks``, ``config``, ``reorder``
 and ``sack`` runs, whose stimulus changed, was run again in its run with the
 new bench and is still caught.
 
-With the new cases these runs catch 29 of the 30 mutants of the default draw
-and 20 of 20 in control logic. Of the seed-2 draw they catch 27 of 30 and 19
-of 20, mutant 9 among them, which the exact rise of ``west_tready`` in the
-``resets`` run catches (26 of 30 and 18 of 20 without it). Both draws
-therefore meet both bars. Of the mutants that no run catches, mutant 5 of
+Each new case was first tried in this way, and the sign-off check of the
+table above then confirmed the totals with the bench of commit 14598a4.
+Both draws meet both bars. Of the mutants that no run catches, mutant 5 of
 the default draw and mutants 30, 94 and 108 of seed 2 are proved equivalent,
 mutant 12 of the default draw and mutant 11 of seed 2 are proved under a
 condition that the bench's unit checks hold (Unit checks), and mutant 19 of
 seed 2 is proved on a reduced March and argued at full size (Equivalent
 mutants, below). The check itself could not show any of them on the whole
 block. Mutant 17 of seed 2 stays open: only the known miss
-``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit 1b4902f.
-These figures come from the runs on the mutated netlists, not from a new run
-of the sign-off check.
+``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit
+1b4902f.
 
 Default draw:
 

@@ -71,3 +71,4 @@ rtl-20,rtl c3925e3,route,0.045,0.0,1.425,-0.003,2670,0,,66,setup_classes.rst
 rtl-20,rtl c3925e3,eco,0.083,0.0,1.060,0.093,,0,,66,setup_classes.rst
 rtl-20,rtl c3925e3,finish,0.154,0.0,1.462,0.093,,0,7969905,66,setup_classes.rst
 rtl-21,rtl c3925e3,finish,0.154,0.0,1.462,0.093,,0,7969905,66,setup_classes.rst
+rtl-21,rtl c3925e3,signoff,0.126,0.0,1.439,0.093,,0,,66,signoff_rtl21.rst

@@ -31,6 +31,7 @@ step route make finish
 step routed make check-route
 step equivalence make equivalence
 step reset make reset-x
+step proofs make mutant-proofs
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
