@@ -290,10 +290,13 @@ Unit checks
 -----------
 
 Three proofs of mutant survivors hold for the block only under one of two
-conditions on the units around the proved part (Equivalent mutants). The
-bench holds both conditions with assertions that it binds into RTL modules
-(tb/rcp_tb_unit_checks.svh, included at the end of tb/rcp_tb.sv). Unlike the
-rest of the bench they read signals inside the units, and the RTL itself is
+conditions on the units around the proved part (Equivalent mutants). A
+bench of their own holds both conditions with assertions that it binds into
+RTL modules (proofs/mutants/unit_checks.sv, built with the bench's files by
+``make bench-unit-checks``). Unlike the bench they read signals inside the
+units, which sign-off's design check does not allow in the bench that it
+runs (its item bench/inside named the six bind statements when the file was
+part of that bench), so sign-off's runs do not hold them. The RTL itself is
 not changed for them.
 
 .. list-table::
@@ -328,10 +331,13 @@ At its first clock edge every run prints what was bound::
 
   UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers
 
-Every build on the RTL binds all 25: ``make bench`` and sign-off's bench and
-coverage checks. The four-state simulator binds them as well, and its 12
-runs (the second target of tools/bench.mk, on commit 1f4affd) pass with
-them. Sign-off's gate-level check simulates the flattened synthesized and
+``make bench-unit-checks`` makes the twelve runs of design.json with the
+checks bound, and fails unless every run passes and reports all 25 bound.
+With the file left out it reports them bound in 0 of 12 runs and fails.
+When the file was still part of the bench, every build on the RTL bound all
+25 (``make bench`` and sign-off's bench and coverage checks), and so did the
+four-state simulator, whose 12 runs (the second target of tools/bench.mk,
+on commit 1f4affd) passed with them. Sign-off's gate-level check simulates the flattened synthesized and
 final netlists, and its mutant check a flattened netlist of
 the mutated ``rcp``. The RTL files are compiled there as well, but none of
 their modules is part of the design, so nothing is bound and each run
@@ -376,7 +382,8 @@ copy is broken only under a plusarg of its own, and without them the
        assertions off (``+verilator+noassert``) the run passes, since the
        wrapper blocks the request before it reaches the macro.
 
-Sign-off builds the bench in five ways. Each build was repeated on commit
+Sign-off builds the bench in five ways. While the checks were part of the
+bench, each build was repeated on commit
 2b6d8da in a folder under build/, with the Verilator and make commands
 that sign-off's build folder records for it, run with one make job, and
 against the same netlists of this RTL. Each build made sign-off's runs
@@ -1275,7 +1282,8 @@ the oldest packet's ``crc_done`` is low. This follows from the verdict unit's
 expressions, and an assertion bound into the verdict unit holds it in every
 bench run on the RTL: a load while ``crc_done`` of the oldest entry is low
 comes with ``check_valid`` for the oldest packet, which is ``check_now``
-(Unit checks). It does not run on netlists or mutants.
+(Unit checks). It runs in ``make bench-unit-checks``, not in sign-off's
+runs, and not on netlists or mutants.
 
 Verdict register
 ~~~~~~~~~~~~~~~~
@@ -1775,9 +1783,9 @@ Limits
   ready (SACK timing), and a lone packet's delayed-ACK time is taken to run
   from its first delivery. A request that comes less than the delayed-ACK time
   after that delivery may pass without its SACK.
-- The unit checks hold the conditions of the mutant proofs only where the
-  RTL's units are simulated, not on the gate-level netlists or on mutated
-  designs (Unit checks).
+- The unit checks hold the conditions of the mutant proofs only in their
+  own bench on the RTL (``make bench-unit-checks``), not in sign-off's
+  runs, on the gate-level netlists or on mutated designs (Unit checks).
 - Scan and ``test_mode`` are not exercised here. ``make scan-flush`` shifts
   through the chains of the final netlist (Integration notes, Test).
 - Most runs clock ``tx_clk`` in phase with ``clk``; the asynchronous

@@ -430,5 +430,3 @@ module rcp_tb;
     run_test();
   end
 endmodule
-
-`include "rcp_tb_unit_checks.svh"
