@@ -23,7 +23,7 @@ BENCH_CELLS := tb/cells/sg13g2_slgcp_1.v
 
 BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy bench-known-miss
+.PHONY: bench bench-build bench-poppy bench-known-miss bench-unit-checks
 
 $(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
 	@mkdir -p $(BENCH_DIR)
@@ -94,3 +94,24 @@ KNOWN_MISS := first_pair_holds sack_behind_many_fills
 bench-known-miss: $(BENCH_BIN)
 	@echo "known misses of this RTL (Verification, Known misses): $(KNOWN_MISS)"
 	$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS))
+
+# The unit checks read signals inside the design, which the sign-off bench
+# must not do, so they are built into a bench of their own. Every run must
+# pass and report all 25 checks bound.
+UNIT_CHECKS := proofs/mutants/unit_checks.sv
+UNIT_DIR := build/bench_units
+UNIT_BIN := $(UNIT_DIR)/obj/$(BENCH_TOP)
+
+$(UNIT_BIN): $(BENCH_DIR)/files.f $(UNIT_CHECKS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
+	@mkdir -p $(UNIT_DIR)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+		--timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f $(UNIT_CHECKS) \
+		--Mdir $(UNIT_DIR)/obj -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -o $(BENCH_TOP) \
+		> $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
+
+bench-unit-checks: $(UNIT_BIN)
+	$(call bench_runs,$(UNIT_BIN),units,none)
+	@runs=$$(jq -r '.bench.plusargs[]' design.json | wc -l); \
+	bound=$$(grep -l 'UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers' $(BENCH_DIR)/logs/units_*.log | wc -l); \
+	echo "unit checks bound in $$bound of $$runs runs"; \
+	[ "$$bound" -eq "$$runs" ]
