@@ -36,7 +36,8 @@ run (`make release`) and the kit's whole DRC deck with its extra rules
 (`make decks`) have not been run on rtl-21, so release 1.1 is not yet
 signed off. The bench and proofs of this commit, which change no design
 file, add cases and proofs for the mutant survivors; sign-off's mutant
-check on this commit catches 28 of 30 (default draw) and 26 of 30 (seed 2).
+check on commit 14598a4, whose RTL and bench cases are this commit's, catches 28
+of 30 (default draw) and 26 of 30 (seed 2).
 
 RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
 input stall in the `reorder` run, the commit latency behind a context fill
@@ -177,7 +178,7 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   bench and mutant checks, the flow through the finish stage, the early
   sign-off on the placed DEF, the floorplan and routed-design checks, the
   equivalence proof of the finished netlist, the four-state reset
-  simulation and the mutant proofs, ending with a passed/failed count. On
+  simulation, the mutant proofs and the unit checks, ending with a passed/failed count. On
   commit ef80771, before the mutant proofs were added, the landing check on
   a clean checkout passed in 73 minutes; on a fresh clone of commit
   9a7ab9e, with an empty HOME, it passed 9 of 9 steps in 33 minutes, and
@@ -211,7 +212,9 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - `make bench-known-miss` runs the known-miss cases `first_pair_holds` and
   `sack_behind_many_fills`, which fail on this RTL.
 - `make mutant-proofs` runs the module proofs of the mutant survivors,
-  each with a broken variant that must fail.
+  each with a broken variant that must fail, and `make bench-unit-checks`
+  the bench with the assertions that hold the proofs' conditions on the
+  units, which sign-off's bench must not hold.
 - `make release` runs the same with sign-off's release bars in place of
   `--record`, comparing every figure with the record; run it after `make
   signoff`.
