@@ -110,8 +110,8 @@ $(UNIT_BIN): $(BENCH_DIR)/files.f $(UNIT_CHECKS) $(BENCH_RTL) $(BENCH_FILES) $(B
 		> $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
 
 bench-unit-checks: $(UNIT_BIN)
-	$(call bench_runs,$(UNIT_BIN),units,none)
+	$(call bench_runs,$(UNIT_BIN),$(notdir $(UNIT_DIR)),none)
 	@runs=$$(jq -r '.bench.plusargs[]' design.json | wc -l); \
-	bound=$$(grep -l 'UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers' $(BENCH_DIR)/logs/units_*.log | wc -l); \
+	bound=$$(grep -l 'UNIT CHECKS bound to 1 verdict unit and 24 SRAM wrappers' $(BENCH_DIR)/logs/$(notdir $(UNIT_DIR))_*.log | wc -l); \
 	echo "unit checks bound in $$bound of $$runs runs"; \
 	[ "$$bound" -eq "$$runs" ]
