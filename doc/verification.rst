@@ -333,7 +333,9 @@ At its first clock edge every run prints what was bound::
 
 ``make bench-unit-checks`` makes the twelve runs of design.json with the
 checks bound, and fails unless every run passes and reports all 25 bound.
-With the file left out it reports them bound in 0 of 12 runs and fails.
+On commit 4b68b24 it passed 12 of 12 runs in 48.1 s with all 25 checks
+bound in 12 of 12. With the file left out (``UNIT_CHECKS`` empty) it
+reports them bound in 0 of 12 runs and fails.
 When the file was still part of the bench, every build on the RTL bound all
 25 (``make bench`` and sign-off's bench and coverage checks), and so did the
 four-state simulator, whose 12 runs (the second target of tools/bench.mk,
