@@ -279,7 +279,11 @@ Checks
 The exact rise of ``west_tready`` holds at all ten core resets of the
 ``resets`` run on the RTL (``make bench``, commit c4f574e), and on
 sign-off's seed-2 mutated netlist with no mutant switched on, with every
-register starting at zero, at one or at random (Mutant survivors). It was
+register starting at zero, at one or at random (Mutant survivors). Sign-off's
+gate-level check passed 24 of 24 with this bench on the synthesized and
+final netlists of rtl-21 (``signoff run signoff/rcp.toml --only gatesim``
+on commit eaa7f77), so the figure holds at gate level from all four start
+states as well. It was
 tried on a copy of the bench under build/, never
 committed, with the figure set to 516. The ``resets`` run then fails at each
 of its ten core resets, the first being at cycle 524::
