@@ -357,8 +357,8 @@ Their lengths are given under Figures of the released layout. The SRAMs are
 not in the chains.
 
 During shift both clocks run at 50 MHz, and ``scan_en`` and ``test_mode`` are
-held at 1 for the whole shift. ``test_mode`` opens every clock gate, bypasses
-the reset synchronizers and holds every SRAM disabled. Since the bypass
+held at 1 for the whole shift. ``scan_en`` opens every clock gate, and
+``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled. Since the bypass
 takes each raw reset straight to the flops of its domain, ``rst_n`` and
 ``tx_rst_n`` must be held high during shift. Shift is timed by the sign-off
 mode ``shift`` and capture by ``func``. In operation and during the memory

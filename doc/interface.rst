@@ -230,7 +230,8 @@ starting from all ones and complemented at the end (32 zero bytes give
 byte first, so 32 zero bytes would be followed by AA 36 91 8A.
 
 The verification tag rule follows RFC 9260, section 8.5. If the first chunk is
-INIT, the tag must be 0 (the INIT then goes south as a control chunk). If the
+INIT, the tag must be 0 and the INIT must be the packet's only chunk (the INIT
+then goes south as a control chunk). If the
 first chunk is ABORT or SHUTDOWN COMPLETE with its T bit set, the tag must equal
 the association's peer tag. Otherwise the tag must equal the association's local
 tag.
@@ -250,7 +251,9 @@ DATA chunks
 -----------
 
 Each DATA chunk of a passed packet is judged against the association's window,
-in packet order, and gets exactly one outcome. Let ``cum`` be the association's
+in commit order, and gets exactly one outcome. Commit order is packet order,
+except that a packet's first two DATA chunks can be judged ahead of an earlier
+packet's remaining chunks (first-pair priority). Let ``cum`` be the association's
 cumulative TSN ack point and ``d = TSN - cum`` in 32-bit arithmetic, taken as
 signed.
 
@@ -318,18 +321,27 @@ Reorder resources
 ~~~~~~~~~~~~~~~~~
 
 Parked chunks are held in a store of 1,024 entries. A run of consecutive
-chunks of one packet on one stream that park together takes one entry. Chunks
+chunks of one packet on one stream that park together takes one entry when
+their TSNs are consecutive too; an unordered run ends with its message. Chunks
 parked above the cumulative point and messages open above it take stream rows,
 of which there are 64. A row holds the parked chunks of one stream and one
 open message of that stream, and every further unordered message of the stream
 that is open at the same time takes a row of its own. At most 64 packets may
 have parked chunks. The message whose fragments have
 been delivered up to the cumulative point is held per association and needs no
-stream row. When the store, the stream rows or the packet rows lack room for
-what the packets in flight could park, a new chunk is committed only if it is at
-the cumulative point (``d = 1`` when its turn comes), since such a chunk never
-parks. Other new chunks are refused: they are neither acknowledged nor
-delivered, and the peer sends them again.
+stream row.
+
+Each record above the cumulative point that has committed and not yet been
+decided by the sequencer counts as one entry, one stream row and one packet
+row, and a new chunk above the point is committed only if all three have room
+for it after them. Other new chunks above the point are refused: they are
+neither acknowledged nor delivered, and the peer sends them again. A new chunk
+at the cumulative point (``d = 1`` when it commits; a later packet's first pair
+can commit ahead of an earlier packet's remaining records) is always committed.
+If it has to park (an ordered chunk whose SSN is not yet its stream's expected
+one), it takes only room that no record in flight has counted. When there is
+none, it is discarded: it stays acknowledged, is never delivered, and counts
+in ``chunk_refused``.
 
 East payload frames
 -------------------
@@ -343,7 +355,8 @@ send nothing east.
 
 A buffer tag is live from its frame's first beat until a descriptor with the
 tag-done bit names it. Two live frames never share a tag. Tags are handed out
-in increasing order modulo 65,536, skipping tags that are still live.
+in increasing order modulo 65,536, skipping tags that are still live. The
+first tag after a core reset or BIST is 0.
 
 Descriptors
 -----------
@@ -391,15 +404,17 @@ per transfer.
 
 The DATA chunk index counts the DATA chunks of a packet from 0, in the order
 they appear. A delivery descriptor delivers chunks ``first`` to
-``first + count - 1`` of the frame with that tag, in that order. One descriptor
-covers a run of consecutive DATA chunks of one packet that are delivered
-together, so a packet whose chunks are all deliverable on arrival costs one
-descriptor. Each parked entry is released with a descriptor of its own. The
+``first + count - 1`` of the frame with that tag, in that order. A run of
+consecutive DATA chunks of one packet that are delivered together may be split
+into several descriptors, but a packet whose chunks are all deliverable on
+arrival and release nothing parked costs one descriptor. Each parked entry is released with a descriptor of its own. The
 descriptor that names a tag for the last time has tag done set; if that
 descriptor would deliver nothing (every remaining chunk was a duplicate, beyond,
 refused or discarded) its count is 0. Reading the descriptors in order and
 expanding each into its chunks gives, for each stream, the delivery order of
 the section above. A descriptor never names a chunk that was not new.
+Descriptors have no latency bound. Released entries leave at one descriptor
+every two cycles.
 
 Frames and descriptors are independent streams. A packet's descriptors may
 leave before, during or after its frame, so the DMA writer must accept a
@@ -433,7 +448,10 @@ A SACK becomes due for an association (RFC 9260, section 6.2) when:
   half that time and no later than that time.
 
 A SACK that is due leaves within 200 cycles when the south link is ready, no
-other association's SACK is due and nothing older waits for commit. Gaps are
+other association's SACK is due and nothing older waits for commit. SACKs due
+for several associations leave one at a time, the n-th within 200 + 30 n
+cycles of becoming due, when the south link is ready. A packet's records
+commit in packet order, and a SACK may be built between any two of them. Gaps are
 judged, and a SACK is built, only when no older passed DATA chunk of
 that association still waits for its commit, so a SACK never shows a gap that
 only the block's own commit order made. The builder reads the window when it
@@ -447,7 +465,8 @@ Configuration
 -------------
 
 A configuration packet carries its request in its first beat; further beats
-are taken and ignored. It takes effect after every earlier packet has finished
+are taken and ignored. A configuration packet carries at least the 24 bytes of
+the request. It takes effect after every earlier packet has finished
 (its chunks committed and its descriptors sent) and before any later packet is
 looked at, and its reply follows every descriptor of earlier packets on the
 descriptor link. ``west_tready`` stays low meanwhile.
@@ -489,6 +508,7 @@ descriptor link. ``west_tready`` stays low meanwhile.
        cumulative point, stream base and count are set, its window is
        cleared, the expected SSN of each of its streams is set to 0, its
        delivery-parity and gap state is cleared, and it becomes valid.
+       The stream ranges of valid associations must not overlap.
      - 0
    * - 0x02
      - invalidate
@@ -515,8 +535,9 @@ descriptor link. ``west_tready`` stays low meanwhile.
 
 Status is 0 for success, 1 for an unknown opcode, 2 for an index out of range
 (association 512 or more, counter 16 or more, register 2 or more), and 3 for a
-stream range that is empty or reaches past stream 4,095 (set context). A request
-with a non-zero status changes nothing.
+stream range that is empty or reaches past stream 4,095 (set context). Where
+several apply, the lowest status is given. A request with a non-zero status
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +553,8 @@ with a non-zero status changes nothing.
    * - 1
      - ``delayed_ack``
      - 25,000,000 (200 ms)
-     - delayed-ACK time in ``clk`` cycles, at least 16
+     - delayed-ACK time in ``clk`` cycles. Values below 16 must not be
+       written. A write applies at once, to timers already running.
 
 Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone.
 
@@ -602,7 +624,9 @@ reorder-descriptor macros). The reply carries one fail flag per macro: 0 to 7
 hold buffer, 8 and 9 context, 10 to 13 bitmap, 14 to 17 SSN table, 18 and 19
 reorder descriptors, 20 and 21 reorder links, 22 and 23 output queue. Afterwards
 every association is invalid and the reorder resources are rebuilt, as after a
-core reset; counters and registers keep their values.
+core reset; counters and registers keep their values. Parked chunks are
+discarded without descriptors and tags start again from 0, as after a core
+reset, so the DMA writer drops every frame that it holds.
 
 Pass-through
 ------------

@@ -415,11 +415,10 @@ These points were open, and the models were run with them as follows.
   association being filled waits until the fill has returned and then hits.
 * The write-back of an evicted entry reaches the SRAM before any later fill
   reads it.
-* Both records of a pair are range-checked against the cumulative point
-  before the pair. A second record that only the first record's advance
-  brings into range is dropped and resent by the peer. The model's packets
-  carry consecutive TSNs and cannot tell this from one-at-a-time order, so
-  this was decided, not checked.
+* A pair's second record is judged after the first record's advance, as if
+  the two were applied one after the other. The model's packets carry
+  consecutive TSNs and cannot tell this from one-at-a-time order, so the
+  model does not check it.
 
 Bench cases
 -----------

@@ -228,7 +228,7 @@ Checks
      - one frame per passed packet with DATA, in packet order, byte for byte
        with the same ``tkeep`` and ``tlast``; ``east_tuser`` constant within a
        frame; the tag not live and the next free one after the previous tag
-       (the first tag after a reset or BIST may be any)
+       (the bench does not judge the first tag after a core reset or BIST)
    * - descriptors
      - bits [63:62] and [21:0]; the tag that of a frame that has started or
        starts later; the association that of the frame; chunks within the
