@@ -772,6 +772,11 @@ Interface specification gives the full rate only while the active
 associations are in the context file, and it does not say what a fill may
 cost at the input.
 
+The ``workload`` run also prints ``FIGURE peak_start_ns`` and ``FIGURE
+peak_end_ns``, the simulation times of the first beat of that window and of
+the last beat of the one-stream phase, which bound the power window of
+sign-off's power check.
+
 ``FIGURE commit_latency_max_cycles`` is the worst commit of a timed first pair,
 in cycles after its last beat (Commit latency). It must not exceed 8. The
 commit limit of finding 1 is also held by the RTL's own assertions in the

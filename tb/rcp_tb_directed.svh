@@ -80,6 +80,8 @@
              rate(phase_first[0], phase_last[0], phase_beats[0]), rate(phase_first[1], phase_last[1], phase_beats[1]),
              rate(phase_first[2], phase_last[2], phase_beats[2]));
     $display("FIGURE input_bits_per_cycle %0.2f", measured);
+    $display("FIGURE peak_start_ns %0d", edge_ns(phase_first[0].first_cycle));
+    $display("FIGURE peak_end_ns %0d", edge_ns(phase_last[2].last_cycle));
     if (measured < 256.0)
       model.error($sformatf("sustained input rate %0.2f bits per cycle, below 256", measured));
     quiet(300);

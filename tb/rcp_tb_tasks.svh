@@ -12,6 +12,11 @@
     return 256.0 * real'(beats) / real'(last.last_cycle - first.first_cycle + 1);
   endfunction
 
+  // simulation time of a cycle's rising clock edge, the first edge coming half a period in
+  function automatic longint edge_ns(longint at);
+    return longint'(real'(2 * at - 1) * period_ns / 2.0);
+  endfunction
+
   task automatic idle(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
