@@ -87,13 +87,13 @@ bench-poppy: $(BENCH_DIR)/files.f
 	$(call bench_runs,$(BENCH_SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
 		--timescale $(BENCH_TIMESCALE) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy,poppy,none)
 
-# Each known miss is a case of its own outside design.json, so sign-off never
-# runs it. They fail on this RTL, and so does this target until the RTL is fixed.
-KNOWN_MISS := first_pair_holds sack_behind_many_fills
+# A known miss is a case of its own outside design.json, so sign-off never runs
+# it, and this target fails while one of them fails. The list is empty.
+KNOWN_MISS :=
 
-bench-known-miss: $(BENCH_BIN)
-	@echo "known misses of this RTL (Verification, Known misses): $(KNOWN_MISS)"
-	$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS))
+bench-known-miss: $(if $(KNOWN_MISS),$(BENCH_BIN))
+	@echo "known misses of this RTL (Verification, Known misses): $(or $(KNOWN_MISS),none)"
+	$(if $(KNOWN_MISS),$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS)))
 
 # The unit checks read signals inside the design, which the sign-off bench
 # must not do, so they are built into a bench of their own. Every run must
