@@ -72,6 +72,7 @@ class rcp_model;
   int stat_opened;
   int stat_resets;
   int stat_single;
+  int point_discards;
   rcp_sack sack_log[$];
   rcp_record delivered_log[$];
 
@@ -149,6 +150,7 @@ class rcp_model;
     sack_starts.delete();
     control_starts.delete();
     descriptors_since_reset = 0;
+    point_discards = 0;
     sack_log.delete();
     delivered_log.delete();
     recent.delete();
@@ -226,6 +228,21 @@ class rcp_model;
     return latest;
   endfunction
 
+  function bit finished_packet(rcp_packet packet);
+    foreach (records[i])
+      if (records[i].packet.packet == packet)
+        return records[i].packet.done;
+    return 0;
+  endfunction
+
+  function int discarded_in(rcp_packet packet);
+    int n = 0;
+    foreach (records[i])
+      if (records[i].packet.packet == packet && records[i].point_discarded)
+        n++;
+    return n;
+  endfunction
+
   function rcp_sack first_sack(bit [8:0] assoc, longint from_cycle);
     foreach (sack_log[i])
       if (sack_log[i].assoc == assoc && sack_log[i].cycle >= from_cycle)
@@ -280,7 +297,7 @@ class rcp_model;
     first_type = bytes[12];
     first_flags = bytes[13];
     if (first_type == TYPE_INIT)
-      return vtag == 0 ? VERDICT_PASS : VERDICT_TAG;
+      return vtag == 0 && 12 + ((get16(bytes, 14) + 3) & ~3) >= size ? VERDICT_PASS : VERDICT_TAG;
     if ((first_type == TYPE_ABORT || first_type == TYPE_SHUTDOWN_COMPLETE) && first_flags[0])
       return vtag == e.peer_tag ? VERDICT_PASS : VERDICT_TAG;
     return vtag == e.local_tag ? VERDICT_PASS : VERDICT_TAG;
@@ -770,9 +787,26 @@ class rcp_model;
         r.epoch.stream(r.global_stream).forget(r);
       end else if (r.outcome == CHUNK_OPEN)
         resolve_refused(r, $sformatf("tag %0d was done without it", p.tag));
+      else if (!deliverable(r, r.epoch.stream(r.global_stream)))
+        discard_at_point(r);
       else
         error($sformatf("tag %0d done before %s was delivered", p.tag, r.name()));
     end
+  endfunction
+
+  // A chunk at the point that has to park when the reorder resources lack room is discarded.
+  // It stays acknowledged and counts as refused, and the ports show it by a tag-done
+  // descriptor that leaves it out while it is still parked.
+  function void discard_at_point(rcp_record r);
+    if (trace)
+      $display("trace %0d: discarded at the point %s", cycle, r.name());
+    r.discarded = 1;
+    r.point_discarded = 1;
+    r.refused_why = $sformatf("discarded at the point at cycle %0d", cycle);
+    count[CNT_CHUNK_REFUSED]++;
+    point_discards++;
+    stat_refused++;
+    r.epoch.stream(r.global_stream).forget(r);
   endfunction
 
   // everything that the rules allow must have been delivered
@@ -862,6 +896,8 @@ class rcp_model;
     foreach (records[i])
       if (records[i].outcome == CHUNK_OPEN)
         q.open.push_back(records[i]);
+      else if (records[i].outcome == CHUNK_NEW && records[i].waits())
+        q.parked.push_back(records[i]);
     q.sacks_done = sack_starts.size();
     q.descriptors_at_accept = descriptors_since_reset;
     q.controls_done = control_starts.size();
@@ -1030,7 +1066,7 @@ class rcp_model;
     longint low = q.counters[index];
     longint high = q.counters[index];
     case (index)
-      CNT_CHUNK_NEW, CNT_CHUNK_REFUSED, CNT_INVALID_STREAM:
+      CNT_CHUNK_NEW, CNT_CHUNK_REFUSED, CNT_INVALID_STREAM: begin
         foreach (q.open[i]) begin
           rcp_record r = q.open[i];
           bit counts = index != CNT_INVALID_STREAM || r.invalid_stream;
@@ -1046,6 +1082,16 @@ class rcp_model;
             high++;
           end
         end
+        // a chunk discarded at the point counts as refused, and may count as new as well
+        if (index == CNT_CHUNK_REFUSED)
+          foreach (q.parked[i])
+            if (q.parked[i].point_discarded) begin
+              low++;
+              high++;
+            end
+        if (index == CNT_CHUNK_NEW)
+          low -= point_discards;
+      end
       CNT_SACK, CNT_CONTROL: begin
         rcp_late_check check = new();
         low = index == CNT_SACK ? q.sacks_done : q.controls_done;

@@ -9,6 +9,7 @@ package rcp_model_pkg;
   localparam byte unsigned TYPE_INIT = 8'd1;
   localparam byte unsigned TYPE_SACK = 8'd3;
   localparam byte unsigned TYPE_HEARTBEAT = 8'd4;
+  localparam byte unsigned TYPE_HEARTBEAT_ACK = 8'd5;
   localparam byte unsigned TYPE_ABORT = 8'd6;
   localparam byte unsigned TYPE_COOKIE_ECHO = 8'd10;
   localparam byte unsigned TYPE_SHUTDOWN_COMPLETE = 8'd14;
