@@ -280,7 +280,7 @@ and of the bench of this commit.
      - doc/verification.rst, Mutant survivors; ``make mutant-proofs``.
        Sign-off's check on commit 14598a4: 28 of 30 and 20 of 20 (default),
        26 of 30 and 18 of 20 (seed 2). Every survivor has a case or a
-       proof except mutant 17 of seed 2, which only a known miss of the
+       proof except mutant 17 of seed 2, which only a case that fails on the
        RTL reaches, and mutant 19 of seed 2 is proved on a reduced size.
        Open for mutant 17.
    * - A hit held behind misses was counted as held and not judged.
@@ -289,7 +289,8 @@ and of the bench of this commit.
        holds the verdict a cycle longer fails it with 220 errors. Closed.
        Cases written for the survivors found two faults of the RTL, a
        first pair at L+12 (``first_pair_holds``) and a SACK 2 cycles past
-       its bound (``sack_behind_many_fills``), kept as known misses. Open.
+       its bound (``sack_behind_many_fills``), cases of the ``review`` and
+       ``sack`` runs. Open.
    * - The release was named by a tag that the repository does not carry,
        and the bench ran over its 40 s budget under load.
      - Releases are named by commit in doc/releases.rst; the README gives

@@ -95,6 +95,14 @@ by the first of these that the ports show:
   chunk that arrived after it, or it was deliverable and not delivered when the
   block was due to have delivered it (it was refused).
 
+A new chunk at the cumulative point that has to park when the reorder
+resources lack room is discarded. It stays acknowledged, is never delivered
+and counts in ``chunk_refused``, and the ports show it by a tag-done
+descriptor that leaves it out while it is still parked. The model accepts such
+a discard only for a chunk that its stream could not yet take, and a read of
+``chunk_new`` may count the discarded chunk or not, since the Interface
+specification does not say.
+
 The bench never sends a TSN again while its first copy is open, and never sends
 a TSN whose outcome would depend on an open chunk, so every other outcome is
 exact. When a later packet carries, among its first two DATA chunks, a TSN that
@@ -499,8 +507,13 @@ counters.
        Then a second BIST with a stuck-at cell and a coupling pair in a macro
        of each session (``+sram_faults``), whose reply must flag exactly those
        six macros. Both BISTs print each macro's result by name.
+       Last, ``reset_during_bist``: a BIST is started three times and cut
+       by a core reset of 4 cycles 50, 12,000 and 22,000 cycles after its
+       request, once in each session. The SRAM models report any access in
+       the cycle before or after a change of a macro's BIST enable.
      - finding 5 (BIST then traffic); the output queue flushed away from
-       address 0; March C- finds faults and reports the right macros
+       address 0; March C- finds faults and reports the right macros; a
+       core reset at any time
    * - ``resets``
      - Core reset in mid-traffic with the queued packets offered from the first
        cycle after the release (all dropped as ``invalid_association``);
@@ -533,9 +546,13 @@ counters.
        each followed by a one-beat packet, and a last one-beat packet, so
        that verdicts wait for room in the record queue; then, 0 or 1 cycles
        later, a read of ``chunk_new`` or an invalidate, which must act after
-       the last packet
+       the last packet. Before it, ``init_with_data``: association 21 (point
+       7,000) gets a packet with tag 0 and a good CRC that holds an INIT
+       (Length 20) and then DATA 7001, and then its own packet with DATA
+       7001 and 7002. The first must be dropped and ``tag_fail`` must rise
+       by one.
      - finding 2 and the second reading's 16-byte chunk case; a request
-       behind a held verdict
+       behind a held verdict; the INIT rule of the tag check
    * - ``config``
      - Register reset values, writes and reads; status 1, 2 and 3 and that a
        failed request changes nothing; a request of four beats; set,
@@ -578,8 +595,14 @@ counters.
        chunks and control chunks, east ready 60%, descriptors 50%, south 40%;
        then each output held off for 400 cycles with traffic and a request
        waiting; 16 streams with open messages above a gap; 16 streams where
-       SSN 1 parks ahead of a parked run, twice with the TSNs shifted by 8
-     - nothing lost, reordered or duplicated
+       SSN 1 parks ahead of a parked run, twice with the TSNs shifted by 8.
+       Last, ``control_rate``: associations 260 and 261, both hot, alternate
+       60 packets of a HEARTBEAT ACK (Length 4) and ten minimum DATA chunks
+       (216 bytes, seven beats, no beat starting more than two chunks),
+       offered back to back with every output ready. ``west_tready`` must
+       not drop (``FIGURE input_bits_per_cycle_controls``).
+     - nothing lost, reordered or duplicated; the full input rate with
+       control chunks
    * - ``reorder``
      - The second-gap, open-messages and overtake cases; a lost middle
        fragment, ordered and unordered, with a later message behind it;
@@ -611,11 +634,35 @@ counters.
        released (``tag_pool_states``); last, after another core reset, which
        starts the tags at 0, ``packet_rows``: one association loses SSN 0 of
        its stream and parks SSN 1 to 62 in a packet each, 8 cycles apart, so
-       that packet row p holds tag p, and the lost chunk then releases all 62
+       that packet row p holds tag p, and the lost chunk then releases all 62.
+       Then ``all_rows``: with nothing in flight, association 53 parks one
+       chunk in each of 64 packets 30 cycles apart above its lost point, and
+       all 64 must be taken; then association 54 opens a message on each of
+       64 streams above its lost point, one packet each, and all 64 first
+       fragments must be delivered. ``open_slot_overwrite``: association 9
+       (point 100, streams 300 to 307) sends TSN 101 to 109 without 105 in
+       one packet (stream 3: 101 U, 102 and 103 ordered, 109 an ordered first
+       fragment; stream 0: 104 U B, 106 U middle, 107 U E; stream 1: 108),
+       and TSN 105 (U middle, stream 0) in the next cycle. Stream 0 must
+       deliver 104, 105, 106 and 107 in that order, and both tags must be
+       done. ``two_unordered_messages``: association 9 again (point 100,
+       four streams), all chunks unordered on stream 0. In A, packets 30
+       cycles apart bring 111 (middle), 116 (B) and 110 (B), and 112 (E) 60
+       cycles later, and the order must be 116, 110, 111, 112. In B, 111
+       (middle) comes alone and, 40 cycles later, a packet of 118 (E), 116
+       (B) and 117 (middle); 116, 117 and 118 must be delivered before the
+       reply to a counter read 100 cycles later. ``point_without_room``:
+       association 12 (point 1,000) never sends SSN 0 of its stream and
+       sends SSN 1 to 65 at the point, one packet each, 20 cycles apart.
+       300 cycles later association 13 sends two chunks, which must be
+       delivered, and an invalidate of 12 must be answered. Exactly one
+       chunk, the 65th, must be discarded at the point (Reference model).
      - findings 3, 4 and 7; every packet row's tag; second gap, 65 open messages above the point
        (second reading); a fragment that reads its message in the cycle
        after the message was opened; the first-zero search of both commit
-       units
+       units; every packet row and stream row in use; the open message held
+       at the point; two unordered messages open on one stream; a chunk at
+       the point without room
    * - ``review``
      - Three rounds of a maximum packet of minimum chunks of one association
        followed by one-beat packets of another, both hot and with no SACK
@@ -629,10 +676,16 @@ counters.
        association 140 drains beside 24 one-beat packets of 141, and a packet
        of the cold association 142 ends the flood, so that its fill leaves
        two first pairs waiting in the record queue, the second behind the
-       first
+       first; then, after a core reset, ``first_pair_holds``: with the
+       delayed-ACK time at 16 cycles, fifteen cold associations (110 to
+       124) and then 100 to 105 send a packet each, and in each of three
+       rounds association 100 sends a maximum packet of 73 minimum chunks,
+       102 to 105 one chunk each, and 101 sends 40 one-beat packets back to
+       back with a packet of the next cold association after every seventh
      - findings 1, 2, 5 and 6; the stale-offset case (second reading); commit
        latency while SACKs are built from the context file; first pairs
-       queued behind each other
+       queued behind each other; first pairs beside a maximum packet's
+       remaining records during fills
    * - ``sack``
      - Delayed-ACK time 100: a lone packet, of association 70 and of
        association 162; two packets; a duplicate; a gap and
@@ -647,12 +700,17 @@ counters.
        them, two of another, so that a SACK becomes due while another is
        built, with a read of the ``sack`` counter right behind. Both SACKs
        must leave before the reply, and the read must count them. Then
-       ``sack_behind_fills``: two one-beat packets of association 150 make
-       its SACK due, and 91 one-beat packets with a bad CRC follow them back
-       to back, of ten cold associations in turn, so that every packet starts
-       a context fill. The SACK is held to the bound of SACK timing.
+       ``sack_behind_many_fills``: two one-beat packets of association 150
+       make its SACK due, and 96 one-beat packets with a bad CRC follow them
+       back to back, of ten cold associations in turn, so that every packet
+       starts a context fill. The SACK is held to the bound of SACK timing.
+       Last, ``sack_back_to_back``: association 1 (point 1,000) sends 400
+       one-beat packets of one DATA chunk back to back. From the second
+       packet on, no two SACKs of the association may be more than 210
+       cycles apart (two packets, the commit limit and the 200 cycles).
      - no false gap (second reading); a request behind a SACK build that
-       meets a new due SACK; a SACK snapshot behind context fills
+       meets a new due SACK; a SACK snapshot behind context fills; SACKs
+       while one association's packets arrive back to back
    * - ``random``, ``+seed=1`` and ``+seed=2``
      - Six associations with random tags, points and stream counts; random DATA
        packets with losses, fragments, unordered chunks and invalid streams;
@@ -701,11 +759,9 @@ document states it, with its expected descriptor order and last SACK.
      - ``config``
      - 65,537 frames pass one parked chunk, so the tags wrap
 
-Five cases run after a core reset at the end of their run, and each can be
-run alone with the ``+test`` value in the table, as can
-``sack_before_request``, which follows ``tag_reuse``, the last cases of
-the ``checks`` and ``sack`` runs, and ``refill_no_gap``. ``+test=tag_pool_after_open`` runs
-``tag_pool_states`` as well. ``tag_reuse`` takes
+Six cases run after a core reset at the end of their run. Each case in the
+table below runs alone, after its own reset, with the ``+test`` value given
+there. ``+test=tag_pool_after_open`` runs ``tag_pool_states`` as well. ``tag_reuse`` takes
 about 67,000 of the ``config`` run's cycles and the BIST of
 ``sack_before_request`` about 26,000.
 
@@ -745,15 +801,36 @@ about 67,000 of the ``config`` run's cycles and the BIST of
    * - ``first_pair_queue``
      - ``review``
      - ``+test=first_pair_queue``
-   * - ``sack_behind_fills``
-     - ``sack``
-     - ``+test=sack_behind_fills``
-   * - ``first_pair_holds``
-     - none (Known misses)
-     - ``+test=first_pair_holds``
    * - ``sack_behind_many_fills``
-     - none (Known misses)
+     - ``sack``
      - ``+test=sack_behind_many_fills``
+   * - ``first_pair_holds``
+     - ``review``
+     - ``+test=first_pair_holds``
+   * - ``all_rows``
+     - ``reorder``
+     - ``+test=all_rows``
+   * - ``open_slot_overwrite``
+     - ``reorder``
+     - ``+test=open_slot_overwrite``
+   * - ``two_unordered_messages``
+     - ``reorder``
+     - ``+test=two_unordered_messages``
+   * - ``point_without_room``
+     - ``reorder``
+     - ``+test=point_without_room``
+   * - ``sack_back_to_back``
+     - ``sack``
+     - ``+test=sack_back_to_back``
+   * - ``init_with_data``
+     - ``checks``
+     - ``+test=init_with_data``
+   * - ``control_rate``
+     - ``backpressure``
+     - ``+test=control_rate``
+   * - ``reset_during_bist``
+     - ``mbist``
+     - ``+test=reset_during_bist``
 
 Measured figures
 ----------------
@@ -788,8 +865,7 @@ rounds) and holds it to the bound of SACK timing, with the maximum packet's
 descriptor as R. The SACK delay of 200 cycles is larger than the 37 pairs that
 the fix saves, so this check would not catch a missing fix by itself. The
 tracker's assertion counts from the verdict, so it does not bound a verdict
-that comes late because the packet's lookup waited behind a context fill
-(Known misses).
+that comes late because the packet's lookup waited behind a context fill.
 
 Memory BIST on the final netlist
 --------------------------------
@@ -880,8 +956,8 @@ mutant 12 of the default draw and mutant 11 of seed 2 are proved under a
 condition that the bench's unit checks hold (Unit checks), and mutant 19 of
 seed 2 is proved on a reduced March and argued at full size (Equivalent
 mutants, below). The check itself could not show any of them on the whole
-block. Mutant 17 of seed 2 stays open: only the known miss
-``first_pair_holds`` reaches it. Mutant 9 was run with the bench of commit
+block. Mutant 17 of seed 2 stays open: only
+``first_pair_holds`` (``review``) reaches it. Mutant 9 was run with the bench of commit
 1b4902f.
 
 Default draw:
@@ -986,7 +1062,7 @@ Seed-2 draw:
        taken as received, and the input never opens again.
    * - 17
      - ``u_front.u_queue.verdict_room`` stuck at 1
-     - open, argued; caught only by the known miss ``first_pair_holds``
+     - open, argued; caught only by ``first_pair_holds``
      - no run fails. The mutant differs from the RTL only while the queue
        holds four first pairs. The queue grows only in a cycle in which the
        lanes stop, and every other cycle moves each waiting pair up one place,
@@ -996,7 +1072,7 @@ Seed-2 draw:
        case that passes on this RTL can catch the mutant. ``first_pair_holds``
        with assertions off fails with it at cycle 2,266 (``assoc 117 TSN 9352
        (stream 3 SSN 0 BE, packet 122 chunk 0) not delivered after traffic
-       stopped``), and fails on the RTL as well (Known misses). There the
+       stopped``), and failed on the RTL of commit 22ef86c as well. There the
        RTL's queue first holds four pairs at cycle 1,643, one cycle after the
        assertion first fails. In the twelve runs it holds at most two, in
        ``first_pair_queue``, which passes with the mutant.
@@ -1037,8 +1113,9 @@ Seed-2 draw:
        its SACK is late. The RTL passes by 8 cycles only. With 96 such
        packets its own SACK leaves at 210 cycles, past the bound, since a
        snapshot waits behind every fill, however many follow
-       (``sack_behind_many_fills``, Known misses). The case adds 612 cycles
-       to the run, and it runs alone with ``+test=sack_behind_fills``.
+       (``sack_behind_many_fills``), which now stands in the ``sack`` run in
+       place of this case. Both run alone, with ``+test=sack_behind_fills``
+       and ``+test=sack_behind_many_fills``.
    * - 94
      - ``snap_slot`` loaded in every state
      - proved equivalent
@@ -1562,204 +1639,11 @@ seen only behind a single miss. On the real RTL every run passes.
 Known misses
 ------------
 
-On the RTL of commit ed2a131 the ``reorder`` run failed in
-``tag_pool_after_open`` and in two of the three ``tag_pool_states`` cases,
-and the other eleven runs passed. On commit 9195c9f it passed in every build
-of the mutant work (Results), so what follows was last seen at ed2a131. The
-first case runs the open-messages case and then ``tag_pool_full_store``
-after a core reset. Five hot associations then send one-beat packets back to
-back, each a chunk that parks above the lost TSN 101 or is refused, and
-``west_tready`` drops for 2 cycles at cycle 17,702 of the run (cycle 1,537
-with ``+test=tag_pool_after_open``). In ``tag_pool_states`` it drops for one
-cycle after 11 and after 18 packets of another association (cycles 23,296
-and 26,115), and not after 4. The five associations are in the context file
-and every output is ready, so the Rates and latency section of the Interface
-specification asks for the full rate there. The stall depends on the state
-that earlier cases leave: in 39 orders of the ``reorder`` run's cases,
-``tag_pool_full_store`` saw stalls of 1 to 13 cycles in eight, and the order
-of the ``reorder`` run's own cases gives none. In a simulation with a
-monitor on the front end, the stall came from the packet table, which held
-31 packets whose records had not reached the stream sequencer. The sequencer
-refused the hand-off in 24 cycles spread over the flood, and since the
-packets carry one chunk each and arrive one per cycle, every such cycle left
-one more packet in the table.
-
-Two Verilator builds of the same sources once drove different traffic in
-the ``reorder`` run (3,105 and 3,118 packets), with the stall at cycle 17,063
-in one and 17,702 in the other. Verilator 5.046 keeps one generator for all
-processes of a simulation. Besides the test process, the readiness process
-drew three numbers from it in every ``clk`` cycle and the pass-through
-stimulus nine in every ``tx_clk`` cycle, so the numbers that the test drew
-depended on the order in which the processes of one time step ran, which the
-sources do not fix. Those processes and the west bubbles now draw from
-generators of their own (Testbench). Two builds of the bench in separate
-folders then gave equal cycle counts in all twelve runs and 3,118 packets in
-``reorder``, where the stall stays at cycle 17,702. The new seeding changed
-the traffic of the ``workload``, ``mbist``, ``resets``, ``checks``,
-``backpressure`` and ``random`` runs, which all pass.
-
-The ``backlog`` case passes since eviction and SACK snapshots hold only a
-record in lane 1. A context fill still holds both lanes in its read cycle,
-but in ``fill_flood`` each fill also holds the tracker's lookup for about
-five cycles, so ``west_tready`` drops for about five cycles per fill (34 in
-all for six fills) and the lost lane cycle is made up. The tracker's
-assertion holds. A monitor on the tracker showed, however, that the five
-packets of hot associations behind each fill get their verdict late and
-commit 11 to 13 cycles after their last beat, against the 8 cycles that the
-Rates and latency section gives for a packet whose association is in the
-context file. At the ports their descriptors come 5 to 6 cycles late
-(L + 11 and L + 12 by the model's reckoning), but the first comes two cycles
-after the descriptor of the cold packet ahead of it and the others follow
-one a cycle. The cold packet's records reach the sequencer only after its
-fill, and the hot packets' records follow them in packet order, so this is
-a delay that the Interface specification allows. The commit-latency check
-of that bench counted the 30 packets as held, and a version that judged them
-failed the ``misses`` run with L + 11 at cycle 10,520. The tracker has since
-been changed (``runs/fill_latency.rst``), and such packets are now judged by
-the rule behind misses (Commit latency).
-
-A case written for two mutant survivors of the record queue (Mutant
-survivors, numbers 106 and 17) failed the tracker's own assertion at
-rcp_tracker.sv, line 370, at cycle 5,673 of the ``review`` run, and was taken
-out of that run. It was rebuilt from its description as the case
-``first_pair_holds``, which is not a run of design.json, so sign-off never
-runs it. ``make bench-known-miss`` builds the bench, runs each known-miss
-case alone (this one and ``sack_behind_many_fills``, below) and prints the
-result of each, and it fails for as long as any of them fails. On commit
-c4f574e it prints::
-
-  test=first_pair_holds FAIL    0.3 s       - cycles  [13132000] %Error: rcp_tracker.sv:370: Assertion failed in rcp_tb.dut.u_tracker: 'assert' failed.
-  test=sack_behind_many_fills FAIL    0.3 s    1556 cycles  ERROR cycle 1125: sack_behind_many_fills: SACK for assoc 150 left 210 cycles after the packet's last beat, 2 past its deadline
-
-With the delayed-ACK time at 16 cycles, fifteen cold associations (110 to
-124) are set and send a packet each, and then association 100, the flood
-association 101 and four lone associations (102 to 105). Each of those sends
-a packet, so that they are in the context file of eight entries. In each of
-three rounds, association 100 sends a maximum packet of 73 minimum chunks
-(1,472 bytes), 102 to 105 send one chunk each, and 101 sends 40 one-beat
-packets back to back with a packet of the next cold association after every
-seventh. Every output is ready. Every input lies within the Interface
-specification: the packets are at most 1,480 bytes, 16 cycles is the
-smallest delayed-ACK time allowed, every association was set, and the
-stream ranges and TSNs are in range. More associations are active than the
-context file holds, which removes the promise of the full input rate, but
-not the commit limit of packets whose association is in the context file.
-
-The assertion states that a passed packet with records has its first record
-taken by a lane within four cycles of its verdict. It first fails at cycle
-1,642 (13,132 ns), in the first round, and the four-state simulator fails at
-the same time. A monitor on the record queue and the tracker, in a scratch
-copy of the bench that was not kept, showed the sequence. A packet of association 101
-with its last beat at cycle 1,632 (L) hit, and got its verdict at L + 6 behind the
-fill of a cold packet. Its first record was taken five cycles after the
-verdict, at cycle 1,643, so it committed at L + 12. In cycles 1,625 and 1,626,
-1,633 and 1,634, and 1,641 and 1,642, the read and eviction cycles of the
-fills for three cold packets, lane 0 held a remaining record of the maximum
-packet (slot 7) and lane 1 the one-record first pair of a flood packet
-(slot 0), and both lanes stopped.
-
-The record queue puts a first pair of one record in lane 1 beside the oldest
-remaining record when the two lie in opposite banks (``pair_mixed`` in
-rcp_front_end_record_queue.sv). The tracker drops ``lane_ready`` for both
-lanes whenever lane 1 holds a record of another slot in an eviction or
-snapshot cycle, or in a cycle in which a fill can start (rcp_tracker_control.sv).
-A flood of one-beat packets brings one first pair a cycle, so the queue of
-four waiting first pairs never drains, and each stop adds a cycle to every
-later first pair of the flood. Once four wait, verdicts are held
-(``verdict_room``). The Specification states that in a snapshot or eviction
-cycle only the record in lane 1 waits, that a packet's first pair is never
-held there, and that a first pair never waits in a fill's read cycle. Its
-Commit latency section lists no lane stop among the cycles left out. This is
-therefore a fault of the RTL against the Specification, which is passed to
-the RTL's owner. The RTL was not changed, and no fix was tried.
-
-Over the whole case the lanes stopped in 34 cycles (15 fill reads, 15
-evictions and 4 snapshots) and the assertion failed in 52 cycles. The
-snapshot stops came only in the second and third rounds, so fills alone
-cause the first failure. The monitor also judged every first pair of
-a hit against the Commit latency section, with L + 8 as the limit, or three
-cycles after the verdict of the packet before where that verdict left after
-L + 5, plus the cycles in which the verdict was held. No beat waited for
-room in the splitter.
-
-.. list-table::
-   :header-rows: 1
-
-   * - First pairs
-     - Count
-   * - taken 1 cycle after the verdict
-     - 110
-   * - taken 3 or 4 cycles after the verdict
-     - 30
-   * - taken 5 to 7 cycles after the verdict (assertion fails)
-     - 52
-   * - of hits, committed within the limit
-     - 66
-   * - of hits, committed 2 to 6 cycles after the limit
-     - 61 (33 by 4, 6 by 6)
-
-For a hit the Commit latency section allows the first record to be taken at
-most four cycles after a verdict at L + 3, and the limit moves with a held
-verdict, so every failure of the assertion on a hit is also a commit later
-than the Specification allows. For a packet that missed, the Specification
-gives no limit, and the assertion holds the RTL to its own design.
-
-With the assertion turned off (``+verilator+noassert`` on the bench's own
-build, and the four-state simulator with its assertions off), the case runs
-to its end at cycle 2,926. All 192 packets pass, and every frame, descriptor,
-SACK (75, 21 judged exactly) and reply is right, with no chunk refused. The
-only errors come from the commit rule behind misses (Commit latency), which
-judges 98 first pairs late, the first being::
-
-  packet 57 (assoc 101 messages, assoc 101, last beat at cycle 1624): first
-  pair committed at L+61 (descriptor at cycle 1696), over L+8 behind 1 misses
-
-The monitor found 60 of those 98 late. The other 38, packet 57 among them,
-committed within the limit, and their descriptors waited behind the
-remaining records of the maximum packet, which reach the stream sequencer
-in packet order. The rule reads that wait as commit latency, because it
-judges held descriptors when a miss lies ahead, so its figures in this case
-are too large. Three late hits were not flagged. The check was left as it
-is. Not checked: the two mutants against this case, the case on the
-netlists, and other arrangements of the stops.
-
-The SACK timing is missed in the case ``sack_behind_many_fills``, which
-is not a run of design.json either. It is the case ``sack_behind_fills`` of
-the ``sack`` run (Runs) with 96 one-beat packets with a bad CRC in place of
-91, run alone after a core reset with the registers at their reset values.
-Association 150 and ten cold associations (151 to 160) are set, and
-association 150 sends two one-beat packets, the second once the outputs have
-rested, which makes its SACK due. The 96 packets follow the second back to
-back, of the ten cold associations in turn, so that each misses the context
-file of eight entries and starts a fill. They fail the CRC and commit
-nothing, every output is ready and no other association has a SACK due, so
-the SACK must leave by the bound of SACK timing. With L the last beat of
-the second packet, D = 0 and no older packet waiting for commit, that bound
-is L + 208. On this RTL the SACK leaves at L + 210, and the case fails at
-cycle 1,125::
-
-  ERROR cycle 1125: sack_behind_many_fills: SACK for assoc 150 left 210
-  cycles after the packet's last beat, 2 past its deadline
-
-Every other output of the case is right. The tracker's control
-(rcp_tracker_control.sv) starts a waiting fill ahead of a snapshot in its
-idle state, and starts the next fill straight after the one that it writes,
-so the snapshot of the SACK build starts only once the misses stop, however
-many follow. With 91 packets, in the ``sack`` run, the SACK leaves at
-L + 200, 8 cycles inside the bound. The Interface specification (South
-link) gives the 200 cycles whenever the south link is ready, no other
-association's SACK is due and nothing older waits for commit, and lists no
-wait for context fills. This is therefore a fault of the RTL against the
-Specification. The RTL was not changed, and no fix was tried. The case was
-run only on the RTL, in Verilator.
-
-The earlier misses (a 48-cycle
-input stall in ``reorder`` and an unordered first fragment held beside an
-open message in ``random``) were faults of the stream sequencer and were
-fixed in the RTL of commit 6f1bcdd. A SACK judged early in ``backpressure``
-was a fault of the model, which counted a SACK's packets up to its first
-beat instead of up to its build; the ``sack`` run's held-SACK case keeps it
-covered.
+A known miss is a case that fails on the RTL and is kept out of design.json,
+so that sign-off does not run it. ``make bench-known-miss`` runs each one
+alone and fails while any of them fails. The list is empty: every case of the
+bench stands in one of the twelve runs, ``first_pair_holds`` in ``review``
+and ``sack_behind_many_fills`` in ``sack`` among them.
 
 Limits
 ------

@@ -99,7 +99,7 @@
     longint started;
     bit [31:0] kept[COUNTERS];
     int delay = 1000;
-    start(90000);
+    start(100000);
     for (int k = 0; k < 2; k++) begin
       rcp_peer peer = new(9'(200 + k), 32'hB157_0000 + k, 32'hB157_1000 + k, 32'd700 * (k + 1), 100 * k, 16);
       peers.push_back(peer);
@@ -160,6 +160,7 @@
     recover(peers);
     quiet(300);
     bist_with_faults();
+    reset_during_bist_case();
     end_test();
   endtask
 
@@ -591,6 +592,7 @@
       list.push_back(a.message(i % a.count, i + 1));
     send(a.packet(list, "odd lengths"));
     quiet(100);
+    init_with_data_case();
     verdict_hold_case(a);
     end_test();
   endtask
@@ -929,6 +931,7 @@
       peers.push_back(deep);
     end
     recover(peers);
+    control_rate_case();
     end_test();
   endtask
 
@@ -1324,6 +1327,11 @@
     // packet_rows, after a reset
     start(cycle + 4000);
     packet_rows_case();
+    watchdog_cycles = cycle + 16000;
+    all_rows_case();
+    open_slot_case();
+    two_unordered_case();
+    point_without_room_case();
     end_test();
   endtask
 
@@ -1537,6 +1545,11 @@
     start(cycle + 6000);
     backlog_case();
     first_pair_queue_case();
+    final_checks();
+
+    // first_pair_holds, after a reset
+    start(cycle + 9000);
+    first_pair_holds_case();
     end_test();
   endtask
 
@@ -1770,7 +1783,8 @@
       send(many[k].one(list[k]));
     quiet(300);
     sack_meets_due_case();
-    sack_behind_fills_case();
+    sack_behind_fills_case(96, "sack_behind_many_fills");
+    sack_back_to_back_case();
     end_test();
   endtask
 
@@ -2155,4 +2169,274 @@
     start(120000);
     tag_reuse_case();
     end_test();
+  endtask
+
+  // a chunk with its fields given, kept by the peer so that a retransmission can find it
+  function automatic rcp_chunk chunk_at(rcp_peer peer, bit [31:0] tsn, int stream, int ssn, bit unordered,
+                                        bit first, bit last, int payload = 1);
+    rcp_chunk chunk = rcp_chunk::data(tsn, 16'(stream), 16'(ssn), unordered, first, last, payload);
+    peer.sent[tsn] = chunk;
+    if (int'(tsn - peer.next_tsn) >= 0)
+      peer.next_tsn = tsn + 1;
+    return chunk;
+  endfunction
+
+  function automatic void check_finished(rcp_packet packets[$], string what);
+    foreach (packets[i])
+      if (!model.finished_packet(packets[i]))
+        model.error($sformatf("%s: the tag of %s never got its tag-done descriptor", what, packets[i].label));
+  endfunction
+
+  // open_slot_overwrite: the first pair of a second packet, which fills the point, commits
+  // ahead of the first packet's later records, so that the unordered message of TSN 104 and
+  // the first fragment of TSN 109 both reach the point. The middle fragment 105 must still
+  // follow 104 on stream 0.
+  task automatic open_slot_case();
+    rcp_peer o = new(9'd9, 32'h0E5E_0001, 32'h0E5E_0002, 32'd100, 300, 8);
+    rcp_chunk list[$];
+    rcp_packet packets[$];
+    int mark;
+    set_context(o);
+    mark = model.delivered_log.size();
+    list.push_back(chunk_at(o, 101, 3, 0, 1, 1, 1));
+    list.push_back(chunk_at(o, 102, 3, 0, 0, 1, 1));
+    list.push_back(chunk_at(o, 103, 3, 1, 0, 1, 1));
+    list.push_back(chunk_at(o, 104, 0, 0, 1, 1, 0));
+    list.push_back(chunk_at(o, 106, 0, 0, 1, 0, 0));
+    list.push_back(chunk_at(o, 107, 0, 0, 1, 0, 1));
+    list.push_back(chunk_at(o, 108, 1, 0, 0, 1, 1));
+    list.push_back(chunk_at(o, 109, 3, 2, 0, 1, 0));
+    packets.push_back(o.packet(list, "TSN 101 to 109 without 105"));
+    packets.push_back(o.one(chunk_at(o, 105, 0, 0, 1, 0, 0), "TSN 105"));
+    send(packets[0]);
+    send(packets[1]);
+    quiet(100);
+    check_order(o.assoc, mark, '{104, 105, 106, 107}, "open_slot_overwrite, stream 0", 0);
+    check_finished(packets, "open_slot_overwrite");
+    invalidate(o.assoc);
+  endtask
+
+  // two_unordered_messages: two unordered messages open at once on one stream, above a loss.
+  // In A the message of TSN 110 takes a row of its own beside the open message of 116; in B
+  // the last fragment of the second message lies behind a parked fragment of the first.
+  task automatic two_unordered_case();
+    rcp_peer o = new(9'd9, 32'h0E5F_0001, 32'h0E5F_0002, 32'd100, 300, 4);
+    rcp_packet packet;
+    rcp_chunk list[$];
+    int mark;
+    set_context(o);
+    mark = model.delivered_log.size();
+    send(o.one(chunk_at(o, 111, 0, 0, 1, 0, 0), "TSN 111"));
+    send(o.one(chunk_at(o, 116, 0, 0, 1, 1, 0), "TSN 116"), 30);
+    send(o.one(chunk_at(o, 110, 0, 0, 1, 1, 0), "TSN 110"), 30);
+    packet = o.one(chunk_at(o, 112, 0, 0, 1, 0, 1), "TSN 112");
+    send(packet, 60);
+    quiet(100);
+    check_order(o.assoc, mark, '{116, 110, 111, 112}, "two_unordered_messages A");
+    check_finished('{packet}, "two_unordered_messages A");
+
+    set_context(o);
+    mark = model.delivered_log.size();
+    send(o.one(chunk_at(o, 111, 0, 0, 1, 0, 0), "TSN 111"));
+    list.push_back(chunk_at(o, 118, 0, 0, 1, 0, 1));
+    list.push_back(chunk_at(o, 116, 0, 0, 1, 1, 0));
+    list.push_back(chunk_at(o, 117, 0, 0, 1, 0, 0));
+    packet = o.packet(list, "TSN 118, 116 and 117");
+    send(packet, 40);
+    drain();
+    idle(100);
+    read_counter(CNT_CHUNK_NEW);
+    check_order(o.assoc, mark, '{116, 117, 118}, "two_unordered_messages B, before the reply");
+    check_finished('{packet}, "two_unordered_messages B, before the reply");
+    invalidate(o.assoc);
+  endtask
+
+  // point_without_room: association 12 never sends SSN 0 of its stream, so SSN 1 to 65 each
+  // come at the point in a packet of their own and park. The 65th finds no packet row and is
+  // discarded, and association 13 and an invalidate of 12 must still go on.
+  task automatic point_without_room_case();
+    rcp_peer a = new(9'd12, 32'h0E60_0001, 32'h0E60_0002, 32'd1000, 20, 2);
+    rcp_peer c = new(9'd13, 32'h0E61_0001, 32'h0E61_0002, 32'd5000, 40, 2);
+    rcp_packet parked[$];
+    rcp_packet later[$];
+    longint delivered;
+    int discarded = 0;
+    set_context(a);
+    set_context(c);
+    for (int ssn = 1; ssn <= 65; ssn++) begin
+      rcp_packet packet = a.one(chunk_at(a, 32'd1000 + 32'(ssn), 0, ssn, 0, 1, 1), $sformatf("SSN %0d", ssn));
+      parked.push_back(packet);
+      send(packet, ssn == 1 ? 0 : 20);
+    end
+    later.push_back(messages(c, 1, 0));
+    later.push_back(messages(c, 1, 0));
+    send(later[0], 300);
+    send(later[1]);
+    await_delivery(later, delivered, "point_without_room");
+    invalidate(a.assoc);
+    foreach (parked[i])
+      discarded += model.discarded_in(parked[i]);
+    if (discarded != 1 || model.discarded_in(parked[64]) != 1)
+      model.error($sformatf("point_without_room: %0d chunks discarded at the point, the 65th %0s", discarded,
+                            model.discarded_in(parked[64]) == 1 ? "among them" : "not among them"));
+    read_counter(CNT_CHUNK_REFUSED);
+  endtask
+
+  // all_rows: with nothing in flight, 64 packets each park one chunk above a lost point, and
+  // then 64 streams each open a message above a lost point. Every packet row and every stream
+  // row must be used.
+  task automatic all_rows_case();
+    rcp_peer rows = new(9'd53, 32'h0F52_0001, 32'h0F52_0002, 32'd1200, 540, 1);
+    rcp_peer opener = new(9'd54, 32'h0F53_0001, 32'h0F53_0002, 32'd1300, 560, 65);
+    rcp_chunk lost;
+    rcp_chunk parked[$];
+    rcp_chunk firsts[$];
+    int taken = 0;
+    int opened = 0;
+    set_context(rows);
+    set_context(opener);
+    lost = rows.message(0);
+    for (int i = 0; i < 64; i++)
+      parked.push_back(rows.message(0));
+    foreach (parked[i])
+      send(rows.one(parked[i], "parks"), i == 0 ? 0 : 30);
+    quiet(model.quiet_cycles + 20);
+    await_still();
+    probe(rows);
+    quiet(100);
+    foreach (parked[i])
+      taken += !model.missing(rows.assoc, parked[i].tsn) && !model.open_tsn(rows.assoc, parked[i].tsn);
+    if (taken != 64)
+      model.error($sformatf("all_rows: %0d of 64 packets kept their parked chunk", taken));
+    send(rows.one(lost, "releases the parked chunks"));
+
+    void'(opener.message(0));
+    for (int s = 1; s <= 64; s++) begin
+      rcp_chunk message[$];
+      opener.fragments(s, 2, 0, message);
+      firsts.push_back(message[0]);
+    end
+    foreach (firsts[i])
+      send(opener.one(firsts[i], "first fragment above a gap"), 30);
+    quiet(100);
+    foreach (firsts[i])
+      opened += model.delivered_tsn(opener.assoc, firsts[i].tsn);
+    if (opened != 64)
+      model.error($sformatf("all_rows: %0d of 64 messages opened above the point on streams of their own", opened));
+    recover({rows, opener});
+  endtask
+
+  // sack_back_to_back: one association sends one-beat packets back to back, so that one passes
+  // in every cycle and a newer one always waits for its commit. A SACK is due after every second
+  // packet, so SACKs may be no further apart than two packets and the bound of SACK timing.
+  task automatic sack_back_to_back_case(int packets = 400);
+    rcp_peer flood = new(9'd1, 32'h5ACD_0001, 32'h5ACD_0002, 32'd1000, 720, 1);
+    rcp_packet sent[$];
+    longint limit = 2 + COMMIT_LIMIT + SACK_LIMIT;
+    longint previous;
+    longint last;
+    set_context(flood);
+    for (int i = 0; i < packets; i++) begin
+      sent.push_back(messages(flood, 1, 0));
+      send(sent[i]);
+    end
+    drain();
+    previous = sent[1].last_cycle;
+    last = sent[packets - 1].last_cycle;
+    await_cycle(last + limit);
+    foreach (model.sack_log[i]) begin
+      rcp_sack sack = model.sack_log[i];
+      if (sack.assoc != flood.assoc || sack.cycle <= previous || previous >= last)
+        continue;
+      if (sack.cycle - previous > limit)
+        break;
+      previous = sack.cycle;
+    end
+    if (previous < last && (last - previous > limit || cycle - previous > limit))
+      model.error($sformatf("sack_back_to_back: no SACK for assoc %0d in the %0d cycles after cycle %0d, while its packets passed back to back",
+                            flood.assoc, limit, previous));
+    quiet(100);
+  endtask
+
+  // init_with_data: a packet with tag 0 whose INIT has a DATA chunk behind it is dropped for its
+  // tag, so the association's own packet with the same TSN is new
+  task automatic init_with_data_case();
+    rcp_peer x = new(9'd21, 32'hC0DE_0021, 32'hC0DE_0022, 32'd7000, 20, 1);
+    rcp_chunk list[$];
+    rcp_packet forged;
+    bit [31:0] tag_fail;
+    set_context(x);
+    read_counter(CNT_TAG_FAIL);
+    tag_fail = model.read_value[CNT_TAG_FAIL];
+    list.push_back(rcp_chunk::control(TYPE_INIT, 0, 16));
+    list.push_back(rcp_chunk::data(32'd7001, 0, 0, 0, 1, 1, 16));
+    forged = x.packet(list, "INIT and DATA with tag 0");
+    forged.vtag = 0;
+    forged.build();
+    send(forged);
+    list.delete();
+    list.push_back(x.message(0, 16));
+    list.push_back(x.message(0, 16));
+    send(x.packet(list, "TSN 7001 and 7002"));
+    quiet(100);
+    read_counter(CNT_TAG_FAIL);
+    if (model.read_value[CNT_TAG_FAIL] != tag_fail + 1)
+      model.error($sformatf("init_with_data: tag_fail rose by %0d, not 1", model.read_value[CNT_TAG_FAIL] - tag_fail));
+  endtask
+
+  // control_rate: two hot associations alternate packets of a HEARTBEAT ACK and ten minimum
+  // DATA chunks (seven beats, no beat starting more than two chunks), offered back to back with
+  // every output ready, so the input must keep the full rate
+  task automatic control_rate_case(int packets = 60);
+    rcp_peer pair[2];
+    rcp_packet first;
+    rcp_packet packet;
+    longint beats = 0;
+    longint stalls;
+    real measured;
+    east_ready_percent = 100;
+    desc_ready_percent = 100;
+    south_ready_percent = 100;
+    foreach (pair[k]) begin
+      pair[k] = new(9'(260 + k), 32'hC7A1_0000 + k, 32'hC7A2_0000 + k, 32'd9000 + 32'(1000 * k), 3700 + 8 * k, 8);
+      set_context(pair[k]);
+      send(messages(pair[k], 1));
+    end
+    quiet(100);
+    stalls = west_stalls;
+    stall_mark = cycle;
+    for (int i = 0; i < packets; i++) begin
+      rcp_chunk list[$];
+      list.push_back(rcp_chunk::control(TYPE_HEARTBEAT_ACK, 0, 0));
+      for (int k = 0; k < 10; k++)
+        list.push_back(pair[i % 2].message(k % 8, 1));
+      packet = pair[i % 2].packet(list, "HEARTBEAT ACK and ten DATA chunks");
+      if (i == 0)
+        first = packet;
+      beats += packet.beats();
+      send(packet);
+    end
+    drain();
+    measured = rate(first, packet, beats);
+    $display("FIGURE input_bits_per_cycle_controls %0.2f", measured);
+    if (west_stalls != stalls)
+      model.error($sformatf("control_rate: west_tready dropped for %0d cycles in %0d beats of packets with a control chunk, the first at cycle %0d",
+                            west_stalls - stalls, beats, first_stall));
+    quiet(300);
+  endtask
+
+  // reset_during_bist: a core reset of minimum length in each session of a BIST, 50, 12,000 and
+  // 22,000 cycles after its request. The SRAM models report an access in the cycle before or
+  // after a change of BIST enable.
+  task automatic reset_during_bist_case();
+    int points[3] = '{50, 12000, 22000};
+    foreach (points[i]) begin
+      rcp_packet request = rcp_packet::request(OP_START_BIST, next_id(), 0);
+      send(request);
+      while (request.last_cycle < 0)
+        @(negedge clk);
+      idle(points[i]);
+      core_reset(4);
+      wait_ready();
+    end
   endtask

@@ -223,13 +223,15 @@
                               peers[i].assoc, model.point(peers[i].assoc), peers[i].next_tsn - 1));
   endtask
 
-  // deliveries of one association since a point in the log, in TSN terms
-  function automatic void check_order(bit [8:0] assoc, int from, bit [31:0] expected[$], string what);
+  // deliveries of one association, or of one of its streams, since a point in the log, in TSN terms
+  function automatic void check_order(bit [8:0] assoc, int from, bit [31:0] expected[$], string what,
+                                      int stream = -1);
     bit [31:0] seen[$];
     string text = "";
     for (int i = from; i < model.delivered_log.size(); i++)
       if (model.delivered_log[i].epoch.assoc == assoc)
-        seen.push_back(model.delivered_log[i].tsn);
+        if (stream < 0 || model.delivered_log[i].stream == stream)
+          seen.push_back(model.delivered_log[i].tsn);
     foreach (seen[i])
       text = {text, $sformatf(" %0d", seen[i])};
     if (seen.size() != expected.size())
@@ -308,6 +310,23 @@
     finish();
   endtask
 
+  // one case alone, after a reset
+  task automatic run_case(string name, longint watchdog);
+    start(watchdog);
+    case (name)
+      "all_rows": all_rows_case();
+      "open_slot_overwrite": open_slot_case();
+      "two_unordered_messages": two_unordered_case();
+      "point_without_room": point_without_room_case();
+      "sack_back_to_back": sack_back_to_back_case();
+      "init_with_data": init_with_data_case();
+      "control_rate": control_rate_case();
+      "reset_during_bist": reset_during_bist_case();
+      default: ;
+    endcase
+    end_test();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -335,6 +354,14 @@
       "packet_rows": test_packet_rows();
       "first_pair_holds": test_first_pair_holds();
       "first_pair_queue": test_first_pair_queue();
+      "all_rows": run_case("all_rows", 8000);
+      "open_slot_overwrite": run_case("open_slot_overwrite", 3000);
+      "two_unordered_messages": run_case("two_unordered_messages", 3000);
+      "point_without_room": run_case("point_without_room", 8000);
+      "sack_back_to_back": run_case("sack_back_to_back", 3000);
+      "init_with_data": run_case("init_with_data", 3000);
+      "control_rate": run_case("control_rate", 4000);
+      "reset_during_bist": run_case("reset_during_bist", 34000);
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
