@@ -1636,6 +1636,62 @@ pass on the copy. The hits behind two to four misses reach L + 7 + k
 exactly, which the rule allows, so on this RTL a verdict one cycle late is
 seen only behind a single miss. On the real RTL every run passes.
 
+The cases added to six runs for the delivery, SACK, tag, input-rate and
+BIST-reset rules fail on the RTL of commit 22ef86c, and so do
+``first_pair_holds`` and ``sack_behind_many_fills``, now in ``review`` and
+``sack``. ``make bench`` on that RTL passed the other six runs, with
+``workload`` still at 3,192 cycles, and took 50.6 s in all at a load
+average of about 14, against 44.6 s for the bench before the cases. The
+first message of each case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Case
+     - Run
+     - First error on 22ef86c
+   * - ``reset_during_bist``
+     - ``mbist``
+     - the model of link_0 reports ``port A operates within a cycle of a
+       change of its BIST enable`` at 443,540 ns, at the reset 50 cycles
+       into the BIST, which ends the run
+   * - ``init_with_data``
+     - ``checks``
+     - ``packet 72 byte 4: east byte 00, expected c0``, the frame of the
+       tag-0 packet, then ``init_with_data: tag_fail rose by 0, not 1``
+   * - ``control_rate``
+     - ``backpressure``
+     - ``west_tready dropped for 776 cycles in 420 beats of packets with a
+       control chunk``, at 89.90 bits per cycle
+   * - ``all_rows``
+     - ``reorder``
+     - ``63 of 64 packets kept their parked chunk``, and ``63 of 64
+       messages opened above the point on streams of their own``
+   * - ``open_slot_overwrite``
+     - ``reorder``
+     - TSN 105 ``not delivered after traffic stopped``, stream 0 delivered
+       only 104, and neither tag done
+   * - ``two_unordered_messages``
+     - ``reorder``
+     - A: TSN 112 not delivered (116, 110, 111 only); B: TSN 118 not
+       delivered before the reply (116, 117 only)
+   * - ``point_without_room``
+     - ``reorder``
+     - the chunks of association 13 not delivered within 4,000 cycles, no
+       reply to the invalidate, and the run's watchdog
+   * - ``first_pair_holds``
+     - ``review``
+     - the tracker's assertion at rcp_tracker.sv line 370, at 58,324 ns
+   * - ``sack_behind_many_fills``
+     - ``sack``
+     - ``SACK for assoc 150 left 210 cycles after the packet's last beat, 2
+       past its deadline``
+   * - ``sack_back_to_back``
+     - ``sack``
+     - ``no SACK for assoc 1 in the 210 cycles after cycle 11322, while its
+       packets passed back to back``
+
 Known misses
 ------------
 
