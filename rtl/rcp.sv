@@ -243,6 +243,8 @@ module rcp
   logic [31:0] a_rwnd;
   logic [31:0] delayed_ack;
   logic [COUNTERS-1:0][1:0] count_add;
+  logic [1:0] refused_at_commit;
+  logic [1:0] discarded_at_point;
 
   // readiness
   logic tracker_init_done;
@@ -382,7 +384,7 @@ module rcp
     .count_chunk_new(count_add[COUNT_CHUNK_NEW]),
     .count_chunk_duplicate(count_add[COUNT_CHUNK_DUPLICATE]),
     .count_chunk_beyond(count_add[COUNT_CHUNK_BEYOND]),
-    .count_chunk_refused(count_add[COUNT_CHUNK_REFUSED]),
+    .count_chunk_refused(refused_at_commit),
     .count_fill(count_add[COUNT_FILL])
   );
 
@@ -399,6 +401,10 @@ module rcp
     .room_entries(room_entries),
     .room_rows(room_rows),
     .room_packets(room_packets),
+    .pending_new(pending_new),
+    .result_valid(result_valid),
+    .result_outcome(result_outcome),
+    .result_at_cumulative(result_at_cumulative),
     .ssn_wr_en(ssn_wr_en),
     .ssn_wr_addr(ssn_wr_addr),
     .ssn_wr_data(ssn_wr_data),
@@ -433,8 +439,12 @@ module rcp
     .init_done(sequencer_init_done),
     .idle(sequencer_idle),
     .count_descriptor(count_add[COUNT_DESCRIPTOR]),
-    .count_invalid_stream(count_add[COUNT_INVALID_STREAM])
+    .count_invalid_stream(count_add[COUNT_INVALID_STREAM]),
+    .count_discarded(discarded_at_point)
   );
+
+  // chunks at the cumulative point that found no room count as refused
+  assign count_add[COUNT_CHUNK_REFUSED] = refused_at_commit + discarded_at_point;
 
   rcp_egress u_egress (
     .clk(clk),

@@ -16,6 +16,10 @@ module rcp_sequencer
   output logic [10:0] room_entries,
   output logic [6:0] room_rows,
   output logic [6:0] room_packets,
+  input  logic [7:0] pending_new,
+  input  logic [1:0] result_valid,
+  input  outcome_t [1:0] result_outcome,
+  input  logic [1:0] result_at_cumulative,
 
   output logic [3:0] ssn_wr_en,
   output logic [3:0][8:0] ssn_wr_addr,
@@ -54,7 +58,8 @@ module rcp_sequencer
   output logic idle,
 
   output logic [1:0] count_descriptor,
-  output logic [1:0] count_invalid_stream
+  output logic [1:0] count_invalid_stream,
+  output logic [1:0] count_discarded
 );
 
   localparam int TSN_LOW_W = 9;
@@ -420,6 +425,13 @@ module rcp_sequencer
   logic [1:0] invalid_stream;
   logic pipeline_empty;
 
+  // room taken by a record at the cumulative point, per entry, stream row and packet row
+  logic [2:0] claim;
+  logic [2:0] claimed;
+  logic [2:0] unreserved;
+  logic discard;
+  logic decide_active;
+
   //--------------------------------------------------------------------------
   // input queue
 
@@ -705,6 +717,8 @@ module rcp_sequencer
   // The open run's row is the primary row of its key, so a key compare finds it.
   assign park_same_key = (decide[0].stream == park_stream) & (decide[0].unordered == park_unordered);
 
+  assign decide_active = decide_valid[0] & ~engine_busy & space;
+
   // lane 0 may use every table, lane 1 only where it needs no row of its own
   always_comb begin
     record_t record;
@@ -745,6 +759,8 @@ module rcp_sequencer
     logic parks;
     logic close_needed;
     logic close_alone;
+    logic point;
+    logic claim_wait;
 
     record = decide[0];
     second = decide[1];
@@ -858,23 +874,26 @@ module rcp_sequencer
     new_row = (parks & ~row_hit) | (can_deliver & (holder == HOLDER_NEW_ROW));
     new_packet_row = parks & ~(packet_row_valid & ~record.packet_first);
 
+    // A record at the cumulative point reserved no room at commit. It claims what it needs
+    // for a cycle first, so that the tracker grants none of it, and then takes it only where
+    // no record in flight holds it; otherwise the chunk is discarded. Nothing that the record
+    // needs changes while it waits, so the claims of the last cycle stand for its needs.
+    point = decide_valid[0] & fresh & record.at_cumulative;
+    claim = {3{point}} & {new_packet_row, new_row, parks};
+    claim_wait = (claim & ~claimed) != 3'b000;
+    discard = point & ((claimed & ~unreserved) != 3'b000);
+
     // The open run goes into its chain before a walk on its row or a new run. A new run
     // starts in the same cycle unless the close has to search its chain.
     close_needed = park_open & ((can_deliver & park_same_key) | parks);
     close_alone = ~parks | (park_chain_valid & ~park_append);
     //------------------------------------------------------------------
     // lane 0
-    if (decide_valid[0] && !engine_busy && space) begin
-      if (close_needed && close_alone) begin
-        close_now = 1'b1;
-      end else if (new_row && !rows_free_any) begin
-        close_now = close_needed;
-      end else if (parks && (!entry_available || (new_packet_row && !packet_alloc_any))) begin
-        close_now = close_needed;
-      end else begin
-        consume[0] = 1'b1;
-        close_now = close_needed;
-      end
+    // The record waits for a close that must go alone, for its claim to be seen, or for the
+    // free list to refill the entry buffer.
+    if (decide_active) begin
+      close_now = close_needed;
+      consume[0] = ~(close_needed & close_alone) & ~claim_wait & ~(parks & ~entry_available & (~point | unreserved[0]));
     end else if (decide_valid == 2'b00 && !engine_busy && park_open && pipeline_empty) begin
       close_now = 1'b1;
     end
@@ -966,7 +985,7 @@ module rcp_sequencer
             walk_owner = OWNER_ASSOC;
           end
         end
-      end else if (fresh) begin
+      end else if (fresh && !discard) begin
         park[0] = 1'b1;
         if (extend) begin
           park_next_extend[0] = 1'b1;
@@ -1397,36 +1416,64 @@ module rcp_sequencer
   // resources left for the tracker, net of records taken in
 
   logic [3:0] reserve;
+  logic [3:0] reserve_held;
+  logic [1:0] reserve_incoming;
+  logic [1:0] results_reserving;
+  logic [11:0] reserved_total;
   logic [11:0] entries_free;
 
   always_comb begin
-    reserve = '0;
+    reserve_held = '0;
+    reserve_incoming = '0;
+    results_reserving = '0;
     for (int lane = 0; lane < 2; lane++) begin
       for (int slot = 0; slot < 2; slot++) begin
         if (slot < input_count && input_valid[input_read_pointer ^ slot[0]][lane]
             && reserves(input_record[input_read_pointer ^ slot[0]][lane])) begin
-          reserve = reserve + 4'd1;
+          reserve_held = reserve_held + 4'd1;
         end
       end
       if (lookup_stage_valid[lane] && reserves(lookup_stage[lane])) begin
-        reserve = reserve + 4'd1;
+        reserve_held = reserve_held + 4'd1;
       end
       if (wait_stage_valid[lane] && reserves(wait_stage[lane])) begin
-        reserve = reserve + 4'd1;
+        reserve_held = reserve_held + 4'd1;
       end
       if (slot_stage_valid[lane] && reserves(slot_stage[lane])) begin
-        reserve = reserve + 4'd1;
+        reserve_held = reserve_held + 4'd1;
       end
       if (decide_valid[lane] && reserves(decide[lane])) begin
-        reserve = reserve + 4'd1;
+        reserve_held = reserve_held + 4'd1;
       end
       if (input_write && sequenced_valid[lane] && reserves(incoming[lane])) begin
-        reserve = reserve + 4'd1;
+        reserve_incoming = reserve_incoming + 2'd1;
+      end
+      if (result_valid[lane] && result_outcome[lane] == OUTCOME_NEW && !result_at_cumulative[lane]) begin
+        results_reserving = results_reserving + 2'd1;
       end
     end
+    reserve = reserve_held + 4'(reserve_incoming);
   end
 
   assign entries_free = 12'(ENTRIES) - 12'(entries_used);
+
+  // Records reserve room from the tracker's commit until the decision stage takes them.
+  // The incoming pair still counts in pending_new, and the results of the last commit
+  // reach pending_new only in the next cycle.
+  assign reserved_total = 12'(reserve_held) + 12'(pending_new) + 12'(results_reserving);
+  assign unreserved[0] = entries_free > reserved_total;
+  assign unreserved[1] = 12'(rows_free_count) > reserved_total;
+  assign unreserved[2] = 12'(packets_free_count) > reserved_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claimed <= '0;
+    end else if (engine_clear) begin
+      claimed <= '0;
+    end else begin
+      claimed <= claim & {3{decide_active & ~consume[0]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1434,13 +1481,14 @@ module rcp_sequencer
       room_rows <= '0;
       room_packets <= '0;
     end else begin
-      room_entries <= (entries_free > 12'(reserve)) ? 11'(entries_free - 12'(reserve)) : 11'd0;
-      room_rows <= (rows_free_count > 7'(reserve)) ? 7'(rows_free_count - 7'(reserve)) : 7'd0;
-      room_packets <= (packets_free_count > 7'(reserve)) ? 7'(packets_free_count - 7'(reserve)) : 7'd0;
+      room_entries <= (entries_free > 12'(reserve) + 12'(claim[0])) ? 11'(entries_free - 12'(reserve) - 12'(claim[0])) : 11'd0;
+      room_rows <= (rows_free_count > 7'(reserve) + 7'(claim[1])) ? 7'(rows_free_count - 7'(reserve) - 7'(claim[1])) : 7'd0;
+      room_packets <= (packets_free_count > 7'(reserve) + 7'(claim[2])) ? 7'(packets_free_count - 7'(reserve) - 7'(claim[2])) : 7'd0;
     end
   end
 
   assign count_invalid_stream = 2'(invalid_stream[0]) + 2'(invalid_stream[1]);
+  assign count_discarded = {1'b0, consume[0] & discard};
   assign idle = pipeline_empty & ~engine_busy & queue_empty & ~run_valid & ~park_open & ~flush_pending & init_done;
 
   //--------------------------------------------------------------------------
@@ -1772,6 +1820,13 @@ module rcp_sequencer
       assert (!(packet_free_held && engine_packet_free));
       assert (!(engine_push && (queue_push != 2'b00 || !engine_busy)));
       assert (!(consume == 2'b11) || (decide[1].tag == decide[0].tag && decide[1].index == decide[0].index + 7'd1));
+      // room reserved by records in flight stays free, so every allocation finds a row
+      assert (entries_free >= reserved_total);
+      assert (12'(rows_free_count) >= reserved_total);
+      assert (12'(packets_free_count) >= reserved_total);
+      assert (!row_alloc || rows_free_any);
+      assert (!packet_alloc || packet_alloc_any);
+      assert (claimed == 3'b000 || claim == claimed);
     end
   end
 
