@@ -298,7 +298,6 @@ module rcp_tracker_commit
 
   // reorder room
   logic [1:0] counted_last;
-  logic [1:0] counted_prior;
   logic [3:0] first_need;
   logic [3:0] second_need;
   logic signed [12:0] entries_margin;
@@ -313,10 +312,11 @@ module rcp_tracker_commit
   assign packets_margin = signed'(13'(room_packets)) - signed'(13'(pending_new));
 
   // need of the first and second lane
-  assign first_need = 4'(counted_last) + 4'(counted_prior) + 4'd1;
-  assign second_need = 4'(counted_last) + 4'(counted_prior) + 4'd2;
-  assign room_first = (entries_margin > signed'(13'(first_need))) & (rows_margin > signed'(13'(first_need))) & (packets_margin > signed'(13'(first_need)));
-  assign room_second = (entries_margin > signed'(13'(second_need))) & (rows_margin > signed'(13'(second_need))) & (packets_margin > signed'(13'(second_need)));
+  // The last cycle's commits reach pending_new only with the next edge, so they are added here.
+  assign first_need = 4'(counted_last) + 4'd1;
+  assign second_need = 4'(counted_last) + 4'd2;
+  assign room_first = (entries_margin >= signed'(13'(first_need))) & (rows_margin >= signed'(13'(first_need))) & (packets_margin >= signed'(13'(first_need)));
+  assign room_second = (entries_margin >= signed'(13'(second_need))) & (rows_margin >= signed'(13'(second_need))) & (packets_margin >= signed'(13'(second_need)));
 
   // first unit, both lanes of one slot
   rcp_tracker_update #(
@@ -394,19 +394,16 @@ module rcp_tracker_commit
       late_valid_part <= '0;
       late_valid <= '0;
       counted_last <= '0;
-      counted_prior <= '0;
     end else if (clear_state) begin
       late_unit_valid <= '0;
       late_valid_part <= '0;
       late_valid <= '0;
       counted_last <= '0;
-      counted_prior <= '0;
     end else begin
       late_unit_valid <= unit_valid;
       late_valid_part <= unit_valid_part;
       late_valid <= operand_valid;
       counted_last <= 2'(pair_counted[0]) + 2'(pair_counted[1]) + 2'(single_counted[0]);
-      counted_prior <= counted_last;
     end
   end
 
