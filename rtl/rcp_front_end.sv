@@ -188,6 +188,7 @@ module rcp_front_end
   logic end_malformed;
   logic end_has_data;
   logic end_has_control;
+  logic end_many_chunks;
   logic [6:0] end_records;
   logic [10:0] end_length;
   logic [RECORD_W-1:0] end_first_entry;
@@ -210,6 +211,7 @@ module rcp_front_end
     .end_malformed(end_malformed),
     .end_has_data(end_has_data),
     .end_has_control(end_has_control),
+    .end_many_chunks(end_many_chunks),
     .end_records(end_records),
     .end_length(end_length),
     .end_first_entry(end_first_entry)
@@ -252,6 +254,7 @@ module rcp_front_end
     .end_malformed(end_malformed),
     .end_has_data(end_has_data),
     .end_has_control(end_has_control),
+    .end_many_chunks(end_many_chunks),
     .end_records(end_records),
     .end_length(end_length),
     .end_first_entry(end_first_entry),

@@ -21,6 +21,7 @@ module rcp_front_end_splitter
   output logic end_malformed,
   output logic end_has_data,
   output logic end_has_control,
+  output logic end_many_chunks,
   output logic [6:0] end_records,
   output logic [10:0] end_length,
   output logic [RECORD_W-1:0] end_first_entry
@@ -82,6 +83,8 @@ module rcp_front_end_splitter
   logic [6:0] records;
   logic has_data;
   logic has_control;
+  logic chunk_seen;
+  logic many_chunks;
   logic malformed;
   logic [10:0] end_offset;
   logic [15:0] end_span;
@@ -208,6 +211,7 @@ module rcp_front_end_splitter
   assign end_malformed = malformed || format_error || end_error;
   assign end_has_data = has_data || (chunk_0 && is_data[place_0]) || (chunk_1 && is_data[place_1]);
   assign end_has_control = has_control || (chunk_0 && !is_data[place_0]) || (chunk_1 && !is_data[place_1]);
+  assign end_many_chunks = many_chunks || chunk_1 || (chunk_seen && chunk_0);
   assign end_length = length_now > 12'd2047 ? 11'd2047 : 11'(length_now);
   assign end_first_entry = records == '0 ? tail_entry : first_entry;
 
@@ -251,6 +255,8 @@ module rcp_front_end_splitter
       records <= '0;
       has_data <= 1'b0;
       has_control <= 1'b0;
+      chunk_seen <= 1'b0;
+      many_chunks <= 1'b0;
       malformed <= 1'b0;
       end_offset <= '0;
       end_span <= '0;
@@ -263,6 +269,8 @@ module rcp_front_end_splitter
       records <= '0;
       has_data <= 1'b0;
       has_control <= 1'b0;
+      chunk_seen <= 1'b0;
+      many_chunks <= 1'b0;
       malformed <= 1'b0;
       end_offset <= '0;
       end_span <= '0;
@@ -286,6 +294,8 @@ module rcp_front_end_splitter
       records <= end_records;
       has_data <= end_has_data;
       has_control <= end_has_control;
+      chunk_seen <= chunk_seen || chunk_0;
+      many_chunks <= end_many_chunks;
       malformed <= malformed || format_error || end_error;
       if (chunk_1) begin
         end_offset <= offset_1;

@@ -34,6 +34,7 @@ module rcp_front_end_verdict
   input  logic end_malformed,
   input  logic end_has_data,
   input  logic end_has_control,
+  input  logic end_many_chunks,
   input  logic [6:0] end_records,
   input  logic [10:0] end_length,
   input  logic [RECORD_W-1:0] end_first_entry,
@@ -84,6 +85,7 @@ module rcp_front_end_verdict
   logic [PENDING-1:0] malformed;
   logic [PENDING-1:0] has_data;
   logic [PENDING-1:0] has_control;
+  logic [PENDING-1:0] many_chunks;
   logic [PENDING-1:0][6:0] records;
   logic [PENDING-1:0][10:0] length;
   logic [PENDING-1:0][RECORD_W-1:0] first_entry;
@@ -173,6 +175,7 @@ module rcp_front_end_verdict
       malformed[row] <= end_malformed;
       has_data[row] <= end_has_data;
       has_control[row] <= end_has_control;
+      many_chunks[row] <= end_many_chunks;
       records[row] <= end_records;
       length[row] <= end_length;
       first_entry[row] <= end_first_entry;
@@ -293,6 +296,8 @@ module rcp_front_end_verdict
   logic oldest_assoc_valid;
   logic [SLOT_W-1:0] oldest_slot;
   logic oldest_tag_ok;
+  logic oldest_init_bundled;
+  logic oldest_tag_pass;
   logic oldest_crc_known;
   logic oldest_crc_ok;
   logic oldest_ready;
@@ -320,11 +325,15 @@ module rcp_front_end_verdict
     end
   end
 
+  // an INIT passes with tag 0 only as the packet's one chunk
+  assign oldest_init_bundled = rule[oldest_index] == RULE_ZERO && many_chunks[oldest_index];
+  assign oldest_tag_pass = oldest_tag_ok && !oldest_init_bundled;
+
   assign oldest_crc_known = crc_done[oldest_index] || check_now;
   assign oldest_crc_ok = crc_done[oldest_index] ? crc_ok[oldest_index] : check_ok;
   assign oldest_ready = pending_count != 0 && ended[oldest_index] && oldest_answered && oldest_crc_known;
   assign oldest_pass = !too_long[oldest_index] && !malformed[oldest_index] && oldest_crc_ok
-                       && oldest_assoc_valid && oldest_tag_ok;
+                       && oldest_assoc_valid && oldest_tag_pass;
 
   // verdict register
   localparam int REASON_PASS = 0;
@@ -352,7 +361,7 @@ module rcp_front_end_verdict
       oldest_reason[REASON_CRC] = 1'b1;
     end else if (!oldest_assoc_valid) begin
       oldest_reason[REASON_ASSOC] = 1'b1;
-    end else if (!oldest_tag_ok) begin
+    end else if (!oldest_tag_pass) begin
       oldest_reason[REASON_TAG] = 1'b1;
     end else begin
       oldest_reason[REASON_PASS] = 1'b1;
