@@ -38,19 +38,27 @@ module rcp_mbist_stage #(
   assign selected = (session == SESSION);
   assign compare_selected = (compare_session == SESSION);
 
+  // The BIST enable and block have no reset. A core reset clears the access
+  // strobes at once, the enable falls at the next edge and the block two edges
+  // after that, because the macros allow no access in the cycle before or
+  // after a change of their BIST enable.
+  logic enable_before;
+
+  always_ff @(posedge clk) begin
+    bist_enable <= enable;
+    enable_before <= bist_enable;
+    bist_block <= block | bist_enable | enable_before;
+  end
+
   // mode and strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
-      bist_block <= 1'b0;
       bist_clear <= 1'b0;
       bist_a_access <= 1'b0;
       bist_b_access <= 1'b0;
       bist_compare_a <= 1'b0;
       bist_compare_b <= 1'b0;
     end else begin
-      bist_enable <= enable;
-      bist_block <= block;
       bist_clear <= clear;
       bist_a_access <= access & selected & ~port_b;
       bist_b_access <= access & selected & port_b;
