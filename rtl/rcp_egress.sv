@@ -46,6 +46,7 @@ module rcp_egress
   typedef struct packed {
     logic send;
     logic parse;
+    logic [ASSOC_W-1:0] assoc;
     logic [10:0] last_byte;
     logic [TAG_W-1:0] tag;
   } work_t;
@@ -56,11 +57,13 @@ module rcp_egress
     logic send;
     logic parse;
     logic last;
-    logic [4:0] last_lane;
+    logic [5:0] index;
+    logic [10:0] last_byte;
+    logic [ASSOC_W-1:0] assoc;
     logic [TAG_W-1:0] tag;
   } beat_t;
 
-  localparam int BEAT_W = 256 + 2 + 1 + 5 + TAG_W;
+  localparam int BEAT_W = 256 + 3 + 6 + 11 + ASSOC_W + TAG_W;
 
   // a read on its way through the hold buffer
   typedef struct packed {
@@ -68,7 +71,9 @@ module rcp_egress
     logic send;
     logic parse;
     logic last;
-    logic [4:0] last_lane;
+    logic [5:0] index;
+    logic [10:0] last_byte;
+    logic [ASSOC_W-1:0] assoc;
     logic [TAG_W-1:0] tag;
   } read_t;
 
@@ -92,24 +97,26 @@ module rcp_egress
   read_t [2:0] read_stage;
 
   logic [2:0] beats_claimed;
-  logic beat_credit;
   logic beat_push;
   beat_t beat_in;
   beat_t beat_head;
+  beat_t queued_head;
   logic beat_empty;
-  logic beat_full;
+  logic queue_beat_empty;
+  logic queue_beat_full;
+  logic queue_beat_push;
+  logic queue_beat_pop;
+  logic head_valid;
+  logic head_free;
+  logic head_direct;
+  logic head_load;
+  logic head_clock;
   logic beat_pop;
   logic beat_sent;
   logic east_done;
-  logic parse_loaded;
+  logic parse_valid;
   logic parse_release;
-  logic parse_pop;
-
-  logic parse_start;
-  logic parse_more;
   logic parse_done;
-  logic parse_in_flight;
-  logic parse_gate;
 
   // verdict queue
   // The queue never fills: it holds at most one entry per packet-table entry.
@@ -136,17 +143,15 @@ module rcp_egress
   );
 
   // read scheduling
-  // Every read lands in the beat buffer. Beats of a packet with control chunks are read
-  // one at a time, when the parser asks for the next one.
-  assign beat_credit = (beats_claimed != 3'd4) | beat_pop;
-  assign parse_gate = ~job.parse | parse_done | (parse_more & (~parse_in_flight | parse_pop));
-  assign reading = job_valid & ~job_read_done & (job.send | (job.parse & ~parse_done));
-  assign issue = reading & beat_credit & parse_gate;
+  // Every read lands in the beat buffer, whose head register and four queued
+  // places cover the five cycles from a read to the pop of its beat. The
+  // claim count is registered, so a pop frees its place a cycle later and the
+  // parser's decision never reaches the read address.
+  assign reading = job_valid & ~job_read_done & (job.send | job.parse);
+  assign issue = reading & (beats_claimed != 3'd5);
   assign issue_last = issue & (job_beat == job.last_byte[10:5]);
-  assign finish = job_valid & (~job.parse | (parse_done & (~parse_in_flight | parse_pop)))
-                & (~job.send | job_read_done | issue_last);
+  assign finish = job_valid & (~(job.send | job.parse) | job_read_done | issue_last);
   assign load = (~job_valid | finish) & ~queue_empty;
-  assign parse_start = load & head_job.parse;
 
   // current packet
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,6 +168,7 @@ module rcp_egress
     if (load) begin
       job.send <= head_job.send;
       job.parse <= head_job.parse;
+      job.assoc <= head_job.assoc;
       job.last_byte <= head_job.last_byte;
       job.tag <= head_job.tag;
       job_address <= head_job.start_beat;
@@ -178,9 +184,11 @@ module rcp_egress
   // hold-buffer read, registered towards the macros
   assign issued.valid = issue;
   assign issued.send = job.send;
-  assign issued.parse = job.parse & ~parse_done;
+  assign issued.parse = job.parse;
   assign issued.last = issue_last;
-  assign issued.last_lane = job.last_byte[4:0];
+  assign issued.index = job_beat;
+  assign issued.last_byte = job.last_byte;
+  assign issued.assoc = job.assoc;
   assign issued.tag = job.tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,8 +205,7 @@ module rcp_egress
 
   assign hb_rd_en = read_stage[0].valid;
 
-  // Beats claimed counts buffered beats and reads still in the pipeline, so a read is
-  // issued only when its beat has a place to land.
+  // beats in the buffer and reads still in the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beats_claimed <= 3'd0;
@@ -206,17 +213,6 @@ module rcp_egress
       beats_claimed <= beats_claimed + 3'd1;
     end else if (beat_pop & ~issue) begin
       beats_claimed <= beats_claimed - 3'd1;
-    end
-  end
-
-  // one beat for the parser at a time, from its read until it leaves the buffer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      parse_in_flight <= 1'b0;
-    end else if (issue & issued.parse) begin
-      parse_in_flight <= 1'b1;
-    end else if (parse_pop) begin
-      parse_in_flight <= 1'b0;
     end
   end
 
@@ -228,7 +224,9 @@ module rcp_egress
   assign beat_in.send = read_stage[2].send;
   assign beat_in.parse = read_stage[2].parse;
   assign beat_in.last = read_stage[2].last;
-  assign beat_in.last_lane = read_stage[2].last_lane;
+  assign beat_in.index = read_stage[2].index;
+  assign beat_in.last_byte = read_stage[2].last_byte;
+  assign beat_in.assoc = read_stage[2].assoc;
   assign beat_in.tag = read_stage[2].tag;
 
   rcp_egress_fifo #(
@@ -238,13 +236,45 @@ module rcp_egress
     .clk(clk),
     .rst_n(rst_n),
     .gate_test_enable(gate_test_enable),
-    .push(beat_push),
+    .push(queue_beat_push),
     .push_data(beat_in),
-    .pop(beat_pop),
-    .head(beat_head),
-    .empty(beat_empty),
-    .full(beat_full)
+    .pop(queue_beat_pop),
+    .head(queued_head),
+    .empty(queue_beat_empty),
+    .full(queue_beat_full)
   );
+
+  // The head beat is a register of its own ahead of the queue, so the east
+  // outputs and the parser start from flops and not from the queue's read mux.
+  // A beat goes straight to it when the queue is empty.
+  assign head_free = ~head_valid | beat_pop;
+  assign head_direct = head_free & queue_beat_empty & beat_push;
+  assign queue_beat_pop = head_free & ~queue_beat_empty;
+  assign queue_beat_push = beat_push & ~head_direct;
+  assign head_load = queue_beat_pop | head_direct;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (beat_pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  rcp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(gate_test_enable),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    beat_head <= queue_beat_empty ? beat_in : queued_head;
+  end
+
+  assign beat_empty = ~head_valid;
 
   assign east_tvalid = ~beat_empty & beat_head.send & ~beat_sent;
   assign east_tdata = beat_head.data;
@@ -253,15 +283,13 @@ module rcp_egress
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      east_tkeep[lane] = ~beat_head.last | (lane <= beat_head.last_lane);
+      east_tkeep[lane] = ~beat_head.last | (5'(lane) <= beat_head.last_byte[4:0]);
     end
   end
 
   assign east_done = ~beat_head.send | beat_sent | east_tready;
-  assign parse_loaded = ~beat_empty & beat_head.parse;
-  assign parse_release = parse_done | parse_more;
+  assign parse_valid = ~beat_empty & beat_head.parse;
   assign beat_pop = ~beat_empty & east_done & (~beat_head.parse | parse_release);
-  assign parse_pop = beat_pop & beat_head.parse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,13 +305,14 @@ module rcp_egress
   rcp_egress_control u_control (
     .clk(clk),
     .rst_n(rst_n),
-    .start(parse_start),
-    .start_last_byte(head_job.last_byte),
-    .start_assoc(head_job.assoc),
-    .beat_valid(parse_loaded),
+    .beat_valid(parse_valid),
     .beat_data(beat_head.data),
-    .beat_pop(parse_pop),
-    .more(parse_more),
+    .beat_index(beat_head.index),
+    .beat_last(beat_head.last),
+    .beat_last_byte(beat_head.last_byte),
+    .beat_assoc(beat_head.assoc),
+    .beat_leaves(east_done),
+    .beat_release(parse_release),
     .done(parse_done),
     .control_valid(control_valid),
     .control_ready(control_ready),
@@ -306,6 +335,6 @@ module rcp_egress
               & ~read_stage[2].valid & beat_empty & parse_done & ~control_valid;
 
   verdict_room: assert property (@(posedge clk) disable iff (!rst_n) verdict_valid |-> ~queue_full);
-  beat_room: assert property (@(posedge clk) disable iff (!rst_n) beat_push |-> (~beat_full | beat_pop));
+  beat_room: assert property (@(posedge clk) disable iff (!rst_n) queue_beat_push |-> (~queue_beat_full | queue_beat_pop));
 
 endmodule
