@@ -65,7 +65,7 @@ foreach line [split [read $input] \n] {
     }
 }
 close $input
-if {$lines != 6} { fail "slack: $lines lines in $slack_report, 6 expected" }
+if {$lines != 8} { fail "slack: $lines lines in $slack_report, 8 expected" }
 
 # unrouted nets
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
