@@ -99,11 +99,11 @@ estimate_parasitics -placement
 
 # clock wires
 # every clock net above the last buffer stage is routed at twice the
-# minimum width, with twice the spacing. A net is a leaf net if one of its
-# loads ends the tree: a register, a latch or a macro. A clock gate passes
-# the clock on (its output drives a clock net), so a net that feeds only
-# clock gates and buffers is above the last stage and gets the rule too.
-# Nets into the flops keep the default rule.
+# minimum width, with twice the spacing. A net is above the last stage if
+# it drives a cell that passes the clock on (a buffer, an inverter or a
+# clock gate, whose output drives a clock net), whatever else it drives:
+# the macro clock pins moved up the tree above sit on such nets. Nets that
+# drive only registers, latches and macros keep the default rule.
 create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
@@ -118,28 +118,22 @@ proc drives_clock {inst} {
     return 0
 }
 set ruled 0
-set gate_nets 0
+set mixed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    set stages 0
     set sinks 0
-    set gates 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            incr sinks
-        } elseif {[$master isSequential]} {
-            if {[drives_clock $inst]} { incr gates } else { incr sinks }
-        }
+        if {![[$inst getMaster] isBlock] && [drives_clock $inst]} { incr stages } else { incr sinks }
     }
-    if {$sinks == 0} {
-        assign_ndr -ndr clock_double -net [$net getName]
-        incr ruled
-        if {$gates > 0} { incr gate_nets }
-    }
+    if {$stages == 0} continue
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr ruled
+    if {$sinks > 0} { incr mixed }
 }
-puts "cts: $ruled clock nets above the last buffer stage get the double rule, $gate_nets of them into clock gates"
+puts "cts: $ruled clock nets above the last buffer stage get the double rule, $mixed of them also drive sinks"
 
 # timing repair
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)

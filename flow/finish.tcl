@@ -111,23 +111,21 @@ foreach round {1 2} {
 puts "finish: [llength $lead_skews] read registers clocked later: [join $lead_skews {, }]"
 
 # clock wires above the new buffers
-# A leaf whose registers all took a buffer, and the net between two
-# buffers of one register, now drive buffers alone, so they are above the
-# last stage and take the double rule of the tree stage (on run rtl-20, 51
-# nets were routed without it). They are routed again below, since their
-# pins changed.
+# A leaf net that now drives one of these buffers, whatever registers it
+# still drives, and the net between two buffers of one register are above
+# the last stage, so they take the double rule of the tree stage (on run
+# rtl-20, 51 nets were routed without it). They are routed again below,
+# since their pins changed.
 set ruled {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-    if {![llength $loads]} continue
-    set buffers_only 1
-    foreach iterm $loads {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffers_only 0; break }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            assign_ndr -ndr clock_double -net [$net getName]
+            lappend ruled [$net getName]
+            break
+        }
     }
-    if {!$buffers_only} continue
-    assign_ndr -ndr clock_double -net [$net getName]
-    lappend ruled [$net getName]
 }
 puts "finish: [llength $ruled] clock nets above the new buffers take the double rule"
 

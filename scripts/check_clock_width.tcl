@@ -41,8 +41,10 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # tree stages
 # A load passes the clock on if it is a buffer or an inverter, or if one of
-# its outputs drives a clock net, as a clock gate's does. Any other load (a
-# register, a latch or a macro) ends the tree, and its net is a leaf net.
+# its outputs drives a clock net, as a clock gate's does. A net is above the
+# last stage if one of its loads passes the clock on, whatever else it
+# drives, and a leaf net if every load ends the tree (a register, a latch
+# or a macro).
 set repeaters [dict create]
 proc passes_clock {inst} {
     set master [[$inst getMaster] getName]
@@ -75,19 +77,18 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
     set net [lindex $queue $i]
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
-    set leaf 0
+    set stages 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[passes_clock $inst]} {
+            incr stages
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }
-        } else {
-            set leaf 1
         }
     }
-    if {$leaf} { incr leaves } else { lappend upper $net }
+    if {$stages} { lappend upper $net } else { incr leaves }
 }
 
 set unreached 0
