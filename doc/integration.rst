@@ -66,7 +66,7 @@ clock-to-output and hides hold misses at the chip level. The views are
 written from the functional constraints without ``set_driving_cell``, so
 that no input arc contains the delay of the block's assumed driver. Memory
 BIST has the same constraints as the functional mode, and no model is
-written for scan shift, where ``scan_en`` and ``test_mode`` are high.
+written for scan shift.
 
 The arcs are measured from the ``clk`` and ``tx_clk`` pins and include the
 block's clock tree. The setup and hold checks carry the block's 5% on-chip
@@ -77,8 +77,9 @@ the early (minimum) delays. An output's capacitance is that of the wire
 inside the block, which the chip's timer adds to the outside load. The
 reset ports carry one check against their clock (``setup_rising``, the
 synchronizers' recovery), without the block's own bound of one period, and
-no removal check. ``scan_en`` and ``test_mode`` have no arcs, since the
-functional mode holds them at 0.
+no removal check. ``scan_en`` is left free in the views, so it carries a
+setup and a hold check against each clock. ``test_mode`` has no arcs, since
+the functional mode holds it at 0.
 
 ``make check-views`` compares each Liberty view with flat timing of
 ``rcp.v`` and the same corner's SPEF, read with the constraints of the
@@ -190,7 +191,8 @@ Ports                                  Clock     ``func``, ``mbist``  ``shift``
                                                  synchronizers
 ``tx_rst_n``                           tx_clk    6.4 ns to the        20 ns
                                                  synchronizers
-``test_mode``, ``scan_en``                       held at 0            held at 1
+``scan_en``                            clk       held at 0            8.0 ns of 20
+``test_mode``                                    held at 0            held at 1
 =====================================  ========  ===================  ============
 
 The functional ports keep their budgets in scan shift, because the wires to
@@ -200,8 +202,8 @@ scan chains end on functional registers, which the sign-off limits hold to
 constraints time the ``clk`` chains with 3.2 ns outside, which covers the
 2.56 ns. The resets carry no input delay, because they are asserted at any
 time. Their wires to the synchronizers are bounded by one period without
-clock latency, and their hold is not checked. ``test_mode`` and ``scan_en``
-are held by case analysis in every mode, so no path from them is timed.
+clock latency, and their hold is not checked. ``test_mode`` is held by
+case analysis in every mode, so no path from it is timed.
 
 Keep-outs
 ---------
@@ -357,11 +359,16 @@ Their lengths are given under Figures of the released layout. The SRAMs are
 not in the chains.
 
 During shift both clocks run at 50 MHz, and ``scan_en`` and ``test_mode`` are
-held at 1 for the whole shift. ``scan_en`` opens every clock gate, and
-``test_mode`` bypasses the reset synchronizers and holds every SRAM disabled. Since the bypass
+held at 1 for the whole shift. ``scan_en`` opens every clock gate through its
+test enable, and ``test_mode`` bypasses the reset synchronizers and holds
+every SRAM disabled. Since the bypass
 takes each raw reset straight to the flops of its domain, ``rst_n`` and
 ``tx_rst_n`` must be held high during shift. Shift is timed by the sign-off
-mode ``shift`` and capture by ``func``. In operation and during the memory
+mode ``shift`` and capture by ``func``. The mode ``shift`` also times the fall
+of ``scan_en`` after the last shift edge: it must reach every scan flop and
+clock gate of both domains before the capture edge, with 8 ns of the 20 ns
+period outside the block, and it keeps a hold check against the last shift
+edge. In operation and during the memory
 BIST, ``test_mode`` and ``scan_en`` must be held at 0.
 
 ``make scan-flush`` traces every chain in the final netlist and shifts a

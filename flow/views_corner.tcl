@@ -38,6 +38,10 @@ read_sdc constraints/rcp_func.sdc
 cd $root
 set_propagated_clock [all_clocks]
 
+# scan_en is freed from the functional case analysis, so that the model
+# carries its setup and hold arcs to both clocks for the chip's scan shift.
+unset_case_analysis [get_ports scan_en]
+
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name rcp_$corner -cell_name rcp $views/written/rcp_$corner.lib

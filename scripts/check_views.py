@@ -53,7 +53,9 @@ def read_liberty(path):
         for timing in re.finditer(r"\btiming\s*\(\s*\)\s*{", body):
             group = body[timing.end():group_end(body, timing.start())]
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
-            arc = {"type": kind[1] if kind else "combinational", "early": "sdf_cond" in group, "tables": {}}
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
+            arc = {"type": kind[1] if kind else "combinational", "early": "sdf_cond" in group,
+                   "clock": related[1] if related else None, "tables": {}}
             for table in re.finditer(r"\b(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(\s*(\w+)\s*\)\s*{", group):
                 inner = group[table.end():group_end(group, table.start())]
                 variables, indices = templates.get(table[2], ([], []))
@@ -98,7 +100,7 @@ def lookup(table, conditions):
     return total
 
 
-def liberty_value(pins, port, figure, edge, slew, load):
+def liberty_value(pins, port, figure, edge, slew, load, clock=None):
     kind, family = TABLES[figure]
     name = f"{edge}_{family}" if family == "constraint" else f"cell_{edge}"
     # An output's own capacitance is the wire inside the block, which the
@@ -108,6 +110,8 @@ def liberty_value(pins, port, figure, edge, slew, load):
     found = []
     for arc in pins[port]["arcs"]:
         if arc["type"] != kind or name not in arc["tables"]:
+            continue
+        if clock is not None and arc["clock"] != clock:
             continue
         if kind == "rising_edge" and arc["early"] != (figure == "early"):
             continue
@@ -142,14 +146,15 @@ def main():
         if not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 4 or fields[1] not in TABLES or fields[2] not in ("rise", "fall"):
+        if len(fields) not in (4, 5) or fields[1] not in TABLES or fields[2] not in ("rise", "fall"):
             fail(f"unread line in {arguments.figures}: {line}")
-        port, figure, edge, flat = fields
+        port, figure, edge, flat = fields[:4]
+        clock = fields[4] if len(fields) == 5 else None
         if port not in pins:
             fail(f"{port} is not a pin of {arguments.liberty}")
         ports.add(port)
         flat = None if flat == "none" else float(flat)
-        view = liberty_value(pins, port, figure, edge, slew, arguments.load_pf)
+        view = liberty_value(pins, port, figure, edge, slew, arguments.load_pf, clock)
         compared += 1
         if view is None and flat is None:
             verdict, shown = "ok", ("-", "-", "-")

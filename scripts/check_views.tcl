@@ -31,6 +31,7 @@ cd $views/timing
 read_sdc constraints/rcp_func.sdc
 cd $root
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 set_input_transition $slew [all_inputs]
 
 # The timing views leave the clock uncertainty to the chip, so it is taken
@@ -81,26 +82,29 @@ puts $figures "corner $corner slew $slew"
 
 # setup and hold at the inputs
 # Each figure is what the port's Liberty check holds: the data's arrival
-# against the capture edge at the port, with the block's derates.
+# against the capture edge at the port, with the block's derates. Only
+# registers of the port's own clock are taken, because scan_en reaches both
+# clock domains and the view keeps an arc to each clock.
 foreach port $inputs {
+    set clock [expr {$port in $transmit_ports ? "tx_clk" : "clk"}]
     foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1]
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1]
         if {[llength $ends]} {
             set end [lindex $ends 0]
             set period [get_property [get_property $end endpoint_clock] period]
             set value [expr {[get_property $end arrival] - [get_property $end required] + $period}]
-            puts $figures "$port setup $edge $value"
+            puts $figures "$port setup $edge $value $clock"
         } else {
-            puts $figures "$port setup $edge none"
+            puts $figures "$port setup $edge none $clock"
         }
 
-        set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay min -group_path_count 1]
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay min -group_path_count 1]
         if {[llength $ends]} {
             set end [lindex $ends 0]
             set value [expr {[get_property $end required] - [get_property $end arrival]}]
-            puts $figures "$port hold $edge $value"
+            puts $figures "$port hold $edge $value $clock"
         } else {
-            puts $figures "$port hold $edge none"
+            puts $figures "$port hold $edge none $clock"
         }
     }
 }
