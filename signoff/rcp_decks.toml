@@ -5,6 +5,8 @@ include = ["signoff/rcp_common.toml"]
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [decks]
 extra_rules = true
