@@ -207,6 +207,26 @@ foreach {row orient wrappers} $macro_rows {
 # keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# the 40 um gaps between the macros of R1 and R6 hold 20 um of cell rows
+# shut in by the die edge, and with each rail's straps 80 um apart only one
+# rail may have a via stack there. Cells in such a gap saw the block's worst
+# drop (22.7 mV at peak on rtl-21), so the gaps are kept free of cells.
+set pockets 0
+foreach {row orient wrappers} $macro_rows {
+    if {$row in $spread_rows} continue
+    set boxes [lsort -integer -index 0 [lmap inst [dict get $row_insts $row] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        set y0 [expr {min([lindex $left 1], [lindex $right 1])}]
+        set y1 [expr {max([lindex $left 3], [lindex $right 3])}]
+        odb::dbBlockage_create $block [lindex $left 2] $y0 [lindex $right 0] $y1
+        incr pockets
+    }
+}
+puts "floorplan: $pockets macro gaps of the edge rows blocked"
+
 # pins
 set west_pins [get_ports -filter "direction == input" west_*]
 lappend west_pins {*}[get_ports -filter "direction == output" west_*]

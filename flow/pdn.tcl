@@ -72,11 +72,11 @@ dict for {name y} $trunk_y {
 # bridges
 # a strap that meets the other rail's trunk is cut 3 um clear of it, and
 # its two ends are joined by a Metal5 bridge under the trunk, with a TopVia1
-# array 5 um long at each end. The rail via stacks under the bridge lose
+# array 8 um long at each end. The rail via stacks under the bridge lose
 # their TopVia1 and end on the bridge instead, through two Via4 cuts, since
 # a single cut may not join metal as wide as the bridge.
 set clearance 3.0
-set landing 5.0
+set landing 8.0
 set bridge_width 8.0
 set strap_via [$block findVia via5_6_10000_4000_4_11_840_840]
 set template [$strap_via getViaParams]
