@@ -171,6 +171,11 @@ has not been set again are dropped and counted. While ``tx_rst_n`` is low,
 ``txbus_in`` is ignored and ``txbus_out`` is 0. Counters and configuration
 registers return to their reset values only by ``rst_n``.
 
+``rst_n`` may be asserted at any time, during the memory BIST too. The BIST
+then stops with the macros' BIST enable falling at the first rising edge of
+``clk`` in the reset, after their BIST accesses have stopped, and its result
+is lost with no reply.
+
 The rebuild after ``rst_n`` takes a fixed number of cycles in this design,
 and the chip may rely on it. ``west_tready`` goes high with the 515th rising
 edge of ``clk`` after ``rst_n`` rises, so a beat offered at the input is
@@ -244,8 +249,10 @@ other type is a control chunk. A packet that passes sends its DATA chunks east
 
 The block accepts a packet whose length is not a multiple of 32 bytes at full
 rate. When a beat starts more than two chunks, ``west_tready`` may drop for a
-cycle per extra pair. A longer packet is taken in completely and then dropped,
-with no stall beyond the normal rate.
+cycle per extra pair. Packets with control chunks are taken at the same rate
+while their control chunks and the SACKs together need no more than the south
+link's 8 bytes a cycle. A longer packet is taken in completely and then
+dropped, with no stall beyond the normal rate.
 
 DATA chunks
 -----------
