@@ -565,12 +565,14 @@ module rcp_sequencer
 
   //--------------------------------------------------------------------------
   // slot stage: reads the open message at the cumulative point and probes lane 1's row
-  // One slot read serves the pair. Two later fragments of different associations split
-  // the pair, and the second lane reads in the next cycle.
+  // One slot read serves the pair. Later fragments and first fragments flagged at the point
+  // need it, and two such records of different associations split the pair, so that the
+  // second lane reads in the next cycle.
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      slot_need[lane] = slot_stage_valid[lane] & slot_stage[lane].fresh & ~slot_stage[lane].first;
+      slot_need[lane] = slot_stage_valid[lane] & slot_stage[lane].fresh
+                        & (~slot_stage[lane].first | (~slot_stage[lane].last & slot_stage[lane].at_cumulative));
     end
     slot_read_assoc = (slot_need[0] | ~slot_need[1]) ? slot_stage[0].assoc : slot_stage[1].assoc;
     slot_split = slot_need[0] & slot_need[1] & (slot_stage[0].assoc != slot_stage[1].assoc);
@@ -726,6 +728,7 @@ module rcp_sequencer
     logic fresh;
     logic ordered;
     logic ssn_match;
+    logic assoc_slot_free;
     logic continues_assoc;
     logic continues_row;
     logic [1:0] holder;
@@ -746,6 +749,7 @@ module rcp_sequencer
     logic lane0_cache_written;
     logic [15:0] lane0_expected_after;
     logic second_ssn_ok;
+    logic second_slot_free;
     logic second_continues;
     logic second_deliver;
     logic second_writes_slot;
@@ -837,16 +841,20 @@ module rcp_sequencer
     walk_ssn_after = record.ssn + 16'(record.last);
     ssn_match = record.ssn == cache_read_ssn[0];
     continues_assoc = decide_slot_now_ok[0] & decide_slot_now_valid[0] & (decide_tsn_before[0] == decide_slot_now_last[0]);
+    assoc_slot_free = decide_slot_now_ok[0] & ~decide_slot_now_valid[0];
     continues_row = row_continue_hit;
 
     // deliverable, and where an opened message is held
     // An unordered message above the point whose stream row already holds another open
     // message gets a row of its own, since its first fragment is delivered at once.
+    // The tracker flags records at the point in commit order, not in this stage's packet
+    // order, so a first fragment may be flagged while the association's slot still holds
+    // an open message. Its message then takes a row of its own as well.
     if (fresh && record.first) begin
       if (!record.last) begin
         if (row_hit && (ordered || !row_slot_valid)) begin
           holder = HOLDER_ROW;
-        end else if (record.at_cumulative) begin
+        end else if (record.at_cumulative && assoc_slot_free) begin
           holder = HOLDER_ASSOC;
         end else begin
           holder = HOLDER_NEW_ROW;
@@ -1053,9 +1061,11 @@ module rcp_sequencer
                                                                                : second_ssn_cached;
     if (lane0_slot_written && record.assoc == second.assoc) begin
       second_continues = lane0_slot_valid & second_tsn_after_lane0;
+      second_slot_free = ~lane0_slot_valid;
     end else begin
       second_continues = decide_slot_now_ok[1] & decide_slot_now_valid[1]
                          & (decide_tsn_before[1] == decide_slot_now_last[1]);
+      second_slot_free = decide_slot_now_ok[1] & ~decide_slot_now_valid[1];
     end
 
     second_has_row = probe_hit
@@ -1066,7 +1076,7 @@ module rcp_sequencer
     second_writes_slot = 1'b0;
     second_slot_valid_out = 1'b0;
     if (second_fresh && second.first) begin
-      second_deliver = (~second_ordered | second_ssn_ok) & (second.last | second.at_cumulative);
+      second_deliver = (~second_ordered | second_ssn_ok) & (second.last | (second.at_cumulative & second_slot_free));
       second_writes_slot = ~second.last;
       second_slot_valid_out = 1'b1;
     end else if (second_fresh) begin
