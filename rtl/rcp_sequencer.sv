@@ -984,8 +984,13 @@ module rcp_sequencer
           walk_valid = 1'b1;
           walk_expected = lane0_expected_after;
           walk_row_slot_valid = row_slot_enable ? row_slot_valid_in : row_slot_valid;
-          walk_slot_row = (!record.first && matched == HOLDER_ROW) ? row_continue_index : row_index;
-          if (ordered || (record.first && !record.last && holder == HOLDER_ROW) || (!record.first && matched == HOLDER_ROW)) begin
+          if (record.first && !record.last && holder == HOLDER_NEW_ROW) begin
+            walk_slot_row = rows_free_first;
+          end else if (!record.first && matched == HOLDER_ROW) begin
+            walk_slot_row = row_continue_index;
+          end
+          if (ordered || (record.first && !record.last && (holder == HOLDER_ROW || holder == HOLDER_NEW_ROW))
+              || (!record.first && matched == HOLDER_ROW)) begin
             walk_owner = OWNER_ROW;
           end else if (!record.first && matched == HOLDER_ASSOC) begin
             walk_owner = OWNER_ASSOC;
