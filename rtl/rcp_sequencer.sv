@@ -737,6 +737,7 @@ module rcp_sequencer
     logic walk_needed;
     logic walk_head_ready;
     logic [15:0] walk_ssn_after;
+    logic [TSN_LOW_W-1:0] walk_target;
     logic extend;
     logic new_row;
     logic new_packet_row;
@@ -866,11 +867,15 @@ module rcp_sequencer
       can_deliver = (continues_row | continues_assoc) & (~ordered | ssn_match);
     end
 
-    // a walk starts only when the chain's head may follow this chunk
+    // A walk starts only when the chain may hold a chunk that follows this one. An unordered
+    // chain holds the parked fragments of several messages in TSN order, so the next
+    // fragment of this message may lie anywhere between the head and the tail.
+    walk_target = record.tsn + TSN_LOW_W'(1);
     if (ordered) begin
       walk_head_ready = (row_head_first | ~record.last) & (row_head_key == walk_ssn_after[TSN_LOW_W-1:0]);
     end else begin
-      walk_head_ready = row_head_first | (~record.last & (row_head_key == record.tsn + TSN_LOW_W'(1)));
+      walk_head_ready = row_head_first
+                        | (~record.last & ~tsn_after(row_head_key, walk_target) & ~tsn_after(walk_target, row_tail_tsn));
     end
     walk_needed = can_deliver & row_hit & row_chain_valid & walk_head_ready;
     extend = park_open & park_current & park_same_key

@@ -191,6 +191,7 @@ module rcp_sequencer_engine
   logic [ENTRY_W-1:0] current;
   logic [ENTRY_W-1:0] previous;
   logic previous_valid;
+  logic [TSN_LOW_W-1:0] previous_last;
   logic [ENTRY_W-1:0] tail;
   logic [TSN_LOW_W-1:0] last;
   logic open;
@@ -231,6 +232,7 @@ module rcp_sequencer_engine
   logic releasable;
   logic release_now;
   logic release_wait;
+  logic skip;
   logic switch_owner;
   logic chain_end;
   logic walk_stop;
@@ -280,10 +282,14 @@ module rcp_sequencer_engine
   // an unordered first fragment in the chain waits for the row's own slot
   assign switch_owner = unordered & entry_first & (owner != OWNER_ROW) & ~discard;
 
+  // An unordered walk passes the entries of other messages that lie before its own
+  // message's next fragment, and cuts the fragments it releases out of the chain.
+  assign skip = (state == STATE_WALK) & unordered & open & ~discard & ~releasable & tsn_step[TSN_LOW_W-1];
+
   assign release_wait = releasable & ~descriptor_ready;
   assign release_now = (state == STATE_WALK) & releasable & descriptor_ready;
   assign chain_end = current == tail;
-  assign walk_stop = (state == STATE_WALK) & (~releasable | chain_end) & ~release_wait;
+  assign walk_stop = (state == STATE_WALK) & (~releasable | chain_end) & ~release_wait & ~(skip & ~chain_end);
 
   // a chain is kept in TSN order
   assign insert_tsn_step = insert_tsn - entry_tsn;
@@ -305,7 +311,7 @@ module rcp_sequencer_engine
           engine_read = 1'b1;
           engine_read_entry = current;
         end else begin
-          engine_read = release_now & ~chain_end;
+          engine_read = (release_now | skip) & ~chain_end;
         end
       end
       STATE_SEARCH_READ: begin
@@ -450,6 +456,7 @@ module rcp_sequencer_engine
       owner <= walk_owner;
       assoc <= walk_assoc;
       row_slot_valid <= walk_row_slot_valid;
+      previous_valid <= 1'b0;
     end else if (flush_accept) begin
       assoc <= flush_assoc;
     end else if (state == STATE_FLUSH_ROWS && pick_any && row_match_chain_valid) begin
@@ -461,6 +468,7 @@ module rcp_sequencer_engine
       tail <= row_match_tail;
       owner <= OWNER_ROW;
       open <= 1'b0;
+      previous_valid <= 1'b0;
     end else if (state == STATE_IDLE && close_valid && close_mode == CLOSE_SEARCH) begin
       row <= close_row;
       unordered <= close_unordered;
@@ -482,6 +490,11 @@ module rcp_sequencer_engine
       if (switch_owner) begin
         owner <= OWNER_ROW;
       end
+    end else if (skip && !chain_end) begin
+      previous <= current;
+      previous_valid <= 1'b1;
+      previous_last <= entry_last_tsn;
+      current <= entry_link;
     end else if (state == STATE_SEARCH && !insert_before && !chain_end) begin
       previous <= current;
       previous_valid <= 1'b1;
@@ -560,6 +573,13 @@ module rcp_sequencer_engine
         lnk_wr_en[insert_entry[ENTRY_W-1]] = 1'b1;
         lnk_wr_addr[insert_entry[ENTRY_W-1]] = insert_entry[ENTRY_W-2:0];
         lnk_wr_data[insert_entry[ENTRY_W-1]] = 16'(current);
+      end
+      STATE_WALK: begin
+        if (walk_stop && previous_valid && !release_now) begin
+          lnk_wr_en[previous[ENTRY_W-1]] = 1'b1;
+          lnk_wr_addr[previous[ENTRY_W-1]] = previous[ENTRY_W-2:0];
+          lnk_wr_data[previous[ENTRY_W-1]] = 16'(current);
+        end
       end
       default: begin
       end
@@ -744,9 +764,12 @@ module rcp_sequencer_engine
         end
         if (walk_stop || (release_now && chain_end)) begin
           chain_enable = 1'b1;
-          chain_valid_out = ~(release_now & chain_end);
-          head_enable = ~release_now;
+          chain_valid_out = ~(release_now & chain_end) | previous_valid;
+          head_enable = ~release_now & ~previous_valid;
           head_out = current;
+          tail_enable = release_now & chain_end & previous_valid;
+          tail_out = previous;
+          tail_tsn_out = previous_last;
           if (owner == OWNER_ASSOC && !(switch_owner && release_now)) begin
             assoc_slot_write = 1'b1;
           end else if (owner == OWNER_ROW || (switch_owner && release_now)) begin
