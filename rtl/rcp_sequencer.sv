@@ -922,7 +922,9 @@ module rcp_sequencer
         park_next_current = 1'b0;
       end
 
-      if (fresh && can_deliver) begin
+      // a first fragment at the point that finds no unreserved row for its message is
+      // discarded like a chunk that cannot park
+      if (fresh && can_deliver && !discard) begin
         deliver[0] = 1'b1;
 
         if (ordered && record.last) begin
