@@ -74,7 +74,8 @@ dict for {name y} $trunk_y {
 # its two ends are joined by a Metal5 bridge under the trunk, with a TopVia1
 # array 8 um long at each end. The rail via stacks under the bridge lose
 # their TopVia1 and end on the bridge instead, through two Via4 cuts, since
-# a single cut may not join metal as wide as the bridge.
+# a single cut may not join metal as wide as the bridge. The bridge runs
+# 1 um past each landing, so that it also joins the stacks there.
 set clearance 3.0
 set landing 8.0
 set bridge_width 8.0
@@ -143,8 +144,7 @@ foreach {name other} {VDD VSS VSS VDD} {
         odb::dbSBox_create $swire $topmetal1 $x0 $cut_high $x1 $y1 STRIPE
         set x [expr {($x0 + $x1) / 2}]
         set half [expr {[dbu $bridge_width] / 2}]
-        odb::dbSBox_create $swire $metal5 [expr {$x - $half}] [expr {$cut_low - [dbu $landing]}] \
-            [expr {$x + $half}] [expr {$cut_high + [dbu $landing]}] STRIPE
+        odb::dbSBox_create $swire $metal5 [expr {$x - $half}] $span_low [expr {$x + $half}] $span_high STRIPE
         odb::dbSBox_create $swire $bridge_via $x [expr {$cut_low - [dbu $landing] / 2}] STRIPE
         odb::dbSBox_create $swire $bridge_via $x [expr {$cut_high + [dbu $landing] / 2}] STRIPE
         incr bridges
