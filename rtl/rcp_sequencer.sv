@@ -428,7 +428,9 @@ module rcp_sequencer
   // room taken by a record at the cumulative point, per entry, stream row and packet row
   logic [2:0] claim;
   logic [2:0] claimed;
+  logic [2:0] checked;
   logic [2:0] unreserved;
+  logic [2:0] unreserved_held;
   logic discard;
   logic decide_active;
 
@@ -891,10 +893,13 @@ module rcp_sequencer
     // for a cycle first, so that the tracker grants none of it, and then takes it only where
     // no record in flight holds it; otherwise the chunk is discarded. Nothing that the record
     // needs changes while it waits, so the claims of the last cycle stand for its needs.
+    // The room is compared in the second cycle of the claim and used in the third, which
+    // keeps the free-row counts off the consume path. No grant of the second cycle can take
+    // what the claim holds, so the comparison still stands in the third.
     point = decide_valid[0] & fresh & record.at_cumulative;
     claim = {3{point}} & {new_packet_row, new_row, parks};
-    claim_wait = (claim & ~claimed) != 3'b000;
-    discard = point & ((claimed & ~unreserved) != 3'b000);
+    claim_wait = (claim & ~checked) != 3'b000;
+    discard = point & ((checked & ~unreserved_held) != 3'b000);
 
     // The open run goes into its chain before a walk on its row or a new run. A new run
     // starts in the same cycle unless the close has to search its chain.
@@ -906,7 +911,7 @@ module rcp_sequencer
     // free list to refill the entry buffer.
     if (decide_active) begin
       close_now = close_needed;
-      consume[0] = ~(close_needed & close_alone) & ~claim_wait & ~(parks & ~entry_available & (~point | unreserved[0]));
+      consume[0] = ~(close_needed & close_alone) & ~claim_wait & ~(parks & ~entry_available & (~point | unreserved_held[0]));
     end else if (decide_valid == 2'b00 && !engine_busy && park_open && pipeline_empty) begin
       close_now = 1'b1;
     end
@@ -1490,10 +1495,17 @@ module rcp_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claimed <= '0;
-    end else if (engine_clear) begin
-      claimed <= '0;
+      checked <= '0;
+      unreserved_held <= '0;
     end else begin
-      claimed <= claim & {3{decide_active & ~consume[0]}};
+      unreserved_held <= unreserved;
+      if (engine_clear) begin
+        claimed <= '0;
+        checked <= '0;
+      end else begin
+        claimed <= claim & {3{decide_active & ~consume[0]}};
+        checked <= claim & claimed & {3{decide_active & ~consume[0]}};
+      end
     end
   end
 
@@ -1849,6 +1861,7 @@ module rcp_sequencer
       assert (!row_alloc || rows_free_any);
       assert (!packet_alloc || packet_alloc_any);
       assert (claimed == 3'b000 || claim == claimed);
+      assert (checked == 3'b000 || claim == checked);
     end
   end
 
