@@ -137,6 +137,7 @@ module rcp_tracker_control
   logic resolve_invalid;
   logic miss;
   logic fill_start;
+  logic snap_turn;
   logic look_free;
   logic [ASSOC_W-1:0] miss_assoc;
   logic [PACKET_W-1:0] miss_packet;
@@ -319,6 +320,8 @@ module rcp_tracker_control
         STATE_IDLE: begin
           if (context_request) begin
             state_next = STATE_CONTEXT;
+          end else if (snap_turn) begin
+            state_next = STATE_SNAP_LOOK;
           end else if (fill_start) begin
             state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
           end else if (snap_request) begin
@@ -330,6 +333,8 @@ module rcp_tracker_control
         STATE_FILL_WRITE: begin
           if (fill_start) begin
             state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
+          end else if (snap_turn & ~context_request) begin
+            state_next = STATE_SNAP_LOOK;
           end else begin
             state_next = STATE_IDLE;
           end
@@ -378,14 +383,30 @@ module rcp_tracker_control
   // A miss leaves the lookup register as its fill starts, so that lookups behind it can hit.
   // The store is read at once and the victim is written back in the next cycle. A snapshot that
   // waits for commits gives way to a fill, and starts again after it. The next fill reads the
-  // store while the last one is written, unless it is for the same association.
+  // store while the last one is written, unless it is for the same association or a snapshot
+  // has waited through a fill. That turn keeps a run of misses from holding a due sack back.
   logic snap_yield;
+  logic snap_passed;
   logic fill_chain;
   logic fill_possible;
 
+  assign snap_turn = snap_passed & snap_request;
   assign snap_yield = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & probe_hit & ~probe_settled;
-  assign fill_chain = (state == STATE_FILL_WRITE) & ~context_request & (look_assoc != miss_assoc);
-  assign fill_start = (((state == STATE_IDLE) & ~context_request) | snap_yield | fill_chain) & miss & victim_available;
+  assign fill_chain = (state == STATE_FILL_WRITE) & ~context_request & ~snap_turn & (look_assoc != miss_assoc);
+  assign fill_start = (((state == STATE_IDLE) & ~context_request & ~snap_turn) | snap_yield | fill_chain) & miss & victim_available;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_passed <= 1'b0;
+    end else if (clear_state) begin
+      snap_passed <= 1'b0;
+    end else if (fill_start & snap_request) begin
+      snap_passed <= 1'b1;
+    end else if (state == STATE_SNAP_LOOK) begin
+      snap_passed <= 1'b0;
+    end
+  end
+
   assign fill_possible = ((state == STATE_IDLE) | (state == STATE_SNAP_LOOK) | (state == STATE_FILL_WRITE)) & miss & victim_available;
 
   always_ff @(posedge clk) begin
