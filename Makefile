@@ -19,7 +19,7 @@ SIGNOFF_JOBS := 3
 # release run applies the release bars instead, where any open item fails
 # and each figure is compared with that record, so it follows a recorded run.
 SIGNOFF_FLAGS ?= --record
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: help ci function early check signoff release lock bist-power check-bist-power decks mutant-proofs
 

@@ -344,11 +344,18 @@ layout-image-routed: $(RCP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RCP_BUILD)/final.def IMAGE_FILE=doc/layout_routed.png IMAGE_RESOLUTION=4 \
 		IMAGE_ROUTING=1 $(FLOW_ENV) openroad -exit flow/image.tcl > $(RCP_BUILD)/image_routed.log 2>&1
 
+# router rules on the final DEF, which the clock-width stage changed after
+# the last detailed route
+$(RCP_BUILD)/final_drc.rpt: $(RCP_BUILD)/final.def flow/final_drc.tcl
+	@rm -f $@
+	$(call run_stage,final_drc,$(RCP_TOP),$(FLOW_ENV) $(PNR_RUN) flow/final_drc.tcl)
+	@test -f $@
+
 # floorplan and scan targets
 check-floorplan: $(RCP_BUILD)/place.odb
 	$(FLOW_ENV) openroad -exit scripts/check_floorplan.tcl
 
-# routed and repaired design: router violations, wires on every net, and
-# slack against signoff/pending
-check-route: $(RCP_BUILD)/final.def
-	$(FLOW_ENV) CHECK_DEF=$(RCP_BUILD)/final.def openroad -exit scripts/check_route.tcl
+# routed and repaired design: router violations of the final DEF, wires on
+# every net, and slack against signoff/pending
+check-route: $(RCP_BUILD)/final.def $(RCP_BUILD)/final_drc.rpt
+	$(FLOW_ENV) CHECK_DEF=$(RCP_BUILD)/final.def CHECK_DRC=$(RCP_BUILD)/final_drc.rpt openroad -exit scripts/check_route.tcl

@@ -6,8 +6,8 @@ proc fail {text} {
 proc pass {text} { puts "ok   $text" }
 
 set build $::env(BUILD_DIR)
-set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/finish.def"}]
-set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$build/finish_drc.rpt"}]
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/final.def"}]
+set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$build/final_drc.rpt"}]
 set slack_report [expr {[info exists ::env(CHECK_SLACK)] ? $::env(CHECK_SLACK) : "$build/finish_slack.rpt"}]
 foreach file [list $layout $drc_report $slack_report signoff/pending] {
     if {![file readable $file]} {

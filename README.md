@@ -175,8 +175,9 @@ The project needs the `signoff` command and the tools named in
 the equivalence checker), plus OpenROAD, KLayout and Verilator.
 
 - `make ci` is the test command: the tool check, signoff's lock, design,
-  bench and mutant checks, the flow through the finish stage, the early
-  sign-off on the placed DEF, the floorplan and routed-design checks, the
+  bench, mutant and coverage checks, the flow through the finish stage, the
+  early sign-off on the placed DEF, the floorplan check, the routed-design
+  check (the router's rules on the final DEF, wires and slack), the
   equivalence proof of the finished netlist, the four-state reset
   simulation, the mutant proofs and the unit checks, ending with a passed/failed count. On
   commit ef80771, before the mutant proofs were added, the landing check on
