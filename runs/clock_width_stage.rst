@@ -98,3 +98,14 @@ views are still written from ``finish.odb``. LVS, and the kit's extra and
 density rules, which the project's sign-off configuration leaves out at
 this size, were not run. The miss stays listed under
 ``clock_width`` in ``signoff/pending`` with the new figure.
+
+Nets that also drive sinks
+--------------------------
+
+The stage widens the nets that carry the double rule. Until trial scan-1
+the tree stage gave the rule only to nets with no register, latch or macro
+load, so the 38 nets of rtl-21 that drive macro clock pins or registers
+beside a buffer of the next stage were routed at the least width, and the
+check did not measure them (10,287.2 um, ``scan_enable_timing.rst``). Such
+nets now take the rule and are widened here like the others: on scan-1 the
+stage left 2,825.9 um of 20,063.0 um tapered, on 5,623 ruled nets.
