@@ -74,3 +74,4 @@ rtl-21,rtl c3925e3,finish,0.154,0.0,1.462,0.093,,0,7969905,66,setup_classes.rst
 rtl-21,rtl c3925e3,signoff,0.126,0.0,1.439,0.093,,0,,66,signoff_rtl21.rst
 scan-1,rtl c3925e3,global_route,0.213,0.0,0.906,-0.111,2747,,,,scan_enable_timing.rst
 scan-1,rtl c3925e3,finish,0.151,0.0,1.454,0.101,,0,7930231,66,scan_enable_timing.rst
+scan-1,rtl c3925e3,signoff,0.147,0.0,,0.101,,,,66,scan_enable_timing.rst

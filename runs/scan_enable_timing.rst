@@ -53,7 +53,25 @@ area, finish (um2)                     7,969,905       7,930,231
 =====================================  ==============  ==============
 
 The ``scan_enable`` row gives setup and hold slack of the layout's bound on
-``scan_en``. The closing stage gave the rule to 77 more nets above its
+``scan_en``.
+
+Sign-off's slack check (``signoff run signoff/rcp.toml --only
+slack,electrical``) timed scan-1's final DEF with its own extraction. The
+worst slack of each mode, in ns:
+
+=====  ============  ===========  ============  ===========
+Mode   setup, slow   hold, fast   ``scan_en``   ``scan_en``
+                                  setup, slow   hold, fast
+=====  ============  ===========  ============  ===========
+func   +0.147        +0.101       held          held
+mbist  +0.147        +0.101       held          held
+shift  +3.576        +0.101       +3.576        +0.166
+=====  ============  ===========  ============  ===========
+
+In ``shift`` the worst setup path is ``scan_en`` to
+``u_passthrough.u_stage_north.data_out[287]`` (``SCE``). The worst hold
+slack of ``scan_en`` is +0.540 ns at the slow corner and +0.306 ns at the
+typical one. The closing stage gave the rule to 77 more nets above its
 read-register buffers.
 
 ``make check-clock-width`` on the two final DEFs:
