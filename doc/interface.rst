@@ -322,7 +322,10 @@ starts at 0. Delivery is as RFC 9260, section 6.6, with fragments as section
   missing SSN or missing fragment; what lies behind that gap stays parked.
 
 Delivery is in order within each stream. Between streams, and between ordered
-and unordered chunks, the order is free.
+and unordered chunks, the order is free. Unordered messages of one stream are
+independent: a parked unordered fragment is delivered right after the chunk of
+TSN - 1 of its own message, whatever other messages of the stream still have
+parked.
 
 Reorder resources
 ~~~~~~~~~~~~~~~~~
@@ -336,7 +339,8 @@ open message of that stream, and every further unordered message of the stream
 that is open at the same time takes a row of its own. At most 64 packets may
 have parked chunks. The message whose fragments have
 been delivered up to the cumulative point is held per association and needs no
-stream row.
+stream row. A message opened at the cumulative point while that one is still
+open takes a stream row, as a message opened above the point does.
 
 Each record above the cumulative point that has committed and not yet been
 decided by the sequencer counts as one entry, one stream row and one packet

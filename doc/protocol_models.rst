@@ -288,12 +288,20 @@ point are those with an offset of 2 or more from it.
    association's own slot in the context. Above the point, it takes a reorder
    store entry linked into its stream's chain, so a stream can hold several
    open messages. The stream table row holds the head and tail of the chain.
+   The models apply records in TSN order, so only one message can be open at
+   the point. The RTL flags records at the point in commit order, and a first
+   fragment flagged so while the slot still holds an open message opens its
+   message in a row of its own, as above the point; the models do not cover
+   this.
 #. Anything else parks in its stream's chain, kept in TSN order.
-#. After a delivery on a stream, its chain is walked from the head. Chunks are
-   released while each one is deliverable, and the expected SSN and the open
-   messages are updated at release. The walk stops at the first chunk that is
-   not deliverable, which is a missing SSN or a missing fragment. Released
-   chunks leave at one descriptor per cycle. A new chunk of that stream waits
+#. A parked chunk is released as soon as rules 3 and 4 allow it. After a
+   delivery on a stream, its chain is walked from the head, and chunks are
+   released while each one is deliverable, with the expected SSN and the open
+   messages updated at release. An ordered walk stops at the first chunk that
+   is not deliverable, which is a missing SSN or a missing fragment. An
+   unordered walk passes the parked fragments of other messages that lie
+   before its own message's next fragment. Released chunks leave at one
+   descriptor every two cycles. A new chunk of that stream waits
    at the sequencer input until the released chunks have left.
 #. Each packet gets a buffer tag. A table of packets with parked chunks holds
    each such packet's tag and its count of parked chunks. A tag returns to
