@@ -350,7 +350,8 @@ neither acknowledged nor delivered, and the peer sends them again. A new chunk
 at the cumulative point (``d = 1`` when it commits; a later packet's first pair
 can commit ahead of an earlier packet's remaining records) is always committed.
 If it has to park (an ordered chunk whose SSN is not yet its stream's expected
-one), it takes only room that no record in flight has counted. When there is
+one), or opens a message that needs a stream row, it takes only room that no
+record in flight has counted. When there is
 none, it is discarded: it stays acknowledged, is never delivered, and counts
 in ``chunk_refused`` as well as in ``chunk_new``. Later chunks of its stream
 then wait for an SSN that will not come, until the association is invalidated
