@@ -70,7 +70,9 @@ DECKS_CONFIG := signoff/rcp_decks.toml
 decks: finish
 	$(SIGNOFF) run $(DECKS_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(SIGNOFF_OUT)/decks
 
-# module-level proofs of mutant survivors that change no output
+# module-level proofs of the mutant survivors of the RTL of commit c3925e3,
+# which run at commit 22ef86c; the RTL has changed since, and with it the
+# mutants that sign-off draws
 mutant-proofs:
 	scripts/mutant_proofs.sh
 
