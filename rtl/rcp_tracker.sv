@@ -149,6 +149,7 @@ module rcp_tracker
   logic [STREAM_W:0] borrow_stream_count;
   logic [1:0] commit_valid;
   logic [1:0][SLOT_W-1:0] commit_slot;
+  logic [1:0] commit_first;
   logic [1:0] commit_last;
   logic [1:0] commit_duplicate;
   logic commit_busy;
@@ -198,10 +199,26 @@ module rcp_tracker
     .busy(commit_busy)
   );
 
+  // first records follow their lanes to the commit
+  logic [1:0] taken;
+  logic [1:0] first_taken;
+  logic [1:0] first_operand;
+  logic [1:0] first_late;
+
+  assign taken = lane_valid & {2{lane_ready}};
+  assign first_taken = taken & {lane[1].packet_first, lane[0].packet_first};
+
+  always_ff @(posedge clk) begin
+    first_operand <= first_taken;
+    first_late <= first_operand;
+  end
+
+  assign commit_first = commit_valid & first_late;
+
   // slot state and acknowledgements
   logic [CONTEXT_ENTRIES-1:0] occupied;
   logic [CONTEXT_ENTRIES-1:0][ASSOC_W-1:0] slot_assoc;
-  logic [CONTEXT_ENTRIES-1:0] settled;
+  logic [CONTEXT_ENTRIES-1:0] overtaken;
   logic [CONTEXT_ENTRIES-1:0] evictable;
   logic [CONTEXT_ENTRIES-1:0] gap_open;
   logic pin_valid;
@@ -226,6 +243,7 @@ module rcp_tracker
     .verdict(verdict),
     .commit_valid(commit_valid),
     .commit_slot(commit_slot),
+    .commit_first(commit_first),
     .commit_last(commit_last),
     .commit_duplicate(commit_duplicate),
     .write_valid(write_valid),
@@ -242,7 +260,7 @@ module rcp_tracker
     .cover_slot(cover_slot),
     .occupied(occupied),
     .slot_assoc(slot_assoc),
-    .settled(settled),
+    .overtaken(overtaken),
     .evictable(evictable),
     .gap_open(gap_open),
     .ack_valid(ack_valid),
@@ -285,7 +303,7 @@ module rcp_tracker
     .verdict_pinned(verdict_pinned),
     .occupied(occupied),
     .slot_assoc(slot_assoc),
-    .settled(settled),
+    .overtaken(overtaken),
     .evictable(evictable),
     .pin_valid(pin_valid),
     .pin_slot(pin_slot),
@@ -351,12 +369,6 @@ module rcp_tracker
   assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> ~write_valid[1]);
 
   // each lane result follows its lane by two cycles
-  logic [1:0] taken;
-  logic [1:0] first_taken;
-
-  assign taken = lane_valid & {2{lane_ready}};
-  assign first_taken = taken & {lane[1].packet_first, lane[0].packet_first};
-
   assert property (@(posedge clk) disable iff (!rst_n || clear_state) result_valid == $past(taken, 2));
   assert property (@(posedge clk) disable iff (!rst_n) lane_valid[1] |-> lane_valid[0]);
   assert property (@(posedge clk) disable iff (!rst_n) taken[0] |-> (lane[0].slot < SLOT_W'(CONTEXT_ENTRIES)));

@@ -33,7 +33,7 @@ module rcp_tracker_control
 
   input  logic [CONTEXT_ENTRIES-1:0] occupied,
   input  logic [CONTEXT_ENTRIES-1:0][ASSOC_W-1:0] slot_assoc,
-  input  logic [CONTEXT_ENTRIES-1:0] settled,
+  input  logic [CONTEXT_ENTRIES-1:0] overtaken,
   input  logic [CONTEXT_ENTRIES-1:0] evictable,
   output logic pin_valid,
   output logic [SLOT_W-1:0] pin_slot,
@@ -308,7 +308,7 @@ module rcp_tracker_control
 
   assign probe_hit = |probe_match;
   assign probe_slot = slot_index(probe_match);
-  assign probe_settled = |(probe_match & settled);
+  assign probe_settled = |(probe_match & ~overtaken);
 
   // state sequence
   always_comb begin
@@ -342,19 +342,33 @@ module rcp_tracker_control
         STATE_SNAP_LOOK: begin
           if (~assoc_valid[snap_assoc]) begin
             state_next = STATE_SNAP_DONE;
+          end else if (snap_defer) begin
+            state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
           end else if (~probe_hit) begin
             state_next = STATE_SNAP_STORE;
-          end else if (probe_settled) begin
+          end else if (probe_settled & ~snap_wait) begin
             state_next = STATE_SNAP_FILE;
           end else if (fill_start) begin
             state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
           end
         end
-        STATE_SNAP_FILE: state_next = STATE_SNAP_DONE;
+        STATE_SNAP_FILE: begin
+          if (fill_start) begin
+            state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
+          end else begin
+            state_next = STATE_SNAP_DONE;
+          end
+        end
         STATE_SNAP_STORE: state_next = STATE_SNAP_WAIT;
         STATE_SNAP_WAIT: state_next = STATE_SNAP_WORD;
         STATE_SNAP_WORD: state_next = STATE_SNAP_DONE;
-        STATE_SNAP_DONE: state_next = STATE_IDLE;
+        STATE_SNAP_DONE: begin
+          if (fill_start) begin
+            state_next = free[victim_next[INDEX_W-1:0]] ? STATE_FILL_WAIT : STATE_EVICT;
+          end else begin
+            state_next = STATE_IDLE;
+          end
+        end
         STATE_CONTEXT: state_next = STATE_CONTEXT_DONE;
         STATE_CONTEXT_DONE: begin
           if (~context_request) begin
@@ -385,29 +399,38 @@ module rcp_tracker_control
   // waits for commits gives way to a fill, and starts again after it. The next fill reads the
   // store while the last one is written, unless it is for the same association or a snapshot
   // has waited through a fill. That turn keeps a run of misses from holding a due sack back.
+  // A snapshot that has not yet waited through a fill lets a waiting miss go first, and it leaves
+  // the store idle in its file read and in its last cycle, so a fill can start in either. A
+  // snapshot in traffic then delays a fill only in its turn.
+  logic snap_defer;
+  logic snap_wait;
   logic snap_yield;
+  logic snap_ending;
   logic snap_passed;
   logic fill_chain;
   logic fill_possible;
 
   assign snap_turn = snap_passed & snap_request;
-  assign snap_yield = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & probe_hit & ~probe_settled;
+  assign snap_defer = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & ~snap_passed & miss & victim_available;
+  assign snap_yield = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & probe_hit & (~probe_settled | snap_wait);
+  assign snap_ending = ((state == STATE_SNAP_FILE) | (state == STATE_SNAP_DONE)) & ~context_request;
   assign fill_chain = (state == STATE_FILL_WRITE) & ~context_request & ~snap_turn & (look_assoc != miss_assoc);
-  assign fill_start = (((state == STATE_IDLE) & ~context_request & ~snap_turn) | snap_yield | fill_chain) & miss & victim_available;
+  assign fill_start = (((state == STATE_IDLE) & ~context_request & ~snap_turn) | snap_defer | snap_yield | snap_ending | fill_chain) & miss & victim_available;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_passed <= 1'b0;
     end else if (clear_state) begin
       snap_passed <= 1'b0;
-    end else if (fill_start & snap_request) begin
+    end else if (fill_start & snap_request & ~snap_ending) begin
       snap_passed <= 1'b1;
     end else if (state == STATE_SNAP_LOOK) begin
       snap_passed <= 1'b0;
     end
   end
 
-  assign fill_possible = ((state == STATE_IDLE) | (state == STATE_SNAP_LOOK) | (state == STATE_FILL_WRITE)) & miss & victim_available;
+  assign fill_possible = ((state == STATE_IDLE) | (state == STATE_SNAP_LOOK) | (state == STATE_SNAP_FILE)
+                          | (state == STATE_SNAP_DONE) | (state == STATE_FILL_WRITE)) & miss & victim_available;
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
@@ -497,6 +520,8 @@ module rcp_tracker_control
     case (state)
       STATE_IDLE,
       STATE_SNAP_LOOK,
+      STATE_SNAP_FILE,
+      STATE_SNAP_DONE,
       STATE_FILL_WRITE: begin
         as_en = fill_start;
         as_addr = look_assoc;
@@ -524,7 +549,7 @@ module rcp_tracker_control
   assign drop_slot = (state == STATE_EVICT) ? victim_slot : probe_slot;
 
   // a snapshot taken from the context file
-  assign cover_valid = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & probe_hit & probe_settled;
+  assign cover_valid = (state == STATE_SNAP_LOOK) & assoc_valid[snap_assoc] & probe_hit & probe_settled & ~snap_defer & ~snap_wait;
   assign cover_slot = probe_slot;
 
   // association valid bits
@@ -599,6 +624,11 @@ module rcp_tracker_control
   // configuration and snapshot terms, to keep them off this path, so it can also fall in a cycle
   // in which the fill waits.
   assign lane_ready = init_done & ~((borrow | fill_possible) & second_lane_valid & ~second_lane_merged);
+
+  // A snapshot's file read would hold both lanes under a first pair that sits in lane 1 beside
+  // another slot's remaining record, so the read waits while such lanes are loaded. Older records
+  // wait for commit meanwhile, and the SACK timing bound does not apply then.
+  assign snap_wait = second_lane_valid & ~second_lane_merged;
 
   // snapshots run beside configuration requests, so they do not count
   always_comb begin

@@ -16,6 +16,7 @@ module rcp_tracker_slots
 
   input  logic [1:0] commit_valid,
   input  logic [1:0][SLOT_W-1:0] commit_slot,
+  input  logic [1:0] commit_first,
   input  logic [1:0] commit_last,
   input  logic [1:0] commit_duplicate,
 
@@ -37,7 +38,7 @@ module rcp_tracker_slots
 
   output logic [CONTEXT_ENTRIES-1:0] occupied,
   output logic [CONTEXT_ENTRIES-1:0][ASSOC_W-1:0] slot_assoc,
-  output logic [CONTEXT_ENTRIES-1:0] settled,
+  output logic [CONTEXT_ENTRIES-1:0] overtaken,
   output logic [CONTEXT_ENTRIES-1:0] evictable,
   output logic [CONTEXT_ENTRIES-1:0] gap_open,
 
@@ -56,18 +57,71 @@ module rcp_tracker_slots
   logic [CONTEXT_ENTRIES-1:0] duplicate;
   logic [CONTEXT_ENTRIES-1:0] ack_pending;
   logic [CONTEXT_ENTRIES-1:0] nonzero;
+  logic [CONTEXT_ENTRIES-1:0][5:0] partial;
+  logic [CONTEXT_ENTRIES-1:0] newest_done;
+  logic [CONTEXT_ENTRIES-1:0][5:0] partial_next;
+  logic [CONTEXT_ENTRIES-1:0] newest_done_next;
+  logic [CONTEXT_ENTRIES-1:0][1:0] whole_here;
+  logic [CONTEXT_ENTRIES-1:0] behind;
 
   // verdict effects
   logic unpin_at_verdict;
   logic add_records;
-  logic add_packet;
 
   assign unpin_at_verdict = verdict_valid & verdict_pinned & (~verdict.pass | (verdict.records == '0));
   assign add_records = verdict_valid & verdict.pass & (verdict.records != '0);
-  assign add_packet = verdict_valid & verdict.pass & verdict.has_data;
 
-  // a snapshot of a settled slot covers all that the slot has committed, so an ack it
-  // still owes is dropped, or it would reach the sack builder after that sack and count again
+  // packet events of a commit cycle
+  // Lane 1 holds the second record of a pair that starts in lane 0, or else a record of a
+  // later packet than lane 0, so a remaining record's end is applied ahead of a start.
+  logic [1:0] start_lane;
+  logic [1:0] start_whole;
+  logic [1:0] finish_lane;
+
+  assign start_lane = commit_valid & commit_first;
+  assign start_whole[0] = start_lane[0] & (commit_last[0] | (commit_valid[1] & commit_last[1]));
+  assign start_whole[1] = start_lane[1] & commit_last[1];
+  assign finish_lane[0] = commit_valid[0] & commit_last[0] & ~commit_first[0];
+  assign finish_lane[1] = commit_valid[1] & commit_last[1] & ~commit_first[1] & ~start_lane[0];
+
+  // packets whose first record has committed and whose last has not
+  always_comb begin
+    for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
+      logic [1:0] start_here;
+      logic [1:0] finish_here;
+
+      for (int j = 0; j < 2; j++) begin
+        start_here[j] = start_lane[j] & (commit_slot[j] == SLOT_W'(s));
+        finish_here[j] = finish_lane[j] & (commit_slot[j] == SLOT_W'(s));
+        whole_here[s][j] = (start_here[j] & start_whole[j]) | finish_here[j];
+      end
+      partial_next[s] = partial[s] - 6'(finish_here[0]) - 6'(finish_here[1]);
+      newest_done_next[s] = newest_done[s] | (partial_next[s] == '0);
+      for (int j = 0; j < 2; j++) begin
+        if (start_here[j] & ~start_whole[j]) begin
+          partial_next[s] = partial_next[s] + 6'd1;
+          newest_done_next[s] = 1'b0;
+        end else if (start_here[j]) begin
+          newest_done_next[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A slot is overtaken while a record of a packet older than its newest committed packet
+  // waits. First pairs are taken in packet order and remaining records drain in packet order,
+  // so that holds when two packets are partly committed, or one is and a later one is whole.
+  // The snapshot reads the file in the next cycle, so it is given the state after this
+  // cycle's commits.
+  always_comb begin
+    for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
+      behind[s] = (partial[s] > 6'd1) | ((partial[s] == 6'd1) & newest_done[s]);
+      overtaken[s] = (partial_next[s] > 6'd1) | ((partial_next[s] == 6'd1) & newest_done_next[s]);
+    end
+  end
+
+  // a snapshot of a slot that is not overtaken covers all that the slot has committed, so an
+  // ack it still owes is dropped, or it would reach the sack builder after that sack and count again
   logic [CONTEXT_ENTRIES-1:0] covered;
 
   always_comb begin
@@ -76,7 +130,7 @@ module rcp_tracker_slots
     end
   end
 
-  // acknowledgement issue, round robin over settled slots
+  // acknowledgement issue, round robin over slots that are not overtaken
   logic [CONTEXT_ENTRIES-1:0] candidate;
   logic [CONTEXT_ENTRIES-1:0] above_last;
   logic [CONTEXT_ENTRIES-1:0] upper;
@@ -85,7 +139,7 @@ module rcp_tracker_slots
   logic [INDEX_W-1:0] last_index;
   logic issue;
 
-  assign candidate = ack_pending & settled & ~covered;
+  assign candidate = ack_pending & ~behind & ~covered;
   assign upper = candidate & above_last;
 
   always_comb begin
@@ -142,6 +196,8 @@ module rcp_tracker_slots
       ack_pending <= '0;
       gap_open <= '0;
       nonzero <= '0;
+      partial <= '0;
+      newest_done <= '0;
     end else if (clear_state) begin
       occupied <= '0;
       pins <= '0;
@@ -149,6 +205,8 @@ module rcp_tracker_slots
       packets <= '0;
       duplicate <= '0;
       ack_pending <= '0;
+      partial <= '0;
+      newest_done <= '0;
     end else begin
       for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
         logic [5:0] pins_next;
@@ -179,9 +237,6 @@ module rcp_tracker_slots
         if (add_records & (verdict.slot == SLOT_W'(s))) begin
           pending_next = pending_next + verdict.records;
         end
-        if (add_packet & (verdict.slot == SLOT_W'(s)) & (packets_next != 2'd2)) begin
-          packets_next = packets_next + 2'd1;
-        end
         for (int j = 0; j < 2; j++) begin
           if (commit_valid[j] & (commit_slot[j] == SLOT_W'(s))) begin
             pending_next = pending_next - 7'd1;
@@ -195,13 +250,22 @@ module rcp_tracker_slots
           end
         end
 
+        // a packet counts toward a sack once its last record has committed
+        for (int j = 0; j < 2; j++) begin
+          if (whole_here[s][j] & (packets_next != 2'd2)) begin
+            packets_next = packets_next + 2'd1;
+          end
+        end
+
         pins[s] <= pins_next;
         pending[s] <= pending_next;
         packets[s] <= packets_next;
         duplicate[s] <= duplicate_next;
+        partial[s] <= partial_next[s];
+        newest_done[s] <= newest_done_next[s];
 
-        // every passed record of the association has committed
-        if (committed & (pending_next == '0) & ((packets_next != '0) | duplicate_next)) begin
+        // no record older than the newest committed packet waits
+        if (committed & ~overtaken[s] & ((packets_next != '0) | duplicate_next)) begin
           ack_pending[s] <= 1'b1;
         end else if (chosen[s] | covered[s]) begin
           ack_pending[s] <= 1'b0;
@@ -231,8 +295,7 @@ module rcp_tracker_slots
 
   always_comb begin
     for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
-      settled[s] = pending[s] == '0;
-      evictable[s] = occupied[s] & (pins[s] == '0) & settled[s] & ~ack_pending[s];
+      evictable[s] = occupied[s] & (pins[s] == '0) & (pending[s] == '0) & ~ack_pending[s];
     end
   end
 
@@ -261,6 +324,7 @@ module rcp_tracker_slots
   // counts stay in range
   for (genvar s = 0; s < CONTEXT_ENTRIES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) (pins[s] <= 6'(PACKETS)) & (pending[s] <= 7'(RECORDS)));
+    assert property (@(posedge clk) disable iff (!rst_n) (partial[s] <= 6'(PACKETS)) & ((partial[s] == '0) | (pending[s] != '0)));
   end
 
 endmodule
