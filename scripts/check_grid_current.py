@@ -269,17 +269,23 @@ def on_cell_pin(net, layer, p):
 
 def via_at(net, cut, start, end):
     # The solver's nodes of a via can lie a little off the array, so the
-    # array nearest to the segment's middle within reach of either node is
-    # taken, counting the distance to the array's edge: a node inside a
-    # large array belongs to it, even where a small one is centered nearer.
+    # array nearest to either node within reach is taken, counting the
+    # distance to the array's edge: a node inside a large array belongs to
+    # it, even where a small one is centered nearer. Ties go to the array
+    # nearest to the segment's middle.
     middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
     reach = VIA_REACH_UM * dbu
+
+    def outside(p, x, y, half_x, half_y):
+        return max(0, abs(p[0] - x) - half_x) + max(0, abs(p[1] - y) - half_y)
+
     best = None
     for p in (start, end):
         for entry in placed_vias[(net, cut)].get((p[0] // TILE, p[1] // TILE), ()):
             x, y, half_x, half_y, _ = entry
             if abs(p[0] - x) <= half_x + reach and abs(p[1] - y) <= half_y + reach:
-                distance = max(0, abs(middle[0] - x) - half_x) + max(0, abs(middle[1] - y) - half_y)
+                distance = (min(outside(start, x, y, half_x, half_y), outside(end, x, y, half_x, half_y)),
+                            outside(middle, x, y, half_x, half_y))
                 if best is None or distance < best[0]:
                     best = (distance, entry)
     return best[1] if best else None
