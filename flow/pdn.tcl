@@ -78,7 +78,7 @@ dict for {name y} $trunk_y {
 # 1 um past each landing, so that it also joins the stacks there.
 set clearance 3.0
 set landing 8.0
-set bridge_width 8.0
+set bridge_width 10.0
 set strap_via [$block findVia via5_6_10000_4000_4_11_840_840]
 set template [$strap_via getViaParams]
 set cut_pitch [expr {[$template getXCutSize] + [$template getXCutSpacing]}]
