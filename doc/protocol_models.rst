@@ -370,9 +370,11 @@ Early commit and false gaps (``FIX_SACK_WAIT``)
   retransmit. The rule now in force: gap-triggered SACKs are evaluated, and
   an association's SACK is built, only when no passed record of a packet
   older than the association's newest committed packet still waits for
-  commit. The record queue gives the order, so the tracker keeps, per hot
-  association, the sequence number of its newest committed packet and
-  compares it with its oldest packet that has records waiting.
+  commit. The tracker keeps, per hot association, the count of its packets
+  that are partly committed and whether its newest started packet is whole,
+  and holds the SACK while two packets are partly committed, or one is and a
+  later one is whole. A packet counts toward a SACK when its last record
+  commits.
 
 Tag reuse (``FIX_TAG_HOLD``)
   The earlier rule returned a packet's tag when its payload frame had left.
