@@ -191,7 +191,7 @@ Part                      Size                                        Layer
 trunk, one per rail       20 um, 5 um apart, along the center line    TopMetal1
 straps                    10 um, every 80 um per rail, VDD and VSS    TopMetal1
                           40 um apart
-bridges                   8 um, TopVia1 arrays of 9 x 5 cuts          Metal5
+bridges                   10 um, TopVia1 arrays of 11 x 9 cuts        Metal5
 SRAM straps               4 um, every 20 um over each macro            Metal5
 strap fingers             10 um, 2.5 um to each side of a strap       TopMetal1
                           within 175 um of the corridor, in the
@@ -217,15 +217,21 @@ carry), and drops 1.74 mA x (0.021 x 1,280 / 10) / 2 = 2.3 mV at peak.
 The straps cover 25% of TopMetal1, the layer's least density.
 
 Bridges. A strap that meets the other rail's trunk is cut 3 um clear of
-it, and its ends are joined by a Metal5 bridge 8 um wide under the trunk,
-with a TopVia1 array of 9 x 5 cuts in a 5 um landing at each end. The
-bridge carries one half strap, 2.2 mA at 1.25 times peak, which needs
-2.6 um of Metal5. The straps beside a tap carry about twice that, and the
-solver lets it turn into the landing, whose TopVia1 array sets the width
-that it crosses: the worst Metal5 of the grid lies there, 0.57 mA/um
-(0.29 of the limit) on run rtl-16 and 0.56 mA/um (0.28) on rtl-19. Bridges as wide as the straps with 7 um
-landings (77 cuts, run gaps-3) went with the corridor straps and were not
-kept. The rail via stacks inside the cut end on the bridge.
+it, and its ends are joined by a Metal5 bridge 10 um wide, as wide as the
+strap, under the trunk, with a TopVia1 array in an 8 um landing at each
+end. The bridge runs 1 um past each landing, and the rail via stacks
+under it and its landings end on it. The bridge carries one half strap,
+2.2 mA at 1.25 times peak, which needs 2.6 um of Metal5. The straps beside
+a tap carry about twice that, and at the full-rate peak the bridges beside
+the taps carried 0.663 mA/um at 8 um (trial grid-1), 0.331 of the limit.
+With 5 um landings the current turned into the landing's 4.84 um tall pad
+at 0.815 mA/um (0.407 of the limit, rtl-21 at the full-rate peak).
+
+Edge rows. The macros of the rows R1 and R6 stand 40 um apart at the die
+edges, which leaves 20 um of cell rows between them that no strap of one of
+the rails may cross, since each rail's straps stand 80 um apart. These gaps
+carry hard placement blockages. With cells in them the VDD drop reached
+22.7 mV at the full-rate peak on rtl-21, against 12.0 mV elsewhere.
 
 Rails. A rail is fed by a via stack at every strap of its net, 80 um
 apart. With twice the mean load (channel T), a rail carries 1.3e-4 mA/um,

@@ -9,10 +9,13 @@
 # outside the corridor, whose vertical tracks the bus's own wires fill, and
 # drew still more current along the rails to them (trial stacks-1).
 #
-# So in each band of rows in STACK_BANDS (y0:y1 in um), each TopMetal1
-# strap within STACK_REACH um of the corridor gets a TopMetal1 finger on
-# each side, joined to it by an arm at the band's top, and every rail of the
-# strap's net in the band gets a rail stack (Metal1 to TopMetal1) every
+# So in each band of rows in STACK_BANDS (y0:y1 in um), the 30 um between
+# each pair of TopMetal1 straps within STACK_REACH um of the corridor hold
+# four fingers, of the two rails in turn, so that each rail has TopMetal1
+# at least every 20 um. A VSS strap's fingers join it by an arm at the
+# band's top and a VDD strap's by one at the band's bottom, each arm
+# crossing the other rail's fingers, which stop short of it. Every rail of
+# the strap's net in the band gets a rail stack (Metal1 to TopMetal1) every
 # STACK_PITCH um under the strap and its fingers. The signal wires in the
 # bands are taken off, and the incremental routers route those nets again
 # around the stacks.
@@ -33,6 +36,8 @@ proc supply_stacks_add {build} {
     set pitch [supply_stacks_dbu $::env(STACK_PITCH)]
     set finger_gap [supply_stacks_dbu 2.5]
     set arm_height [supply_stacks_dbu 3.0]
+    # a VDD strap and the next VSS strap stand 40 um apart (flow/pdn.tcl)
+    set rail_distance [supply_stacks_dbu 40.0]
     set ::supply_stacks_areas {}
     set topmetal1 [$tech findLayer TopMetal1]
     set metal1 [$tech findLayer Metal1]
@@ -119,14 +124,34 @@ proc supply_stacks_add {build} {
             foreach strap $strap_boxes {
                 lassign $strap swire x0 x1 y1
                 set width [expr {$x1 - $x0}]
-                set west [list [expr {$x0 - $finger_gap - $width}] $band_y0 [expr {$x0 - $finger_gap}] $y1]
-                set east [list [expr {$x1 + $finger_gap}] $band_y0 [expr {$x1 + $finger_gap + $width}] $y1]
-                odb::dbSBox_create $swire $topmetal1 {*}$west STRIPE
-                odb::dbSBox_create $swire $topmetal1 {*}$east STRIPE
-                odb::dbSBox_create $swire $topmetal1 [lindex $west 0] [expr {$y1 - $arm_height}] [lindex $east 2] $y1 STRIPE
+                set finger_width [expr {($rail_distance - $width - 5 * $finger_gap) / 4}]
+                if {$name eq "VSS"} {
+                    set finger_y0 [expr {$band_y0 + $arm_height + $finger_gap}]
+                    set finger_y1 $y1
+                    set arm_y0 [expr {$y1 - $arm_height}]
+                    set arm_y1 $y1
+                } else {
+                    set finger_y0 $band_y0
+                    set finger_y1 [expr {$y1 - $arm_height - $finger_gap}]
+                    set arm_y0 $band_y0
+                    set arm_y1 [expr {$band_y0 + $arm_height}]
+                }
+                set pieces [list [list $x0 $band_y0 $x1 $y1]]
+                foreach side {-1 1} {
+                    set edge [expr {$side < 0 ? $x0 : $x1}]
+                    foreach k {1 3} {
+                        set near [expr {$edge + $side * ($finger_gap + $k * ($finger_width + $finger_gap))}]
+                        set far [expr {$near + $side * $finger_width}]
+                        set finger [list [expr {min($near, $far)}] $finger_y0 [expr {max($near, $far)}] $finger_y1]
+                        odb::dbSBox_create $swire $topmetal1 {*}$finger STRIPE
+                        lappend pieces $finger
+                    }
+                }
+                set reach [expr {$finger_gap + 3 * ($finger_width + $finger_gap) + $finger_width}]
+                odb::dbSBox_create $swire $topmetal1 [expr {$x0 - $reach}] $arm_y0 [expr {$x1 + $reach}] $arm_y1 STRIPE
                 incr straps
                 set existing [expr {($x0 + $x1) / 2}]
-                foreach piece [list [list $x0 $band_y0 $x1 $y1] $west $east] {
+                foreach piece $pieces {
                     lassign $piece px0 py0 px1 py1
                     set center [expr {($px0 + $px1) / 2}]
                     set steps [expr {(($px1 - $px0) / 2 - $top_reach) / $pitch}]
