@@ -102,7 +102,8 @@ proc supply_stacks_add {build} {
         lassign [split $band :] band_y0 band_y1
         set band_y0 [supply_stacks_dbu $band_y0]
         set band_y1 [supply_stacks_dbu $band_y1]
-        lappend ::supply_stacks_areas [list $reach_x0 $band_y0 $reach_x1 $band_y1]
+        lappend ::supply_stacks_areas [list [expr {$reach_x0 - $rail_distance}] $band_y0 \
+                                           [expr {$reach_x1 + $rail_distance}] $band_y1]
         foreach name {VDD VSS} {
             set net [$block findNet $name]
             set strap_boxes {}
@@ -124,7 +125,8 @@ proc supply_stacks_add {build} {
             foreach strap $strap_boxes {
                 lassign $strap swire x0 x1 y1
                 set width [expr {$x1 - $x0}]
-                set finger_width [expr {($rail_distance - $width - 5 * $finger_gap) / 4}]
+                # a multiple of 10 nm, so that the stacks at the fingers' centers stay on the grid
+                set finger_width [expr {($rail_distance - $width - 5 * $finger_gap) / 40 * 10}]
                 if {$name eq "VSS"} {
                     set finger_y0 [expr {$band_y0 + $arm_height + $finger_gap}]
                     set finger_y1 $y1
