@@ -79,11 +79,11 @@ puts "finish: [llength $port_buffers] input ports buffered again: [join $port_bu
 # moves the arrivals by up to 0.2 ns, and on trial margin-2 six macros ended
 # behind an early read register. A read register that is clocked before its
 # macro port, or whose read misses the setup margin, gets a buffer on its
-# clock pin where every path that it starts keeps 0.3 ns or more. A second
-# round takes the registers that are still early. The hold repair below
+# clock pin where every path that it starts keeps 0.3 ns or more. Two more
+# rounds take the registers that are still early. The hold repair below
 # sees the new clocks.
 set lead_skews {}
-foreach round {1 2} {
+foreach round {1 2 3} {
     foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
         set name [get_full_name $macro]
         foreach port {A B} {
