@@ -88,8 +88,8 @@ bench-poppy: $(BENCH_DIR)/files.f
 		--timescale $(BENCH_TIMESCALE) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy,poppy,none)
 
 # A known miss is a case of its own outside design.json, so sign-off never runs
-# it, and this target fails while one of them fails. The list is empty.
-KNOWN_MISS :=
+# it, and this target fails while one of them fails.
+KNOWN_MISS := first_pair_holds
 
 bench-known-miss: $(if $(KNOWN_MISS),$(BENCH_BIN))
 	@echo "known misses of this RTL (Verification, Known misses): $(or $(KNOWN_MISS),none)"
