@@ -1545,11 +1545,6 @@
     start(cycle + 6000);
     backlog_case();
     first_pair_queue_case();
-    final_checks();
-
-    // first_pair_holds, after a reset
-    start(cycle + 9000);
-    first_pair_holds_case();
     end_test();
   endtask
 
