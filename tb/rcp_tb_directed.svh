@@ -1784,11 +1784,10 @@
   endtask
 
   // sack_behind_fills: two one-beat packets make a SACK due, and packets with a bad CRC of ten
-  // cold associations in turn follow them back to back. Each misses the context file, and the
-  // fills hold the tracker, so the SACK's snapshot waits until they end. The SACK is held to
-  // the bound of SACK timing, since no other association has one due and the dropped packets
-  // commit nothing. The 91 packets hold the snapshot for about 180 cycles, so that the SACK
-  // leaves close to its bound.
+  // cold associations in turn follow them back to back, each starting a context fill. The SACK
+  // is held to the bound of SACK timing, since no other association has one due and the dropped
+  // packets commit nothing. A snapshot that waits until the fills end leaves the SACK about
+  // 180 cycles after 91 packets, close to its bound.
   task automatic sack_behind_fills_case(int packets = 91, string name = "sack_behind_fills");
     rcp_peer due = new(9'd150, 32'h5ACA_0001, 32'h5ACA_0002, 32'd2500, 620, 4);
     rcp_packet cold[$];
@@ -1819,8 +1818,8 @@
     end_test();
   endtask
 
-  // sack_behind_many_fills: five more packets hold the snapshot past the bound of SACK timing.
-  // It fails on this RTL, so it stays out of design.json.
+  // sack_behind_many_fills: five more packets, which would hold a snapshot that waits until the
+  // fills end past the bound of SACK timing
   task automatic test_sack_behind_many_fills();
     start(4000);
     sack_behind_fills_case(96, "sack_behind_many_fills");
