@@ -287,10 +287,12 @@ and of the bench of this commit.
      - The bench judges every hit with misses ahead of it by L+7+k.
      - ``misses`` run (256 hits behind misses); a copy of the RTL that
        holds the verdict a cycle longer fails it with 220 errors. Closed.
-       Cases written for the survivors found two faults of the RTL, a
-       first pair at L+12 (``first_pair_holds``) and a SACK 2 cycles past
-       its bound (``sack_behind_many_fills``), cases of the ``review`` and
-       ``sack`` runs. Open.
+       Cases written for the survivors found two faults of the RTL. The
+       SACK 2 cycles past its bound (``sack_behind_many_fills``) is
+       mended and the case passes in the ``sack`` run. The first pair
+       held beside a maximum packet's records during fills
+       (``first_pair_holds``) stays a known miss outside the runs
+       (doc/verification.rst, Known misses). Open.
    * - The release was named by a tag that the repository does not carry,
        and the bench ran over its 40 s budget under load.
      - Releases are named by commit in doc/releases.rst; the README gives

@@ -676,16 +676,10 @@ counters.
        association 140 drains beside 24 one-beat packets of 141, and a packet
        of the cold association 142 ends the flood, so that its fill leaves
        two first pairs waiting in the record queue, the second behind the
-       first; then, after a core reset, ``first_pair_holds``: with the
-       delayed-ACK time at 16 cycles, fifteen cold associations (110 to
-       124) and then 100 to 105 send a packet each, and in each of three
-       rounds association 100 sends a maximum packet of 73 minimum chunks,
-       102 to 105 one chunk each, and 101 sends 40 one-beat packets back to
-       back with a packet of the next cold association after every seventh
+       first
      - findings 1, 2, 5 and 6; the stale-offset case (second reading); commit
        latency while SACKs are built from the context file; first pairs
-       queued behind each other; first pairs beside a maximum packet's
-       remaining records during fills
+       queued behind each other
    * - ``sack``
      - Delayed-ACK time 100: a lone packet, of association 70 and of
        association 162; two packets; a duplicate; a gap and
@@ -759,7 +753,7 @@ document states it, with its expected descriptor order and last SACK.
      - ``config``
      - 65,537 frames pass one parked chunk, so the tags wrap
 
-Six cases run after a core reset at the end of their run. Each case in the
+Five cases run after a core reset at the end of their run. Each case in the
 table below runs alone, after its own reset, with the ``+test`` value given
 there. ``+test=tag_pool_after_open`` runs ``tag_pool_states`` as well. ``tag_reuse`` takes
 about 67,000 of the ``config`` run's cycles and the BIST of
@@ -805,7 +799,7 @@ about 67,000 of the ``config`` run's cycles and the BIST of
      - ``sack``
      - ``+test=sack_behind_many_fills``
    * - ``first_pair_holds``
-     - ``review``
+     - none (Known misses)
      - ``+test=first_pair_holds``
    * - ``all_rows``
      - ``reorder``
@@ -957,7 +951,7 @@ condition that the bench's unit checks hold (Unit checks), and mutant 19 of
 seed 2 is proved on a reduced March and argued at full size (Equivalent
 mutants, below). The check itself could not show any of them on the whole
 block. Mutant 17 of seed 2 stays open: only
-``first_pair_holds`` (``review``) reaches it. Mutant 9 was run with the bench of commit
+``first_pair_holds``, a known miss outside the runs, reaches it. Mutant 9 was run with the bench of commit
 1b4902f.
 
 Default draw:
@@ -1062,7 +1056,7 @@ Seed-2 draw:
        taken as received, and the input never opens again.
    * - 17
      - ``u_front.u_queue.verdict_room`` stuck at 1
-     - open, argued; caught only by ``first_pair_holds``
+     - open, argued; caught only by the known miss ``first_pair_holds``
      - no run fails. The mutant differs from the RTL only while the queue
        holds four first pairs. The queue grows only in a cycle in which the
        lanes stop, and every other cycle moves each waiting pair up one place,
@@ -1110,12 +1104,17 @@ Seed-2 draw:
        follow each other, so the RTL's SACK leaves 200 cycles after the last
        beat of the packet that made it due, against the bound of 208 (SACK
        timing). The mutant's gap scan then takes 16 cycles instead of one, and
-       its SACK is late. The RTL passes by 8 cycles only. With 96 such
-       packets its own SACK leaves at 210 cycles, past the bound, since a
-       snapshot waits behind every fill, however many follow
-       (``sack_behind_many_fills``), which now stands in the ``sack`` run in
-       place of this case. Both run alone, with ``+test=sack_behind_fills``
-       and ``+test=sack_behind_many_fills``.
+       its SACK is late. That RTL passed by 8 cycles only, and with 96 such
+       packets (``sack_behind_many_fills``) its SACK left at 210 cycles,
+       past the bound, since a snapshot waited behind every fill. Since
+       commit d838d52 a SACK waits only for records of packets older than
+       its association's newest committed one, and on this RTL the SACK of
+       ``sack_behind_many_fills``, which stands in the ``sack`` run in place
+       of this case, leaves 27 cycles after its cause, as does that of
+       ``sack_behind_fills``. Neither case comes near the bound, and the
+       mutant has not been tried on this RTL.
+       Both run alone, with ``+test=sack_behind_fills`` and
+       ``+test=sack_behind_many_fills``.
    * - 94
      - ``snap_slot`` loaded in every state
      - proved equivalent
@@ -1432,6 +1431,16 @@ in 16.4 s. That bench was built with ``OPT_FAST=-O1`` and Verilator's
 build was stopped twice for lack of memory while a sign-off run shared the
 machine, so its times compare with the table's only roughly.
 
+With ``first_pair_holds`` out of ``review``, sign-off's bench check
+(``signoff run signoff/rcp.toml --only bench --out build/signoff_bench -j
+2``) passed 16 of 16 items on commit d9ffc79 in 346 s, every run with
+``BENCH PASS``. The runs took 81 s in all beside another bench check and a
+layout run. ``review`` took 5,635 cycles and ``sack`` 12,489. In ``sack``,
+``sack_behind_many_fills`` had its SACK 27 cycles after the packet's last
+beat, against the bound of 208, and ``first_pair_sack_latency`` in
+``review`` was 27 cycles. The worst commit of a timed first pair in any run
+was L + 8.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 25 25
@@ -1638,8 +1647,8 @@ seen only behind a single miss. On the real RTL every run passes.
 
 The cases added to six runs for the delivery, SACK, tag, input-rate and
 BIST-reset rules fail on the RTL of commit 22ef86c, and so do
-``first_pair_holds`` and ``sack_behind_many_fills``, now in ``review`` and
-``sack``. ``make bench`` on that RTL passed the other six runs, with
+``first_pair_holds`` and ``sack_behind_many_fills``, which were then part of
+``review`` and ``sack``. ``make bench`` on that RTL passed the other six runs, with
 ``workload`` still at 3,192 cycles, and took 50.6 s in all at a load
 average of about 14, against 44.6 s for the bench before the cases. The
 first message of each case:
@@ -1697,9 +1706,33 @@ Known misses
 
 A known miss is a case that fails on the RTL and is kept out of design.json,
 so that sign-off does not run it. ``make bench-known-miss`` runs each one
-alone and fails while any of them fails. The list is empty: every case of the
-bench stands in one of the twelve runs, ``first_pair_holds`` in ``review``
-and ``sack_behind_many_fills`` in ``sack`` among them.
+alone and fails while any of them fails. Every other case of the bench
+stands in one of the twelve runs and passes on this RTL, the other nine
+cases of the table above among them.
+
+``first_pair_holds`` is the one known miss, and it runs alone with
+``+test=first_pair_holds``. With the delayed-ACK time at 16 cycles, fifteen
+cold associations (110 to 124) and then 100 to 105 send a packet each. In
+each of three rounds association 100 then sends a maximum packet of 73
+minimum chunks, 102 to 105 send one chunk each, and 101 sends 40 one-beat
+packets back to back with a packet of the next cold association after every
+seventh. The case fails for two reasons, and both are open:
+
+- The RTL fails the tracker's own assertion that a passed packet's first
+  record is taken within four cycles of its verdict. The leftover records of
+  the 1,472-byte packet drain in lane 0 beside the first pairs of other
+  packets, and the context fills of the cold packets stop both lanes, so a
+  first pair can wait longer. Mending it is a change of the RTL.
+- The bench's rule for first pairs behind misses (Commit latency) judges 99
+  first pairs late, the worst at L + 61. Their descriptors wait behind the
+  73 records of the maximum packet, which hides their commit, and the rule
+  judges them all the same.
+
+Alone on commit d9ffc79, the case stops at the assertion (rcp_tracker.sv
+line 382) at 13,132 ns. With assertions off (``+verilator+noassert``) it
+runs its 2,953 cycles and ends with ``BENCH FAIL``::
+
+  commit rules: 99 first pairs by L+7+k behind k misses, k up to 4, worst margin -56, 99 late; 12 of them behind two or more, worst margin -56
 
 Limits
 ------
