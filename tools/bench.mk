@@ -36,8 +36,13 @@ $(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
 		[ -f "$$file" ] || { echo "missing bench source $$file"; rm -f $@.new; exit 1; }; done
 	@mv $@.new $@
 
+# The bench's tasks become one generated function of over 100,000 lines,
+# which the compiler took more than 26 minutes over at -Os. Split into
+# functions of 1,000 statements and built at -O1, it builds in minutes.
+BENCH_SPLIT := --output-split-cfuncs 1000 --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1
+
 $(BENCH_BIN): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
-	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style $(BENCH_SPLIT) \
 		--timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
 		--Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -o $(BENCH_TOP) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
@@ -104,7 +109,7 @@ UNIT_BIN := $(UNIT_DIR)/obj/$(BENCH_TOP)
 
 $(UNIT_BIN): $(BENCH_DIR)/files.f $(UNIT_CHECKS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
 	@mkdir -p $(UNIT_DIR)
-	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style $(BENCH_SPLIT) \
 		--timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f $(UNIT_CHECKS) \
 		--Mdir $(UNIT_DIR)/obj -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -o $(BENCH_TOP) \
 		> $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
