@@ -71,9 +71,11 @@ ECO_SETUP_MARGIN := 0.15
 # percent of each slew and capacitance limit kept in hand
 ECO_ELECTRICAL_MARGIN := 10
 
-# closing repair on the open extractor's parasitics of the filled layout
+# closing repair on the open extractor's parasitics of the filled layout.
+# Its hold figure read 0.1 ns above the finished layout's extracted report
+# at the slow corner on rtl-22, so hold is repaired to 0.15 ns.
 FINISH_SETUP_MARGIN := 0.15
-FINISH_HOLD_MARGIN := 0.05
+FINISH_HOLD_MARGIN := 0.15
 # margins of the transmit bus in the closing repair (see finish.tcl)
 TX_SETUP_MARGIN := 1.45
 TX_HOLD_MARGIN := 0.15
