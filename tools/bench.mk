@@ -37,8 +37,10 @@ $(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
 	@mv $@.new $@
 
 # The bench's tasks become one generated function of over 100,000 lines,
-# which the compiler took more than 26 minutes over at -Os. Split into
-# functions of 1,000 statements and built at -O1, it builds in minutes.
+# which the compiler had not finished after 26 minutes at -Os. It is split
+# into functions of 1,000 statements and built at -O1, as sign-off's bench
+# build is; make bench-known-miss then took 28 minutes, build included, on a
+# machine shared with a layout run and two sign-off runs.
 BENCH_SPLIT := --output-split-cfuncs 1000 --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1
 
 $(BENCH_BIN): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
