@@ -60,6 +60,12 @@ from = ["rst_n", "tx_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "in shift, test_mode bypasses the reset synchronizers and both resets are held high for the whole shift (integration notes, Test), so they reach the flops only as constants"
+
 [power]
 sources.VDD = [["TopMetal1", 427.54, 1441.34], ["TopMetal1", 1282.61, 1441.34], ["TopMetal1", 2137.68, 1441.34], ["TopMetal1", 2992.75, 1441.34], ["TopMetal1", 3847.82, 1441.34]]
 sources.VSS = [["TopMetal1", 427.54, 1416.34], ["TopMetal1", 1282.61, 1416.34], ["TopMetal1", 2137.68, 1416.34], ["TopMetal1", 2992.75, 1416.34], ["TopMetal1", 3847.82, 1416.34]]
