@@ -191,7 +191,7 @@ Part                      Size                                        Layer
 trunk, one per rail       20 um, 5 um apart, along the center line    TopMetal1
 straps                    10 um, every 80 um per rail, VDD and VSS    TopMetal1
                           40 um apart
-bridges                   10 um, TopVia1 arrays of 11 x 9 cuts        Metal5
+bridges                   10 um, TopVia1 arrays of 12 x 9 cuts        Metal5
 SRAM straps               4 um, every 20 um over each macro            Metal5
 strap fingers             10 um, 2.5 um to each side of a strap       TopMetal1
                           within 175 um of the corridor, in the

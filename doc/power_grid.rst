@@ -9,7 +9,8 @@ SRAMs to their Metal4 supply pins, and the standard-cell rails on Metal1 are
 tied to the TopMetal1 straps by via stacks. In two bands of rows of the
 pass-through corridor, whose cells draw several times the block's mean
 current, the straps have TopMetal1 fingers and the rails many more stacks.
-The block draws no TopMetal2. The grid is built by ``flow/pdn.tcl``, the
+The gaps between the macros of the two edge rows, which no strap of one
+rail may cross, are kept free of cells. The block draws no TopMetal2. The grid is built by ``flow/pdn.tcl``, the
 bands' stacks by ``flow/supply_stacks.tcl`` at the routed-repair stage, and
 the grid's sizes are derived in the Layout document (section Power grid).
 
@@ -25,9 +26,9 @@ Part                   Layer       Size                                Count (VD
 trunk                  TopMetal1   20 um wide, along the center line   1, 1
 straps                 TopMetal1   10 um every 80 um, VDD and VSS      55, 53
                                    40 um apart
-bridges                Metal5      8 um, under the other rail's        53, 53
-                                   trunk, 9 x 5 TopVia1 cuts at each
-                                   end
+bridges                Metal5      10 um, under the other rail's       53, 53
+                                   trunk, 12 x 9 TopVia1 cuts in an
+                                   8 um landing at each end
 SRAM straps            Metal5      4 um every 20 um over each macro    248, 240
 SRAM strap vias        TopVia1     arrays of 4 x 11 cuts               2,224, 2,034
 SRAM pin vias          Via4        arrays of 5 x 9 to 8 x 9 cuts       11,552, 11,264
@@ -37,7 +38,7 @@ rail via stacks        Via1 to     one cut of Via1 to Via4 (two of     13,763, 1
                                    TopVia1
 =====================  ==========  ==================================  ===============
 
-The supply stacks of run rtl-19 come on top, in the rows at y = 2,816 to
+The supply stacks come on top, in the rows at y = 2,816 to
 2,847 um (the top of the core, where the ``txbus_in`` port buffers and the
 ``tx_clk`` root stand) and y = 1,693 to 1,724 um (the bus's repeaters
 between the first and the second stage), over x = 3,650 to 4,200 um:
@@ -45,11 +46,13 @@ between the first and the second stage), over x = 3,650 to 4,200 um:
 =====================  ==========  ==================================  ===============
 Part                   Layer       Size                                Count (both rails)
 =====================  ==========  ==================================  ===============
-fingers                TopMetal1   10 um, 2.5 um beside a strap, one   28 straps
-                                   on each side, joined to it by a
-                                   3 um arm at the band's top
-band rail stacks       Via1 to     one cut of each, every 2.4 um       840
-                       TopVia1     under strap and fingers
+fingers                TopMetal1   4.37 um, four between a VDD and a   28 straps
+                                   VSS strap, of the two rails in
+                                   turn, 2.5 um apart; VSS fingers
+                                   joined by a 3 um arm at the band's
+                                   top, VDD fingers at its bottom
+band rail stacks       Via1 to     one cut of each, every 2.4 um       574
+                       TopVia1     under straps, one under each finger
 =====================  ==========  ==================================  ===============
 
 The taps are the sources of the drop analysis. They lie on the trunks'
@@ -61,9 +64,12 @@ sign-off configuration gives them as the feed points of each rail.
 Limits
 ------
 
-Peak power is that of the full-rate minimum-chunk workload, the bench's
-``workload`` run. The specification (section Power grid) sets both limits
-at 1.25 times that power, and they are judged at the workload's own power:
+Peak power is that of the full-rate minimum-chunk workload, the three
+full-rate phases of the bench's ``workload`` run. The run prints their
+first and last beat as ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``,
+and sign-off's power check takes its activity from that window alone. The
+specification (section Power grid) sets both limits at 1.25 times that
+power, and they are judged at the peak itself:
 
 - Static drop at most 2% of the supply per rail at 1.25 times peak, so 1.6%
   (19.2 mV of 1.2 V) at peak.
