@@ -21,7 +21,7 @@ SIGNOFF_JOBS := 3
 SIGNOFF_FLAGS ?= --record
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: help ci function early check signoff release lock bist-power check-bist-power decks mutant-proofs
+.PHONY: help ci function early check signoff release lock bist-power check-bist-power decks mutant-proofs mutant-proofs-current
 
 help:
 	@echo "make ci        the checks that run on every landing"
@@ -75,6 +75,12 @@ decks: finish
 # mutants that sign-off draws
 mutant-proofs:
 	scripts/mutant_proofs.sh
+
+# the proofs that apply to the current RTL, without the older patches
+CURRENT_MUTANT_PROOFS := default_m5 default_m24
+
+mutant-proofs-current:
+	scripts/mutant_proofs.sh $(CURRENT_MUTANT_PROOFS)
 
 # power of the memory BIST run, by sign-off's power check, below the workload's
 BIST_POWER_CONFIG := signoff/rcp_bist_power.toml
