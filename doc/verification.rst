@@ -1170,6 +1170,58 @@ Seed-2 draw:
        block 0 starts at offset 1``. The point moves to 3,295 instead of
        3,302.
 
+Current RTL
+~~~~~~~~~~~
+
+On the RTL and bench of commit fe40392, sign-off's mutant check with the
+default draw catches 27 of 30 mutants (90 %) and 19 of 20 in control logic
+(95 %), above both bars. Its survivors are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 18 42
+
+   * - Number
+     - Mutant
+     - Answer
+     - Evidence
+   * - 5
+     - ``u_front.u_crc.state`` never reset, as mutant 5 of the earlier draw
+     - proved equivalent (``default_m5``)
+     - the proof applies to this RTL unchanged. It passes in 13 s to 22 s
+       and its broken variant fails in 4 s (``make mutant-proofs-current``)
+   * - 10
+     - the fill's pin increment in ``u_tracker.u_slots.pins`` made
+       unconditional, so every slot's pin count advances in every cycle
+     - open
+     - a slot is evictable only when its count wraps to zero, and the
+       tracker reads as busy in most cycles. Fills and configuration
+       requests then wait up to 64 cycles, which the interface allows. A
+       fill that waits across a wrap could also evict a slot whose packet is
+       between its lookup and its verdict. No bench case reaches that.
+   * - 24
+     - ``~job_read_done`` stuck at 1 in ``u_egress.reading``
+     - proved equivalent (``default_m24``)
+     - ``job_read_done`` is set only by the last read issue, which ends the
+       packet, and every load clears it, so it is never high with
+       ``job_valid``. On a copy of ``rcp_egress``, abc pdr proves that
+       ``reading`` equals the mutant's expression in every cycle after the
+       first (3 s). With the load's clear of ``job_read_done`` removed, the
+       assertion fails at step 1.
+   * - 93
+     - the state terms of ``u_tracker.u_control.fill_possible`` stuck at 1
+     - open
+     - ``fill_possible`` then holds whenever a miss waits with a victim
+       available, also in the fill-wait, context and snapshot-word states,
+       and a second lane that holds another slot's record waits in those
+       cycles. Only the timing of commits changes. The interface bounds it
+       only for a packet's first pair on a hit, which is the known miss
+       ``first_pair_holds`` on this RTL.
+
+The older patches of ``make mutant-proofs`` no longer apply to this RTL.
+``make mutant-proofs-current`` runs the proofs that do, ``default_m5`` and
+``default_m24``, each with its broken variant.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 

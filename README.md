@@ -209,7 +209,8 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   alone, which stands outside the sign-off runs and fails on this RTL
   (Open).
 - `make mutant-proofs` runs the module proofs of the mutant survivors,
-  each with a broken variant that must fail, and `make bench-unit-checks`
+  each with a broken variant that must fail (`make mutant-proofs-current`
+  only those that apply to the current RTL), and `make bench-unit-checks`
   the bench with the assertions that hold the proofs' conditions on the
   units, which sign-off's bench must not hold.
 - `make release` runs the same with sign-off's release bars in place of
