@@ -31,6 +31,7 @@ step route make finish
 step routed make check-route
 step equivalence make equivalence
 step reset make reset-x
+step proofs make mutant-proofs-current
 step units make bench-unit-checks
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
