@@ -23,26 +23,40 @@ release record. One of the project's own layout checks still fails and
 stands in `signoff/pending`: 2,115 um of clock wire that the router
 narrowed near pins, after three attempts. The setup margin is 2 ps.
 
-**Release 1.1: whole run SIGNOFF PASS on rtl-21, release run and deck run
-still to come.** The whole sign-off run of the layout of run rtl-21 (RTL of
-commit c3925e3 unchanged, flow of commit 402235b), recorded in
+**Release 1.1: not released.** The whole sign-off run of the layout of
+run rtl-21 (RTL of commit c3925e3, flow of commit 402235b), recorded in
 `runs/signoff.csv` on commit 892495b and described in
-`runs/signoff_rtl21.rst`, ends in `SIGNOFF PASS` with 30 checks. `clk`
-setup is +0.126 ns in func and mbist at the slow corner, from +0.002 ns on
-rtl-19, with each class of paths fixed at its cause
-(`runs/setup_classes.rst`). The project's checks on that layout pass
-except the clock-wire width, which stays the one pending row. The release
-run (`make release`) and the kit's whole DRC deck with its extra rules
-(`make decks`) have not been run on rtl-21, so release 1.1 is not yet
-signed off. The bench and proofs of this commit, which change no design
-file, add cases and proofs for the mutant survivors; sign-off's mutant
-check on commit 14598a4, whose RTL and bench cases are this commit's, catches 28
-of 30 (default draw) and 26 of 30 (seed 2).
+`runs/signoff_rtl21.rst`, ended in `SIGNOFF PASS` with 30 checks. Cases
+driven at the block's ports have since shown faults in that RTL: acknowledged
+fragments lost when a second message opened at the cumulative point, no
+SACK while one association's packets arrive back to back, deliverable
+fragments of independent unordered messages left parked, the whole block
+stopped by chunks at the cumulative point that could not be delivered, a
+tag-0 packet with DATA behind an INIT accepted, and smaller faults (the last
+reorder rows never used, a control chunk costing the west port 28 cycles,
+the macros' BIST enable falling right after an access under a core reset,
+and a due SACK starved by context fills). rtl-21 is therefore not released.
 
-RTL freeze: commit c3925e3. The RTL was frozen at b704a19; the sequencer's
-input stall in the `reorder` run, the commit latency behind a context fill
-and the unread registers reopened it (`runs/fill_latency.rst` and the
-sequencer commit 98b68b2).
+**Run rtl-22: the repaired RTL, laid out, not yet signed off.** The RTL of
+commit d838d52 mends each of those faults except the first-pair commit
+latency behind a long packet's leftover records (`first_pair_holds`, the one
+known miss). Each mend has a bench case that fails on the RTL of 22ef86c
+and passes now (`doc/verification.rst`). The same layout also carries the
+constraint and flow changes: `scan_en` is timed in the shift mode and has
+arcs in the timing views, every clock net that drives a stage of the tree
+gets the double-width rule and the width check measures them all, the power
+check and the grid are judged at the full-rate peak in place of the
+workload's mean (`runs/peak_power.rst`), and the landing check runs
+coverage and judges the router's rules on the final DEF. The layout of
+run rtl-22 (flow of commit a85b310) was checked by sign-off's checks one
+group at a time, not by a whole run (`runs/signoff_rtl22.rst`): its
+slow-corner hold failed on seven west-port inputs, which the closing stage
+now repairs to a larger margin (commit fe40392, run rtl-23). The whole
+sign-off run, the release run and the deck run with the kit's extra rules
+are still to come, each a start of its own early in a session.
+
+RTL freeze: commit d838d52. The RTL was last frozen at c3925e3; the faults
+above reopened it.
 
 ## Targets and results
 
