@@ -57,3 +57,39 @@ that it also joins the rail stacks there (``flow/floorplan.tcl``,
 ``flow/pdn.tcl``). The first try with 8 um landings cut off one VSS rail
 whose stacks lay 0.5 um beyond the bridges' ends, and the grid check
 stopped the pdn stage (PSM-0069).
+
+The interleaved fingers followed trial grid-1 (the RTL of commit 3cc4043
+with the first two fixes, 263.7 mW at the window), where the VDD drop fell
+to 11.8 mV and the Metal5 landings to 0.331 of the limit, but a VSS rail at
+the corridor's top, between two VSS fingers 45 um apart, carried 0.362 of
+the Metal1 limit into the first stack of a finger::
+
+    FAIL VSS Metal1 at (4050.25, 2838.78): 0.3620 mA/um, 0.362 of the limit, over 0.336 (0.44 um wide)
+
+The bridges were then widened to 10 um, and the 30 um between a VDD and a
+VSS strap in the corridor bands now hold four fingers of the two rails in
+turn. On that trial the grid-current check had also taken the TopVia1
+arrays of the longer landings for the two-cut stacks beside them (0.706 of
+the limit on 2 cuts, where the 81-cut array carries 0.140); it now gives a
+via segment to the array that holds one of its nodes.
+
+Results
+-------
+
+==============================  ===========  ===========  ===========
+Figure at the full-rate window  rtl-21       grid-1       rtl-22
+==============================  ===========  ===========  ===========
+power                           265.5 mW     263.7 mW     267.3 mW
+VDD drop                        22.7 mV      11.8 mV      11.3 mV
+VSS drop                        not read     15.5 mV      13.3 mV
+worst Metal1 (share of limit)   0.287        0.362        0.317
+worst Metal5                    0.407        0.331        0.282
+worst Via1 to Via4              0.287        0.173        0.170
+==============================  ===========  ===========  ===========
+
+On rtl-22 the drop is 0.945% (VDD) and 1.112% (VSS) at peak against the
+bar of 1.6%, so 1.18% and 1.39% at 1.25 times peak against 2%: the chip
+has 0.82% (VDD) and 0.61% (VSS) of the supply left for its own drop to the
+taps at 1.25 times peak. Each rail draws 267.3 mW / 1.2 V = 222.8 mA at
+peak, 278.5 mA at 1.25 times peak, about 55.7 mA per tap if the five taps
+share it evenly.

@@ -49,3 +49,51 @@ The closing stage read +0.051 ns of hold there, and its margin of 0.05 ns
 did not cover the 0.1 ns between its parasitics and the finished layout's
 extraction. The margin is now 0.15 ns (commit fe40392); run rtl-23 is
 rtl-22 from the closing stage on with that margin.
+
+Sign-off checks
+---------------
+
+``signoff run signoff/rcp.toml --only size,equiv,rtl,structure,crossings,
+frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 3`` on
+the layout of rtl-22, commit a85b310 (the run copies the layout when it
+starts)::
+
+  PASS  equiv        6 of 6 items passed, 234 s
+  FAIL  crossings    6 of 7 items passed, 1166 s
+          fail unlisted/shift: 5750 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_tracker_reset.stage[1] (clk), tx_rst_n (asynchronous) to u_tx_reset.stage[1] (tx_clk).
+  PASS  power        4 of 4 items passed, 1787 s
+  PASS  ir           2 of 2 items passed, 3459 s
+  FAIL  slack        51 of 60 items passed, 3533 s
+          fail hold/func/slow_1p08V_125C: -0.046076 ns (at least 0), west_tdata[0] to u_front.u_ingress.spare_data[0]$_DFF_P_/D; 7 of 86666 endpoints miss, by 0.1517 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.042604 ns (at least 0), west_tdata[0] to u_front.u_ingress.spare_data[0]$_DFF_P_/D; 12 of 86666 endpoints miss, by 0.2719 ns in all
+
+==========================  =======  ============================================
+Check                       Verdict  Detail
+==========================  =======  ============================================
+size, structure             pass     2 of 2, 7 of 7
+equiv, rtl                  pass     6 of 6, 7 of 7
+antenna, placement, grid    pass     1 of 1, 3 of 3, 7 of 7
+macros                      pass     19 of 19
+power                       pass     267.3 mW over the full-rate window
+ir                          pass     VDD 11.3 mV (0.945%), VSS 13.3 mV (1.112%)
+parasitics, corners         pass     3 of 3, 15 of 15
+electrical                  pass     28 of 28
+crossings                   fail     the raw resets in shift (see below)
+slack                       fail     hold in every mode and corner, 7 to 12
+                                     endpoints, worst -0.046 ns
+==========================  =======  ============================================
+
+The hold misses are those of the flow's extracted report above, at the
+fast corner too, where the flow's report read +0.093 ns. With ``scan_en``
+no longer held in shift, the crossing check searches the functional paths
+of that mode and finds the raw resets reaching the flops through the
+synchronizers' bypass. Both resets are held high for the whole shift, and
+the configuration now lists them for shift with a reason (commit 54300ce);
+that check has not run again.
+
+``make check-grid-current`` on the run's current files passes, with Metal1
+at 0.317 of the limit on VDD at the corridor's top (against 0.362 on VSS on
+trial grid-1), Via1 to Via4 at 0.170, Metal5 at 0.282 and TopVia1 at 0.160.
+``make check-clock-width`` fails with 2,811.9 um of 1,252,572.1 um narrow,
+on 2,466 of the 5,136 ruled nets, and ``make check-topmetal2`` passes.

@@ -60,41 +60,37 @@ above reopened it.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run of rtl-21 on commit
-7292687 (recorded on 892495b), or from the project's checks on the same
-layout, unless the row names another run.
+The figures below come from sign-off's checks on run rtl-22 (RTL of commit
+d838d52, flow of commit a85b310), run one group at a time with `--only`,
+and from the project's checks on the same layout, unless the row names
+another run. Rows of rtl-21 describe the RTL of c3925e3 and have not been
+measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (rtl-19 also PASS, 30 checks) | `make signoff`, rtl-21 |
-| Release run | SIGNOFF PASS with the release bars | not run on rtl-21; rtl-19: SIGNOFF PASS, 31 checks, 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
-| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`) | bench in the sign-off run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12; 38.8 to 44.5 s in `make bench` with the machine under load, 51 to 81 s in sign-off's bench check beside other runs (over the budget); sign-off's bench check passes (16 of 16 items, 81 s of runs on commit d9ffc79) | `make bench`; sign-off, rtl-21 and commit d9ffc79 |
-| Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged, 256 behind misses in the `misses` run; fails in the known-miss case `first_pair_holds`, outside the runs (see Open) | bench |
-| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound; 27 cycles after its cause behind 96 context fills (`sack_behind_many_fills`, bound 208) | sign-off's bench check, commit d9ffc79 |
-| Core clock | 8.0 ns, slow corner | +0.126 ns setup (func, mbist); +0.002 ns on rtl-19 | sign-off, rtl-21 |
-| Transmit clock | 6.4 ns | +1.439 ns setup (slow), +0.140 ns hold (fast); rtl-19 +1.442 and +0.113 | sign-off, rtl-21 |
-| Hold | every mode and corner | +0.093 ns (fast corner), +0.169 (typical), +0.256 (slow) | sign-off, rtl-21 |
-| Scan shift | 20 ns | +8.598 ns setup, +0.093 ns hold (rtl-19 +0.104) | sign-off, rtl-21 |
-| Flow timing | within 25 ps of sign-off | +0.126 ns on the finished layout's extracted report (0 ps apart); the closing repair's own view +0.154 ns | `finish_slack_slow.rpt`, rtl-21 |
-| Clock pin slew | 150 ps at typical | 75.5 ps | sign-off, rtl-21 |
-| Clock insertion, spread | see the specification | 3.08 ns mean at slow over flops (2.76 to 3.83), 1.07 ns spread (1.40 with the SRAMs); port registers at most 0.44 ns from their mean | sign-off clocks check; `build/rcp/finish_clock.rpt`, rtl-21 |
-| Global route | no overflow | 2,670 gcell edges over capacity; setup -0.349 ns after its repair, +0.045 ns after detailed route | route stage of rtl-20 (rtl-21 the same up to the closing stage) |
-| Static IR drop | 2% at 1.25 x peak | 1.597% (VDD, bar 1.6% at peak, 1.996% at 1.25 x), 0.99% (VSS), from 19.2 and 11.9 mV at 204.7 mW; rtl-19 1.54% and 1.28% | sign-off, rtl-21 |
-| Grid current | 0.336 of the DC limit at peak | passes: Metal1 0.285 (VDD) and 0.301 (VSS), Via1 to Via4 0.268, TopMetal1 0.068 | `make check-grid-current`, rtl-21 |
-| Memory BIST power | below the workload's | 162.8 mW against 204.7 mW (0.80) | `make bist-power`, `make check-bist-power`, rtl-21 |
-| Clock nets above last stage | 2 x minimum width | fails: 2,291 of 1,177,133 um narrower on rtl-21 (2,115 um on rtl-19) | `make check-clock-width`, rtl-21 |
-| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-21 |
-| Coverage | 90% of lines and branches | 97.67% and 96.44% | sign-off, rtl-21 |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 28 of 30 and 20 of 20 (survivors 5 and 12, both proved); seed 2 26 of 30 and 18 of 20 (survivors 11, 19, 30, 94 and 108 proved, 19 on a reduced size, and 17 open) | sign-off's mutant check on commit 14598a4, both draws; doc/verification.rst |
-| Gate level | every run, synthesized and final | 24 of 24, each from four start states; BIST passes on all 24 macros | sign-off, rtl-21 |
-| Equivalence | proved | finished netlist equal to the RTL (93 s) | `make equivalence`, rtl-21 |
-| Scan chains | flush | 16 of 2,492 or 2,493 flops on clk, 2 of 289 on tx_clk | `make scan-flush`, rtl-21 |
-| Control outputs after reset | known | 1,647 cycles | `make reset-x`, rtl-21 |
-| Views | Liberty within 25 ps of flat timing | 13.1 ps worst on rtl-21's views, committed in `views/` | `make check-views`, rtl-21 |
-| Cells | about 173,000 | 176,643 synthesized, 40,451 registers | sign-off size check |
-| Utilization | 62% at freeze | 66% finished (7,969,905 um2 of cells and macros) | finish area report, rtl-21 |
-| Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2 | sign-off goals |
+| Whole sign-off | SIGNOFF PASS | not run on rtl-22; rtl-21 (old RTL): SIGNOFF PASS, 30 checks | `make signoff` |
+| Release run | SIGNOFF PASS with the release bars | not run since rtl-19: SIGNOFF PASS, 31 checks, 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
+| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, commit e04869b |
+| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 74 to 81 s of runs in sign-off's bench check beside other work (over the budget) | sign-off's bench check, commits e04869b and b4a3247 |
+| Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 8; fails in the known-miss case `first_pair_holds`, outside the runs (see Open) | bench |
+| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, commit e04869b |
+| Core clock | 8.0 ns, slow corner | setup met, +0.076 ns on the finished layout's extracted report | `finish_slack_slow.rpt`, rtl-22 |
+| Hold | every mode and corner | fails: -0.046 ns (slow), -0.042 (typical), -0.043 (fast) on 7 to 12 `west_tdata` inputs, in func, mbist and shift; the closing stage now repairs hold to 0.15 ns (run rtl-23) | sign-off slack check, rtl-22 |
+| Scan enable | timed in shift | met; +2.98 ns in the closing stage's view | `finish_slack.rpt`, rtl-22 |
+| Static IR drop | 2% at 1.25 x peak | 0.945% (VDD, 11.3 mV) and 1.112% (VSS, 13.3 mV) at the full-rate peak of 267.3 mW, against 1.6% at peak; rtl-21 at the same window 1.893% | sign-off power and ir checks, rtl-22 |
+| Grid current | 0.336 of the DC limit at peak | passes at the full-rate peak: Metal1 0.317 (VDD, corridor top) and 0.267 (VSS), Via1 to Via4 0.170, Metal5 0.282, TopVia1 0.160 | `make check-grid-current` on the same run |
+| Memory BIST power | below the workload's | not run on rtl-22; rtl-21: 162.8 mW against the workload's mean of 204.7 mW | `make bist-power` |
+| Clock nets above last stage | 2 x minimum width | fails: 2,811.9 of 1,252,572.1 um narrower, on 2,466 of 5,136 nets, every one of them ruled | `make check-clock-width`, rtl-22 |
+| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-22 |
+| Coverage | 90% of lines and branches | not run on the current RTL; rtl-21: 97.67% and 96.44% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open) | sign-off's mutant check, commit 89a9567 |
+| Gate level | every run, synthesized and final | not run on rtl-22; rtl-21: 24 of 24 | sign-off |
+| Equivalence | proved | sign-off's equiv and rtl checks pass on rtl-22 (6 of 6, 7 of 7) | sign-off, rtl-22 |
+| DRC, LVS | clean | not run on rtl-22; rtl-21: 0 markers of 590 rules, 13 of 13 | sign-off |
+| Views | Liberty within 25 ps of flat timing | not renewed for rtl-22; `views/` holds rtl-21's | `make update-views` |
+| Cells | about 173,000 | sign-off's size check passes on rtl-22 | sign-off size check |
+| Utilization | 62% at freeze | 67% finished (8,023,395 um2 of cells and macros) | finish area report, rtl-22 |
+| Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2, unchanged | floorplan |
 
 Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 `flow/stages.mk` (doc/layout.rst, Outline).
@@ -109,7 +105,7 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   again; the worst is 0.307 against 0.336 (`runs/grid_current.rst`,
   `doc/power_grid.rst`).
 
-## Closed for release 1.1 (whole run on rtl-21)
+## Closed on rtl-21 (RTL of c3925e3)
 
 - Setup margin: +0.126 ns at sign-off in func and mbist, from +0.002 ns,
   with no endpoint under 0.1 ns. Port buffers are sized and kept, hold
@@ -131,51 +127,86 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 - Clock wires: the closing stage gives the double rule to the nets that
   its read-register buffers leave above the last stage (rtl-21).
 
+## Closed on the repaired RTL (rtl-22)
+
+- RTL faults: each of these has a bench case that fails on the RTL of
+  22ef86c and passes now (doc/verification.rst): a later fragment lost when
+  a later first fragment took the association's open-message slot
+  (`open_slot_overwrite`), no SACK while one association's packets arrive
+  back to back (`sack_back_to_back`), a deliverable fragment of one of two
+  unordered messages left parked (`two_unordered_messages`), the block
+  stopped by chunks at the cumulative point that cannot be delivered
+  (`point_without_room`; such a chunk is now discarded and counted), a
+  tag-0 packet with DATA behind its INIT accepted (`init_with_data`), the
+  last packet row and stream row never used (`all_rows`), a control chunk
+  costing the west port 28 cycles (`control_rate`), the macros' BIST enable
+  falling right after an access under a core reset (`reset_during_bist`),
+  and a due SACK starved by context fills (`sack_behind_many_fills`).
+- Peak power: sign-off's power check takes the workload's full-rate phases
+  (265.5 mW on rtl-21's layout, where the whole run's mean was 204.7 mW),
+  and the grid meets the drop and current bars there on rtl-22 after the
+  edge rows' macro gaps were blocked, the bridges widened and the corridor
+  fingers interleaved (`runs/peak_power.rst`, `doc/power_grid.rst`).
+- Scan enable: timed in shift with 8 ns of the period outside the block,
+  built as a buffer tree by the layout, and given arcs in the timing views
+  (doc/integration.rst, Test).
+- Clock width: every clock net that drives a buffer, inverter or clock gate
+  of the tree carries the double-width rule, and the width check measures
+  all of them.
+- Landing check: it runs sign-off's coverage with the function checks, and
+  judges the router's rules on the final DEF.
+
 ## Open
 
-- Release 1.1 is not signed off: `make release` has not been run on
-  rtl-21, and the kit's whole DRC deck with its extra rules has not
-  finished on any layout. Each is a start of its own, early in a session:
-  the deck run needs well over three hours and 44 GB alone
-  (`runs/decks_rtl20.rst`), and the release run about as long as the whole
-  run. On rtl-20 the finished shards of extra rules found no marker.
-- Density: the kit's density rules ran to their end on rtl-20. The global
-  rules, which only the chip can judge, read 22.4 to 32.6% on Metal1 to
-  Metal5 over the block against 35%, and 0% on TopMetal2, which is left to
-  the chip. The 800 um window rules fail 48, 28, 12 and 2 windows on
-  Metal2 to Metal5, which more fill in the block would mend; not done.
-- Static drop: VDD is at 1.597% of the supply at peak against the bar of
-  1.6% (1.996% at 1.25 times peak against 2%) on rtl-21, up from 1.54% on
-  rtl-19 with the power from 201.1 to 204.7 mW. The worst point is a clock
-  leaf buffer near the core's top edge. Any change that adds power there
-  breaks the bar.
+- Sign-off of the repaired design: no whole sign-off run, release run or
+  deck run with the kit's extra rules has been made on it. rtl-22 passed
+  sign-off's size, structure, equiv, rtl, antenna, placement, grid, macros,
+  power, ir, parasitics, electrical and corners checks, and failed slack
+  (hold, below) and crossings in shift (below); its clocks, sdc,
+  constrained, exceptions, routing, levels and goals checks had not ended
+  when this was written, and DRC, LVS, gate level, coverage, the BIST power
+  and the views were not run on it (`runs/signoff_rtl22.rst`). The whole
+  run needs well over three hours alone, and the deck run as long again
+  with 44 GB (`runs/decks_rtl20.rst`).
+- Hold on rtl-22: seven to twelve `west_tdata` inputs into the ingress's
+  spare registers miss hold by up to 0.046 ns in every mode and corner, where
+  their register's clock arrives 0.51 ns after the tree's mean. The closing
+  stage repaired hold to 0.05 ns in its own view, 0.1 ns above the finished
+  layout's. It now repairs to 0.15 ns (commit fe40392, run rtl-23).
+- Crossings in shift: with `scan_en` no longer held there, sign-off found
+  5,750 paths from the raw resets through the synchronizers' bypass on
+  rtl-22. They now have an entry of their own for shift, where both resets
+  are held high (commit 54300ce); the check has not run again.
 - Commit latency: `first_pair_holds` is the one known miss, a case that
   stands outside the sign-off runs and fails on this RTL. The tracker's own
   first-pair assertion fires once the leftover records of a 1,472-byte
   packet sit beside other packets' first pairs during context fills, a
-  fault of the RTL whose repair also changes the layout. Separately, the
-  bench's rule for first pairs behind misses judges 99 of them late (worst
-  L+61), although their descriptors wait behind that packet's 73 records.
-  Mutant 17 of seed 2 (the record queue's room flag) is reached only
-  through this case and stays open.
-- Bench time: the twelve runs take 38.8 to 44.5 s with the machine
-  loaded, and 51 to 81 s in sign-off's bench check beside other runs,
-  against the 40 s budget.
-- Clock wire width: 2,291 um of clock wire above the last stage is below
-  twice the least width on rtl-21 (2,115 um on rtl-19, after three
-  attempts), where another net's wire runs on the next track
-  (`runs/clock_width_stage.rst`).
-- Transmit bus and shift margins: on rtl-21 `tx_clk` setup is 3 ps and
-  shift hold 11 ps short of rtl-19's figures (+1.439 against +1.442 ns,
-  +0.093 against +0.104 ns).
-- Congestion: global routing overflows 2,670 gcell edges, because channel
-  S is too small for the stream sequencer, which the placer spreads over
-  five zones. A larger channel S is a change of the floorplan.
-- Clock structure: the tree is the tree builder's own, with a spread of
-  1.07 ns over the flops at the slow corner; a designed trunk (trial
-  trunk-1) missed setup by 2.3 ns at global route (`runs/clock_slew.rst`).
-  The SRAM clock pins that the tree stage moves up the tree see edges of
-  up to 227.6 ps at typical (`u_hold_6`).
+  fault of the RTL. Separately, the bench's rule for first pairs behind
+  misses judges 99 of them late (worst L+61), although their descriptors
+  wait behind that packet's 73 records.
+- Mutant survivors of the current RTL: 10 (a fill's pin count made
+  unconditional) and 93 (the state terms of `fill_possible`) of the default
+  draw change only latencies that the interface bounds nowhere or that the
+  known miss already breaks, and have no case yet. The seed 2 draw of the
+  current RTL has not been answered.
+- Density: the kit's density rules ran to their end on rtl-20 only. The
+  global rules, which only the chip can judge, read 22.4 to 32.6% on Metal1
+  to Metal5 over the block against 35%, and 0% on TopMetal2, which is left
+  to the chip. The 800 um window rules failed 48, 28, 12 and 2 windows on
+  Metal2 to Metal5, which more fill in the block would mend; not done.
+- Bench time: the twelve runs take 74 to 81 s in sign-off's bench check
+  beside other work, against the 40 s budget, and the simulator's build of
+  the project's own bench takes about 28 minutes on a loaded machine.
+- Clock wire width: 2,811.9 um of clock wire above the last stage is below
+  twice the least width on rtl-22, every such net carrying the rule, where
+  another net's wire runs on the next track (`runs/clock_width_stage.rst`).
+- Congestion: global routing reports 4,648 congested gcells on rtl-22
+  (2,670 on rtl-20), because channel S is too small for the stream
+  sequencer, which the placer spreads over five zones. A larger channel S
+  is a change of the floorplan.
+- Clock structure: the tree is the tree builder's own; a designed trunk
+  (trial trunk-1) missed setup by 2.3 ns at global route
+  (`runs/clock_slew.rst`).
 
 ## Use
 
@@ -188,7 +219,8 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   early sign-off on the placed DEF, the floorplan check, the routed-design
   check (the router's rules on the final DEF, wires and slack), the
   equivalence proof of the finished netlist, the four-state reset
-  simulation, the mutant proofs and the unit checks, ending with a passed/failed count. On
+  simulation, the mutant proofs of the current RTL and the unit checks,
+  ending with a passed/failed count. On
   commit ef80771, before the mutant proofs were added, the landing check on
   a clean checkout passed in 73 minutes; on a fresh clone of commit
   9a7ab9e, with an empty HOME, it passed 9 of 9 steps in 33 minutes, and
@@ -222,9 +254,12 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - `make bench-known-miss` runs the known-miss case `first_pair_holds`
   alone, which stands outside the sign-off runs and fails on this RTL
   (Open).
-- `make mutant-proofs` runs the module proofs of the mutant survivors,
-  each with a broken variant that must fail (`make mutant-proofs-current`
-  only those that apply to the current RTL), and `make bench-unit-checks`
+- `make mutant-proofs` runs the module proofs of the mutant survivors of
+  the RTL of commit c3925e3, each with a broken variant that must fail; it
+  passes at commit 22ef86c, and on the current RTL three of its patches no
+  longer hold, so it stays out of the landing check. `make
+  mutant-proofs-current` runs the proofs that apply to the current RTL
+  (survivors 5 and 24 of the default draw), and `make bench-unit-checks`
   the bench with the assertions that hold the proofs' conditions on the
   units, which sign-off's bench must not hold.
 - `make release` runs the same with sign-off's release bars in place of
