@@ -82,8 +82,8 @@ measured again.
 | Memory BIST power | below the workload's | not run on rtl-22; rtl-21: 162.8 mW against the workload's mean of 204.7 mW | `make bist-power` |
 | Clock nets above last stage | 2 x minimum width | fails: 2,811.9 of 1,252,572.1 um narrower, on 2,466 of 5,136 nets, every one of them ruled | `make check-clock-width`, rtl-22 |
 | TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-22 |
-| Coverage | 90% of lines and branches | not run on the current RTL; rtl-21: 97.67% and 96.44% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open) | sign-off's mutant check, commit 89a9567 |
+| Coverage | 90% of lines and branches | 97.72% and 96.45% | sign-off's coverage check, RTL of d838d52 with the bench of e04869b |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open); seed 2 27 of 30 and 18 of 20 (survivors 1, 18, 20, 90 and 110 not answered) | sign-off's mutant check, commit 89a9567 and (seed 2) fe40392, same RTL and bench |
 | Gate level | every run, synthesized and final | not run on rtl-22; rtl-21: 24 of 24 | sign-off |
 | Equivalence | proved | sign-off's equiv and rtl checks pass on rtl-22 (6 of 6, 7 of 7) | sign-off, rtl-22 |
 | DRC, LVS | clean | not run on rtl-22; rtl-21: 0 markers of 590 rules, 13 of 13 | sign-off |
@@ -188,7 +188,8 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   unconditional) and 93 (the state terms of `fill_possible`) of the default
   draw change only latencies that the interface bounds nowhere or that the
   known miss already breaks, and have no case yet. The seed 2 draw of the
-  current RTL has not been answered.
+  current RTL (27 of 30 and 18 of 20, passing its bars) leaves survivors
+  1, 18, 20, 90 and 110, not yet answered.
 - Density: the kit's density rules ran to their end on rtl-20 only. The
   global rules, which only the chip can judge, read 22.4 to 32.6% on Metal1
   to Metal5 over the block against 35%, and 0% on TopMetal2, which is left
