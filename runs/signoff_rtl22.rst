@@ -97,3 +97,28 @@ at 0.317 of the limit on VDD at the corridor's top (against 0.362 on VSS on
 trial grid-1), Via1 to Via4 at 0.170, Metal5 at 0.282 and TopVia1 at 0.160.
 ``make check-clock-width`` fails with 2,811.9 um of 1,252,572.1 um narrow,
 on 2,466 of the 5,136 ruled nets, and ``make check-topmetal2`` passes.
+
+Run rtl-23
+----------
+
+Run rtl-23 is rtl-22 from the closing stage on with the closing stage's
+hold margin at 0.15 ns (commit fe40392), at the same thread count. Its
+closing stage reads +0.072 ns setup and +0.150 ns hold, and the finished
+layout's extracted report:
+
+==========  ===========  ===========
+Corner      clk setup    clk hold
+==========  ===========  ===========
+slow        +0.077 ns    +0.012 ns
+typical     +1.554 ns    +0.003 ns
+fast        +2.313 ns    -0.009 ns (2 endpoints)
+==========  ===========  ===========
+
+So the larger margin lifted the slow and typical hold of rtl-22 above zero
+but left the fast corner 9 ps short, and sign-off's fast corner read
+0.136 ns below the flow's on rtl-22. ``make check-route`` passes on it
+(router DRC clean on the final DEF). Sign-off's slack check on rtl-23 had
+not ended when this was written. The hold of the west port is open: the
+closing stage's view and sign-off's differ by more than its margin, and the
+port's minimum input delay counts from a mean clock arrival that the two
+may take differently.
