@@ -122,3 +122,8 @@ not ended when this was written. The hold of the west port is open: the
 closing stage's view and sign-off's differ by more than its margin, and the
 port's minimum input delay counts from a mean clock arrival that the two
 may take differently.
+
+The project's own checks on rtl-23: ``make equivalence`` proves the
+finished netlist equal to the RTL, ``make reset-x`` finds the control
+outputs known 1,647 cycles after each reset, and ``make scan-flush``
+shifts through all 18 chains in 2,589 cycles.

@@ -85,7 +85,10 @@ measured again.
 | Coverage | 90% of lines and branches | 97.72% and 96.45% | sign-off's coverage check, RTL of d838d52 with the bench of e04869b |
 | Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open); seed 2 27 of 30 and 18 of 20 (survivors 1, 18, 20, 90 and 110 not answered) | sign-off's mutant check, commit 89a9567 and (seed 2) fe40392, same RTL and bench |
 | Gate level | every run, synthesized and final | not run on rtl-22; rtl-21: 24 of 24 | sign-off |
-| Equivalence | proved | sign-off's equiv and rtl checks pass on rtl-22 (6 of 6, 7 of 7) | sign-off, rtl-22 |
+| Equivalence | proved | sign-off's equiv and rtl checks pass on rtl-22 (6 of 6, 7 of 7); the finished netlist of rtl-23 is equal to the RTL | sign-off, rtl-22; `make equivalence`, rtl-23 |
+| Scan chains | flush | 18 chains, 2,589 shift cycles | `make scan-flush`, rtl-23 |
+| Control outputs after reset | known | 1,647 cycles | `make reset-x`, rtl-23 |
+| Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of d838d52 |
 | DRC, LVS | clean | not run on rtl-22; rtl-21: 0 markers of 590 rules, 13 of 13 | sign-off |
 | Views | Liberty within 25 ps of flat timing | not renewed for rtl-22; `views/` holds rtl-21's | `make update-views` |
 | Cells | about 173,000 | sign-off's size check passes on rtl-22 | sign-off size check |
