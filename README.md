@@ -10,6 +10,8 @@ clock. It is one flat level, `rcp`, with 24 SRAMs.
 
 ![routed layout](doc/layout_routed.png)
 
+The picture is the routed layout of run rtl-23 (`make layout-image-routed`).
+
 **Release 1.0: SIGNOFF PASS on run rtl-19.** The whole sign-off run of the
 layout of run rtl-19 (RTL of commit c3925e3, flow of commit 7e95d6f),
 recorded in `runs/signoff.csv` on commit c5bb658 and described in
