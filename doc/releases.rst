@@ -8,9 +8,11 @@ Release    Commit     Layout        State
 =========  =========  ============  =========================================
 1.0        c5bb658    rtl-19        signed off: whole run and release run
                                     ``SIGNOFF PASS``
-1.1        (open)     rtl-21        whole run ``SIGNOFF PASS``, recorded on
-                                    892495b; the release run and the deck
-                                    run with extra rules are still to run
+1.1        (none)     rtl-21        not released: whole run ``SIGNOFF
+                                    PASS``, recorded on 892495b, but its RTL
+                                    has faults seen at the ports since; the
+                                    repaired RTL (d838d52) is not yet
+                                    signed off
 =========  =========  ============  =========================================
 
 Release 1.0
@@ -85,8 +87,10 @@ Release 1.1
 -----------
 
 The layout of run rtl-21: the RTL of commit c3925e3 unchanged, built by
-the flow of commit 402235b. Its whole run is recorded on commit 892495b;
-the commit of the release is named when its release run passes.
+the flow of commit 402235b. Its whole run is recorded on commit 892495b.
+It is not released, because cases driven at the ports found faults in that
+RTL (README, Closed on the repaired RTL); the next release carries the
+repaired RTL.
 
 What changed from 1.0, and why
   The setup margin of 2 ps left no room for an ECO. The flow now sizes and
