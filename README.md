@@ -51,9 +51,10 @@ check and the grid are judged at the full-rate peak in place of the
 workload's mean (`runs/peak_power.rst`), and the landing check runs
 coverage and judges the router's rules on the final DEF. The layout of
 run rtl-22 (flow of commit a85b310) was checked by sign-off's checks one
-group at a time, not by a whole run (`runs/signoff_rtl22.rst`): its
-slow-corner hold failed on seven west-port inputs, which the closing stage
-now repairs to a larger margin (commit fe40392, run rtl-23). The whole
+group at a time, not by a whole run (`runs/signoff_rtl22.rst`): its hold
+failed in every mode and corner on 7 to 12 west-port inputs, and with the
+closing stage's larger hold margin (commit fe40392, run rtl-23) the flow's
+own extracted report still reads -0.009 ns at the fast corner. The whole
 sign-off run, the release run and the deck run with the kit's extra rules
 are still to come, each a start of its own early in a session.
 
