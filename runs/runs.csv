@@ -79,3 +79,4 @@ grid-1,rtl 3cc4043,finish,0.164,0.0,1.454,0.273,,,,,peak_power.rst
 rtl-22,rtl d838d52,global_route,-0.708,-38.588,,0.027,4648,,,,signoff_rtl22.rst
 rtl-22,rtl d838d52,finish,0.076,0.0,1.347,-0.046,,,8023395,67,signoff_rtl22.rst
 rtl-23,rtl d838d52,finish,0.077,0.0,,-0.009,,0,,,signoff_rtl22.rst
+rtl-23,rtl d838d52,signoff,0.077,0.0,,-0.009,,,,,signoff_rtl22.rst

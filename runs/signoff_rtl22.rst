@@ -115,13 +115,25 @@ fast        +2.313 ns    -0.009 ns (2 endpoints)
 ==========  ===========  ===========
 
 So the larger margin lifted the slow and typical hold of rtl-22 above zero
-but left the fast corner 9 ps short, and sign-off's fast corner read
-0.136 ns below the flow's on rtl-22. ``make check-route`` passes on it
-(router DRC clean on the final DEF). Sign-off's slack check on rtl-23 had
-not ended when this was written. The hold of the west port is open: the
-closing stage's view and sign-off's differ by more than its margin, and the
-port's minimum input delay counts from a mean clock arrival that the two
-may take differently.
+but left the fast corner 9 ps short. ``make check-route`` passes on it
+(router DRC clean on the final DEF). Sign-off's slack check on rtl-23
+(``--only slack``) gives the same figures as that report::
+
+  FAIL  slack        57 of 60 items passed, 2385 s
+          fail hold/func/fast_1p32V_m40C: -0.009064 ns (at least 0), west_tdata[30] to u_front.u_ingress.spare_data[30]$_DFF_P_/D; 2 of 86666 endpoints miss, by 0.01554 ns in all
+
+=========  ========  ======  ======  ======
+Mode       Check     slow    typ     fast
+=========  ========  ======  ======  ======
+func       setup     0.077   1.554   2.313
+func       hold      0.012   0.003   -0.009
+shift      setup     2.423   5.791   7.790
+shift      hold      0.012   0.003   -0.009
+=========  ========  ======  ======  ======
+
+mbist reads as func. The hold of the west port's spare registers stays
+open: two endpoints at the fast corner, 9 ps short, for a repair on the
+routed layout.
 
 The project's own checks on rtl-23: ``make equivalence`` proves the
 finished netlist equal to the RTL, ``make reset-x`` finds the control

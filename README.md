@@ -53,8 +53,8 @@ coverage and judges the router's rules on the final DEF. The layout of
 run rtl-22 (flow of commit a85b310) was checked by sign-off's checks one
 group at a time, not by a whole run (`runs/signoff_rtl22.rst`): its hold
 failed in every mode and corner on 7 to 12 west-port inputs, and with the
-closing stage's larger hold margin (commit fe40392, run rtl-23) the flow's
-own extracted report still reads -0.009 ns at the fast corner. The whole
+closing stage's larger hold margin (commit fe40392, run rtl-23) two
+endpoints still miss by 9 ps at the fast corner. The whole
 sign-off run, the release run and the deck run with the kit's extra rules
 are still to come, each a start of its own early in a session.
 
@@ -77,9 +77,9 @@ measured again.
 | Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 74 to 81 s of runs in sign-off's bench check beside other work (over the budget) | sign-off's bench check, commits e04869b and b4a3247 |
 | Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 8; fails in the known-miss case `first_pair_holds`, outside the runs (see Open) | bench |
 | SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, commit e04869b |
-| Core clock | 8.0 ns, slow corner | setup met, +0.076 ns on the finished layout's extracted report | `finish_slack_slow.rpt`, rtl-22 |
-| Hold | every mode and corner | fails: -0.046 ns (slow), -0.042 (typical), -0.043 (fast) on 7 to 12 `west_tdata` inputs, in func, mbist and shift (sign-off slack check, rtl-22); with the closing stage's hold margin at 0.15 ns the flow's extracted report reads +0.012, +0.003 and -0.009 ns (rtl-23) | sign-off, rtl-22; `finish_slack_*.rpt`, rtl-23 |
-| Scan enable | timed in shift | met; +2.98 ns in the closing stage's view | `finish_slack.rpt`, rtl-22 |
+| Core clock | 8.0 ns, slow corner | +0.077 ns setup (func, mbist) | sign-off slack check, rtl-23 |
+| Scan shift | 20 ns | +2.423 ns setup, scan_en included | sign-off slack check, rtl-23 |
+| Hold | every mode and corner | fails: -0.046 ns (slow), -0.042 (typical), -0.043 (fast) on 7 to 12 `west_tdata` inputs, in func, mbist and shift (sign-off slack check, rtl-22); with the closing stage's hold margin at 0.15 ns, +0.012, +0.003 and -0.009 ns, 2 endpoints missing at the fast corner (rtl-23) | sign-off slack check, rtl-22 and rtl-23 |
 | Static IR drop | 2% at 1.25 x peak | 0.945% (VDD, 11.3 mV) and 1.112% (VSS, 13.3 mV) at the full-rate peak of 267.3 mW, against 1.6% at peak; rtl-21 at the same window 1.893% | sign-off power and ir checks, rtl-22 |
 | Grid current | 0.336 of the DC limit at peak | passes at the full-rate peak: Metal1 0.317 (VDD, corridor top) and 0.267 (VSS), Via1 to Via4 0.170, Metal5 0.282, TopVia1 0.160 | `make check-grid-current` on the same run |
 | Memory BIST power | below the workload's | not run on rtl-22; rtl-21: 162.8 mW against the workload's mean of 204.7 mW | `make bist-power` |
@@ -178,10 +178,9 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   spare registers miss hold by up to 0.046 ns in every mode and corner, where
   their register's clock arrives 0.51 ns after the tree's mean. The closing
   stage repaired hold to 0.05 ns in its own view, 0.1 ns above the finished
-  layout's. At 0.15 ns (commit fe40392, run rtl-23) the flow's extracted
-  report still reads -0.009 ns at the fast corner, where sign-off read
-  0.136 ns below the flow on rtl-22, so the port's hold needs a fix of its
-  own (the port budget's reference arrival in the flow against sign-off's).
+  layout's. At 0.15 ns (commit fe40392, run rtl-23) sign-off's slack check
+  passes 57 of 60 items, and two endpoints still miss by 9 ps at the fast
+  corner (`west_tdata[30]`), for a repair on the routed layout.
 - Crossings in shift: with `scan_en` no longer held there, sign-off found
   5,750 paths from the raw resets through the synchronizers' bypass on
   rtl-22. They now have an entry of their own for shift, where both resets
