@@ -66,6 +66,15 @@ from = ["rst_n", "tx_rst_n"]
 modes = ["shift"]
 reason = "in shift, test_mode bypasses the reset synchronizers and both resets are held high for the whole shift (integration notes, Test), so they reach the flops only as constants"
 
+# scan enable in shift: the tester drives scan_en as it drives the scan
+# inputs, so it takes the same 40% of the 20 ns shift period outside the block
+# (the specification's budget of the scan ports in shift). In
+# func and mbist it is held at 0 and has no budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
 [power]
 sources.VDD = [["TopMetal1", 427.54, 1441.34], ["TopMetal1", 1282.61, 1441.34], ["TopMetal1", 2137.68, 1441.34], ["TopMetal1", 2992.75, 1441.34], ["TopMetal1", 3847.82, 1441.34]]
 sources.VSS = [["TopMetal1", 427.54, 1416.34], ["TopMetal1", 1282.61, 1416.34], ["TopMetal1", 2137.68, 1416.34], ["TopMetal1", 2992.75, 1416.34], ["TopMetal1", 3847.82, 1416.34]]
