@@ -76,6 +76,12 @@ ECO_ELECTRICAL_MARGIN := 10
 # at the slow corner on rtl-22, so hold is repaired to 0.15 ns.
 FINISH_SETUP_MARGIN := 0.15
 FINISH_HOLD_MARGIN := 0.15
+# hold repair on the closing stage's layout, one corner a session
+# (flow/hold_eco.tcl): ends under HOLD_ECO_MARGIN ns of hold slack at any
+# corner get a delay cell where their slow setup slack keeps
+# HOLD_ECO_SETUP_ROOM ns beside it.
+HOLD_ECO_MARGIN := 0.03
+HOLD_ECO_SETUP_ROOM := 0.8
 # margins of the transmit bus in the closing repair (see finish.tcl)
 TX_SETUP_MARGIN := 1.45
 TX_HOLD_MARGIN := 0.15
@@ -93,7 +99,7 @@ CORE_WIDTH ?= 4255.2
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS='$(RCP_MACROS)' \
 	TOP=$(RCP_TOP) BUILD_DIR=$(RCP_BUILD) SDC_FILE=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) \
 	PLACE_DENSITY=$(PLACE_DENSITY) PNR_THREADS=$(PNR_THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_SINK_SLEW=$(CTS_SINK_SLEW) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN) \
-	HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) TX_SETUP_MARGIN=$(TX_SETUP_MARGIN) TX_HOLD_MARGIN=$(TX_HOLD_MARGIN) STACK_BANDS="$(STACK_BANDS)" STACK_REACH=$(STACK_REACH) STACK_PITCH=$(STACK_PITCH) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
+	HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) FINISH_SETUP_MARGIN=$(FINISH_SETUP_MARGIN) FINISH_HOLD_MARGIN=$(FINISH_HOLD_MARGIN) TX_SETUP_MARGIN=$(TX_SETUP_MARGIN) TX_HOLD_MARGIN=$(TX_HOLD_MARGIN) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_SETUP_ROOM=$(HOLD_ECO_SETUP_ROOM) STACK_BANDS="$(STACK_BANDS)" STACK_REACH=$(STACK_REACH) STACK_PITCH=$(STACK_PITCH) RCX_RULES=$(RCX_RULES) PNR_SETTINGS=$(PNR_SETTINGS) CTS_OPTIONS=$(CTS_OPTIONS)
 
 # clock reports
 # insertion delay, skew and clock pin slew of a stage's layout at each
@@ -129,7 +135,7 @@ define run_stage
 	@$(3) > $(RCP_BUILD)/$(1).log 2>&1 || { tail -30 $(RCP_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts route route-global eco fill finish clock-width clock-report layout-image layout-image-routed check-floorplan check-route flow-force
+.PHONY: synth floorplan pdn place cts route route-global eco fill finish hold-eco clock-width clock-report layout-image layout-image-routed check-floorplan check-route flow-force
 flow-force:
 
 LOAD_SCRIPTS := flow/load.tcl flow/dont_use.tcl flow/scan_cells.tcl
@@ -277,6 +283,34 @@ $(RCP_BUILD)/finish.def: $(RCP_BUILD)/finish.stamp $(RCP_BUILD)/fill.odb $(RCP_B
 
 $(RCP_BUILD)/fill.odb: $(RCP_BUILD)/fill.def
 
+# parasitics of the closing stage's layout from the open extractor; the
+# nominal file is the typical corner's
+$(RCP_BUILD)/finish_extract.stamp: $(RCP_BUILD)/finish.stamp flow-force
+	$(call content_stamp,$< flow/extract.tcl,$(RCX_RULES) $(RC_SCALE_SLOW) $(RC_SCALE_FAST))
+
+$(RCP_BUILD)/finish.spef: $(RCP_BUILD)/finish_extract.stamp $(RCP_BUILD)/finish.def
+	$(call open_extraction,finish_extract,finish)
+
+# hold repair, one corner a session (flow/hold_eco.tcl)
+HOLD_ECO_CORNERS := fast typ slow
+$(RCP_BUILD)/hold_eco.stamp: $(RCP_BUILD)/finish_extract.stamp flow-force
+	$(call content_stamp,$< $(SDC_FILES) flow/dont_use.tcl flow/layout_sdc.tcl flow/report.tcl flow/hold_eco.tcl,$(HOLD_ECO_MARGIN) $(HOLD_ECO_SETUP_ROOM) $(PNR_THREADS))
+
+$(RCP_BUILD)/hold_eco.def: $(RCP_BUILD)/hold_eco.stamp $(RCP_BUILD)/finish.def $(RCP_BUILD)/finish.spef
+	@rm -f $(foreach corner,$(HOLD_ECO_CORNERS),$(RCP_BUILD)/hold_eco_$(corner).txt) $(RCP_BUILD)/hold_eco_setup.txt
+	@for corner in $(HOLD_ECO_CORNERS); do \
+		echo "hold_eco: ends at the $$corner corner"; \
+		HOLD_ECO_STEP=find HOLD_ECO_CORNER=$$corner $(FLOW_ENV) $(PNR_RUN) flow/hold_eco.tcl \
+			> $(RCP_BUILD)/hold_eco_$$corner.log 2>&1 || { tail -30 $(RCP_BUILD)/hold_eco_$$corner.log; exit 1; }; \
+		grep '^hold_eco: ' $(RCP_BUILD)/hold_eco_$$corner.log; \
+	done
+	$(call run_stage,hold_eco,$(RCP_TOP),HOLD_ECO_STEP=apply $(FLOW_ENV) $(PNR_RUN) flow/hold_eco.tcl)
+	@grep '^hold_eco: ' $(RCP_BUILD)/hold_eco.log
+
+$(RCP_BUILD)/hold_eco.odb: $(RCP_BUILD)/hold_eco.def
+
+hold-eco: $(RCP_BUILD)/hold_eco.def
+
 # clock wire width
 # The router narrows a ruled clock wire to the default width near its pins
 # (TAPER). This stage draws each such segment at the rule's width wherever
@@ -285,13 +319,13 @@ $(RCP_BUILD)/fill.odb: $(RCP_BUILD)/fill.def
 # Wider wire adds metal to a net's antenna ratio, so a net that then breaks
 # an antenna rule is left as the router drew it, and the stage runs again,
 # up to three rounds, until the antenna check of the final DEF is clean.
-$(RCP_BUILD)/clock_width.stamp: $(RCP_BUILD)/finish.stamp flow-force
+$(RCP_BUILD)/clock_width.stamp: $(RCP_BUILD)/hold_eco.stamp flow-force
 	$(call content_stamp,$< flow/clock_width.py flow/clock_width_antenna.tcl,)
 
-$(RCP_BUILD)/final.def: $(RCP_BUILD)/clock_width.stamp $(RCP_BUILD)/finish.def
+$(RCP_BUILD)/final.def: $(RCP_BUILD)/clock_width.stamp $(RCP_BUILD)/hold_eco.def
 	@: > $(RCP_BUILD)/clock_width_kept.txt
 	@for round in 1 2 3; do \
-		$(FLOW_ENV) WIDTH_KEEP_NETS=$(RCP_BUILD)/clock_width_kept.txt openroad -python flow/clock_width.py \
+		$(FLOW_ENV) WIDTH_SOURCE_DEF=$(RCP_BUILD)/hold_eco.def WIDTH_KEEP_NETS=$(RCP_BUILD)/clock_width_kept.txt openroad -python flow/clock_width.py \
 			> $(RCP_BUILD)/clock_width.log 2>&1 || { tail -30 $(RCP_BUILD)/clock_width.log; exit 1; }; \
 		$(FLOW_ENV) openroad -exit flow/clock_width_antenna.tcl > $(RCP_BUILD)/clock_width_antenna.log 2>&1 \
 			|| { tail -30 $(RCP_BUILD)/clock_width_antenna.log; exit 1; }; \
@@ -359,5 +393,5 @@ check-floorplan: $(RCP_BUILD)/place.odb
 
 # routed and repaired design: router violations of the final DEF, wires on
 # every net, and slack against signoff/pending
-check-route: $(RCP_BUILD)/final.def $(RCP_BUILD)/final_drc.rpt
+check-route: $(RCP_BUILD)/final.def $(RCP_BUILD)/final_drc.rpt $(RCP_BUILD)/finish_clock.rpt
 	$(FLOW_ENV) CHECK_DEF=$(RCP_BUILD)/final.def CHECK_DRC=$(RCP_BUILD)/final_drc.rpt openroad -exit scripts/check_route.tcl

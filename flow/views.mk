@@ -30,7 +30,7 @@ $(VIEWS_DIR)/rcp.gds: $(RCP_BUILD)/rcp.gds
 	cp $< $@
 
 # abstract and netlists
-$(VIEWS_DIR)/written/rcp.lef $(VIEWS_DIR)/rcp.v $(VIEWS_DIR)/rcp_pg.v &: $(RCP_BUILD)/finish.def flow/views_abstract.tcl
+$(VIEWS_DIR)/written/rcp.lef $(VIEWS_DIR)/rcp.v $(VIEWS_DIR)/rcp_pg.v &: $(RCP_BUILD)/hold_eco.def flow/views_abstract.tcl
 	@mkdir -p $(VIEWS_DIR)/written
 	$(call run_stage,views_abstract,$(RCP_TOP),$(VIEWS_ENV) $(PNR_RUN) flow/views_abstract.tcl)
 
@@ -42,7 +42,7 @@ $(VIEWS_DIR)/rcp.lef: $(VIEWS_DIR)/written/rcp.lef
 # The corners scale their capacitance by the factors of that repair, which
 # are sign-off's spread for the kit's single set of rules. They come from
 # the final DEF, whose clock wires the width stage has widened; its cells and
-# nets are those of the finish database that the other view steps read.
+# nets are those of the hold repair's database that the other view steps read.
 $(VIEWS_DIR)/parasitics/nominal.spef: $(RCP_BUILD)/final.def flow/views_extract.tcl
 	@mkdir -p $(dir $@)
 	$(call run_stage,views_extract,$(RCP_TOP),$(VIEWS_ENV) openroad -exit -threads $(VIEWS_THREADS) flow/views_extract.tcl)
@@ -68,7 +68,7 @@ $(VIEWS_DIR)/timing/constraints/%.sdc: constraints/%.sdc
 TIMING_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/timing/constraints/%,$(SDC_FILES))
 
 # timing model, one session a corner
-$(VIEWS_DIR)/written/rcp_%.lib: $(RCP_BUILD)/finish.def $(VIEWS_DIR)/rcp_%.spef flow/views_corner.tcl $(TIMING_SDC)
+$(VIEWS_DIR)/written/rcp_%.lib: $(RCP_BUILD)/hold_eco.def $(VIEWS_DIR)/rcp_%.spef flow/views_corner.tcl $(TIMING_SDC)
 	@mkdir -p $(dir $@)
 	$(call run_stage,views_$*,$(RCP_TOP),VIEW_CORNER=$* $(VIEWS_ENV) $(PNR_RUN) flow/views_corner.tcl)
 
@@ -76,7 +76,7 @@ $(VIEWS_DIR)/rcp_%.lib: $(VIEWS_DIR)/written/rcp_%.lib
 	$(call text_view,/*,flow/views_corner.tcl, */,^[[:space:]]*/\*.*\*/[[:space:]]*$$)
 
 # constraints by mode
-$(VIEWS_DIR)/written/rcp_%.sdc: $(RCP_BUILD)/finish.def $(SDC_FILES) flow/views_mode.tcl \
+$(VIEWS_DIR)/written/rcp_%.sdc: $(RCP_BUILD)/hold_eco.def $(SDC_FILES) flow/views_mode.tcl \
 		$(VIEWS_DIR)/rcp_slow.spef $(VIEWS_DIR)/rcp_fast.spef
 	@mkdir -p $(dir $@)
 	$(call run_stage,views_$*,$(RCP_TOP),VIEW_MODE=$* $(VIEWS_ENV) $(PNR_RUN) flow/views_mode.tcl)

@@ -1,7 +1,7 @@
 source flow/load.tcl
 set build $::env(BUILD_DIR)
 set views $::env(VIEWS_DIR)
-read_db $build/finish.odb
+read_db $build/hold_eco.odb
 set block [ord::get_db_block]
 set_thread_count $::env(VIEWS_THREADS)
 

@@ -21,7 +21,7 @@ foreach macro $::env(MACROS) {
     read_liberty $sram/lib/${macro}_$sram_corner.lib
 }
 
-read_db $build/finish.odb
+read_db $build/hold_eco.odb
 set_thread_count $::env(VIEWS_THREADS)
 
 # parasitics of this corner

@@ -2,7 +2,7 @@ source flow/load.tcl
 set build $::env(BUILD_DIR)
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
-read_db $build/finish.odb
+read_db $build/hold_eco.odb
 set_thread_count $::env(VIEWS_THREADS)
 
 # parasitics of both corners

@@ -9,7 +9,13 @@ set build $::env(BUILD_DIR)
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/final.def"}]
 set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$build/final_drc.rpt"}]
 set slack_report [expr {[info exists ::env(CHECK_SLACK)] ? $::env(CHECK_SLACK) : "$build/finish_slack.rpt"}]
-foreach file [list $layout $drc_report $slack_report signoff/pending] {
+# the finished layout's slack one corner a session (make finish), as
+# sign-off times it: setup is judged at the slow corner, hold at all three
+set corner_reports {}
+foreach corner {slow typ fast} {
+    lappend corner_reports $corner [expr {[info exists ::env(CHECK_SLACK_DIR)] ? $::env(CHECK_SLACK_DIR) : $build}]/finish_slack_$corner.rpt
+}
+foreach file [list $layout $drc_report $slack_report {*}[dict values $corner_reports] signoff/pending] {
     if {![file readable $file]} {
         puts "FAIL cannot read $file"
         exit 1
@@ -44,28 +50,38 @@ if {$violations == 0} {
 
 # slack by clock
 # a negative figure passes only where signoff/pending lists the sign-off
-# slack check.
-set input [open $slack_report]
-set lines 0
-foreach line [split [read $input] \n] {
-    if {$line eq ""} continue
-    if {![regexp {^(\S+)\s+(setup|hold)\s+worst\s+(\S+) ns\s+total\s+(\S+) ns\s+failing (\d+)$} $line -> clock side worst total failing]} {
-        fail "slack: unparsed line '$line'"
-        continue
+# slack check. The closing stage's report (slow and fast corners in one
+# session) gives every group; the one-corner reports leave the bound on
+# scan_en without a setup path, so that line alone is not judged there.
+proc judge_slack {file label corner} {
+    set input [open $file]
+    set lines 0
+    foreach line [split [read $input] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+)\s+(setup|hold)\s+worst\s+(\S*) ns\s+total\s+(\S+) ns\s+failing (\d+)$} $line -> clock side worst total failing]} {
+            fail "slack: unparsed line '$line' in $file"
+            continue
+        }
+        incr lines
+        if {$side eq "setup" && $corner ni {any slow}} continue
+        if {$worst eq ""} {
+            if {$corner ne "any" && $clock eq "scan_enable" && $side eq "setup"} continue
+            fail "slack$label: $clock $side has no path"
+        } elseif {$worst >= 0} {
+            pass [format "slack%s: %s %s worst %+.3f ns" $label $clock $side $worst]
+        } elseif {[set key [listed "rcp:slack*"]] ne ""} {
+            pass [format "slack%s: %s %s worst %+.3f ns, %d ends, listed as %s" $label $clock $side $worst $failing $key]
+        } else {
+            fail [format "slack%s: %s %s worst %+.3f ns, %d ends, not in signoff/pending" $label $clock $side $worst $failing]
+        }
     }
-    incr lines
-    if {$worst eq ""} {
-        fail "slack: $clock $side has no path"
-    } elseif {$worst >= 0} {
-        pass [format "slack: %s %s worst %+.3f ns" $clock $side $worst]
-    } elseif {[set key [listed "rcp:slack*"]] ne ""} {
-        pass [format "slack: %s %s worst %+.3f ns, %d ends, listed as %s" $clock $side $worst $failing $key]
-    } else {
-        fail [format "slack: %s %s worst %+.3f ns, %d ends, not in signoff/pending" $clock $side $worst $failing]
-    }
+    close $input
+    if {$lines != 8} { fail "slack: $lines lines in $file, 8 expected" }
 }
-close $input
-if {$lines != 8} { fail "slack: $lines lines in $slack_report, 8 expected" }
+judge_slack $slack_report "" any
+dict for {corner file} $corner_reports {
+    judge_slack $file " ($corner)" $corner
+}
 
 # unrouted nets
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef

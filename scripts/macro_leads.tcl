@@ -4,7 +4,7 @@
 # its macro.
 source flow/load.tcl
 set build $::env(BUILD_DIR)
-read_db $build/finish.odb
+read_db $build/hold_eco.odb
 set ::clock_tree_built 1
 source flow/layout_sdc.tcl
 set_propagated_clock [all_clocks]

@@ -1,0 +1,189 @@
+# hold repair on the routed database, one corner a session
+#
+# The closing repair times with the slow and the fast corner in one session.
+# On run rtl-23 it left every hold path at +0.15 ns or more, but the finished
+# layout timed one corner a session, as sign-off times it, held two ends
+# into u_front.u_ingress.spare_data from west_tdata at -0.009 ns at the fast
+# corner, and sign-off found the same -0.009 ns. This stage times the
+# closing stage's layout in sessions of one corner each, on the open
+# extractor's parasitics of that layout scaled to the corner:
+#
+#   HOLD_ECO_STEP=find, HOLD_ECO_CORNER=fast, typ, then slow
+#       lists each end whose hold slack is under HOLD_ECO_MARGIN at that
+#       corner; the slow session also lists the setup slack of every end
+#       that any corner listed.
+#   HOLD_ECO_STEP=apply
+#       puts one delay cell on each listed end whose setup slack at the slow
+#       corner leaves room for it, routes the changed nets, and fills again.
+#
+# The result is judged by the reports of the finished layout, which time it
+# one corner a session (finish_slack_CORNER.rpt).
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set build $::env(BUILD_DIR)
+set step $::env(HOLD_ECO_STEP)
+set corner [expr {$step eq "apply" ? "fast" : $::env(HOLD_ECO_CORNER)}]
+set margin $::env(HOLD_ECO_MARGIN)
+
+set cell_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $sram/lef/$macro.lef
+}
+define_corners $corner
+read_liberty $platform/lib/sg13g2_stdcell_$cell_lib.lib
+foreach macro $::env(MACROS) {
+    read_liberty $sram/lib/${macro}_$macro_lib.lib
+}
+read_db $build/finish.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/layout_sdc.tcl
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/dont_use.tcl
+source flow/report.tcl
+set_thread_count $::env(PNR_THREADS)
+
+# list files: one "pin slack" pair a line
+proc read_list {file} {
+    set pairs [dict create]
+    set input [open $file]
+    foreach line [split [read $input] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (-?[0-9.eE+-]+)$} $line -> pin slack]} { error "hold_eco: unparsed line '$line' in $file" }
+        dict set pairs $pin $slack
+    }
+    close $input
+    return $pairs
+}
+
+if {$step eq "find"} {
+    read_spef $build/[dict get {slow finish_slow.spef typ finish.spef fast finish_fast.spef} $corner]
+    # the port budgets count from the clock arrivals, which the parasitics
+    # change, so the constraints are read again
+    source flow/layout_sdc.tcl
+    set_propagated_clock [all_clocks]
+    report_clock_slacks $build/hold_eco_before_$corner.rpt
+
+    set out [open $build/hold_eco_$corner.txt w]
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+        incr count
+    }
+    close $out
+    puts "hold_eco: $count ends under $margin ns of hold slack at the $corner corner"
+
+    if {$corner eq "slow"} {
+        set ends [dict create]
+        foreach listed {fast typ slow} {
+            dict for {pin slack} [read_list $build/hold_eco_$listed.txt] { dict set ends $pin 1 }
+        }
+        set out [open $build/hold_eco_setup.txt w]
+        foreach pin [dict keys $ends] {
+            set slack [get_property [get_pins $pin] slack_max]
+            # an end that no path reaches for setup has no limit here
+            if {$slack eq "" || $slack > 1e10} { set slack 1e10 }
+            puts $out "$pin $slack"
+        }
+        close $out
+        puts "hold_eco: setup slack of [dict size $ends] listed ends at the slow corner"
+    }
+    exit 0
+}
+
+if {$step ne "apply"} { error "hold_eco: no step called $step" }
+
+# ends and the delay that each needs
+# The need is the margin less the worst hold slack over the corners. The
+# delay cell adds about 0.08 to 0.12 ns at the fast corner, which covers
+# the needs seen so far, and 0.18 to 0.35 ns at the slow corner, so an end
+# takes it only where its slow setup slack keeps HOLD_ECO_SETUP_ROOM ns
+# beside it. An end that needs more, or has no room, is reported and left.
+set hold [dict create]
+foreach listed {fast typ slow} {
+    dict for {pin slack} [read_list $build/hold_eco_$listed.txt] {
+        if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} { dict set hold $pin $slack }
+    }
+}
+set setup [read_list $build/hold_eco_setup.txt]
+set delay_cell sg13g2_dlygate4sd1_1
+set most_need 0.07
+set padded {}
+set left {}
+dict for {pin slack} $hold {
+    set need [expr {$margin - $slack}]
+    if {![dict exists $setup $pin]} { error "hold_eco: no setup slack listed for $pin" }
+    set room [dict get $setup $pin]
+    if {$need > $most_need || $room < $::env(HOLD_ECO_SETUP_ROOM)} {
+        lappend left [format "%s (hold %+.4f ns, setup %+.3f ns)" $pin $slack $room]
+        continue
+    }
+    lappend padded [list $pin $slack $room]
+}
+
+if {![llength $padded]} {
+    puts "hold_eco: no end padded"
+} else {
+    # the closing stage's cells and nets, to reroute only what changes
+    proc net_terminals {net} {
+        set terminals {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terminals [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                                   [$inst getLocation] [$inst getOrient]]
+        }
+        lsort $terminals
+    }
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set before [$net getName] [net_terminals $net]
+    }
+
+    set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach end $padded {
+        lassign $end pin slack room
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name hold_eco
+        puts [format "hold_eco: %s on %s (hold %+.4f ns, slow setup %+.3f ns)" $delay_cell $pin $slack $room]
+    }
+    detailed_placement
+    check_placement -verbose
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "hold_eco: wires of $rerouted changed nets taken off"
+    global_route -end_incremental
+    detailed_route -output_drc $build/hold_eco_drc.rpt -verbose 1
+    check_antennas -report_file $build/hold_eco_antenna.rpt
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    density_fill -rules $build/fill.json
+}
+foreach end $left {
+    puts "hold_eco: left $end"
+}
+puts "hold_eco: [llength $padded] ends padded, [llength $left] left"
+
+write_db $build/hold_eco.odb
+write_def $build/hold_eco.def
