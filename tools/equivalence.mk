@@ -1,5 +1,5 @@
 # equivalence of the last netlist to the RTL
-EQUIV_STAGE := finish
+EQUIV_STAGE := hold_eco
 EQUIV_JOB := tools/equivalence.yaml
 EQUIV_BUDGET := 600
 EQUIV_THREADS := 4
@@ -21,7 +21,7 @@ EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(RCP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: equivalence
-equivalence: $(EQUIV_STAGE)
+equivalence: $(RCP_BUILD)/$(EQUIV_STAGE).odb
 	$(if $(EQUIV_BUILD),,$(error no build folder $(RCP_BUILD)))
 	@test -f $(EQUIV_BUILD)/synth_stages/hints.lec || { echo "equivalence: synthesis left no stages in $(RCP_BUILD)"; exit 1; }
 	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/inputs
