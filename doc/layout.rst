@@ -27,6 +27,8 @@ Target            Script                        Result in ``build/rcp``
 ``fill``          ``flow/fill.tcl``             ``fill.json``, ``fill.odb``, ``fill.def``
 (extract)         ``flow/extract.tcl``          ``fill.spef``
 ``finish``        ``flow/finish.tcl``           ``finish.odb``, ``finish.def``
+``hold-eco``      ``flow/hold_eco.tcl``         ``finish.spef``, ``hold_eco.odb``,
+                                                ``hold_eco.def``
 ``clock-width``   ``flow/clock_width.py``,      ``final.def``, ``clock_width_stage.rpt``
                   ``flow/clock_width_antenna``
                   ``.tcl``
@@ -52,6 +54,18 @@ of setup and +0.10 ns of hold slack where sign-off read -0.21 ns and
 -0.12 ns. The ``finish`` stage therefore extracts the filled layout with the
 open extractor, takes the fill off, repairs setup, hold, slew and load on
 that file's parasitics, routes the changed nets and fills again.
+
+The ``finish`` stage times the slow and the fast corner in one session,
+where it read every hold path at +0.150 ns on run rtl-23 while the finished
+layout, timed one corner a session as sign-off times it, held two
+``west_tdata`` ends at -0.009 ns at the fast corner. The ``hold-eco`` stage
+therefore extracts the closing stage's layout and lists, in one session for
+each of the fast, typical and slow corners, every end under 0.03 ns of hold
+(``HOLD_ECO_MARGIN``). Each listed end whose slow setup slack keeps 0.8 ns
+(``HOLD_ECO_SETUP_ROOM``) gets a delay cell (``sg13g2_dlygate4sd1_1``) on its
+pin, and the changed nets are routed again and the layout filled again. On
+run rtl-24 it padded 39 ends and left none (``runs/signoff_rtl24.rst``).
+The clock-width stage, the views and ``make equivalence`` read its layout.
 
 The placement and tree repairs work to a setup margin of 0.5 ns
 (``PLACE_SETUP_MARGIN``). The sequencer's decision paths lost 0.39 to 0.62 ns
