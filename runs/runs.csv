@@ -80,3 +80,5 @@ rtl-22,rtl d838d52,global_route,-0.708,-38.588,,0.027,4648,,,,signoff_rtl22.rst
 rtl-22,rtl d838d52,finish,0.076,0.0,1.347,-0.046,,,8023395,67,signoff_rtl22.rst
 rtl-23,rtl d838d52,finish,0.077,0.0,,-0.009,,0,,,signoff_rtl22.rst
 rtl-23,rtl d838d52,signoff,0.077,0.0,,-0.009,,,,,signoff_rtl22.rst
+rtl-24,rtl d838d52,finish,0.077,0.0,1.366,0.031,,0,,,signoff_rtl24.rst
+rtl-24,rtl d838d52,signoff,0.077,0.0,,0.031,,0,8120073,67.3,signoff_rtl24.rst
