@@ -10,7 +10,7 @@ clock. It is one flat level, `rcp`, with 24 SRAMs.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run rtl-23 (`make layout-image-routed`).
+The picture is the routed layout of run rtl-24 (`make layout-image-routed`).
 
 **Release 1.0: SIGNOFF PASS on run rtl-19.** The whole sign-off run of the
 layout of run rtl-19 (RTL of commit c3925e3, flow of commit 7e95d6f),
@@ -39,63 +39,66 @@ reorder rows never used, a control chunk costing the west port 28 cycles,
 the macros' BIST enable falling right after an access under a core reset,
 and a due SACK starved by context fills). rtl-21 is therefore not released.
 
-**Run rtl-22: the repaired RTL, laid out, not yet signed off.** The RTL of
-commit d838d52 mends each of those faults except the first-pair commit
-latency behind a long packet's leftover records (`first_pair_holds`, the one
-known miss). Each mend has a bench case that fails on the RTL of 22ef86c
-and passes now (`doc/verification.rst`). The same layout also carries the
-constraint and flow changes: `scan_en` is timed in the shift mode and has
-arcs in the timing views, every clock net that drives a stage of the tree
-gets the double-width rule and the width check measures them all, the power
-check and the grid are judged at the full-rate peak in place of the
-workload's mean (`runs/peak_power.rst`), and the landing check runs
-coverage and judges the router's rules on the final DEF. The layout of
-run rtl-22 (flow of commit a85b310) was checked by sign-off's checks one
-group at a time, not by a whole run (`runs/signoff_rtl22.rst`): its hold
-failed in every mode and corner on 7 to 12 west-port inputs, and with the
-closing stage's larger hold margin (commit fe40392, run rtl-23) two
-endpoints still miss by 9 ps at the fast corner. The whole
-sign-off run, the release run and the deck run with the kit's extra rules
-are still to come, each a start of its own early in a session.
+**Run rtl-24: the repaired RTL, SIGNOFF FAIL on one clock item.** The RTL of commit d838d52
+mends each of those faults except the first-pair commit latency behind a
+long packet's leftover records (`first_pair_holds`, the one known miss).
+Each mend has a bench case that fails on the RTL of 22ef86c and passes now
+(`doc/verification.rst`). The same layout carries the constraint and flow
+changes: `scan_en` is timed in the shift mode and has arcs in the timing
+views, every clock net that drives a stage of the tree gets the
+double-width rule and the width check measures them all, the power check
+and the grid are judged at the full-rate peak in place of the workload's
+mean (`runs/peak_power.rst`), and the landing check runs coverage and
+judges the router's rules on the final DEF. Run rtl-24 is the layout of
+rtl-22 (`runs/signoff_rtl22.rst`) with the closing stage's hold margin at
+0.15 ns (rtl-23) and a hold repair on the routed database, timed one corner
+a session (commit 1dec006), which closed the fast corner's last two hold
+misses. The whole sign-off run on it (commit dd1e65a, 264 minutes, recorded
+in `runs/signoff.csv` and described in `runs/signoff_rtl24.rst`) passes 29
+checks, and four have nothing to judge. It ends in `SIGNOFF FAIL` on one
+item of the clocks check: in shift, where `scan_en` is now timed as an
+input, every scan flop lies on a port path, and 179 SRAM read registers that
+the closing stage clocks late, so that each macro leads its read registers,
+stand up to 0.957 ns from the tree's mean against 0.6 ns at the slow corner.
+The item stands in `signoff/pending` (Open). The release run and the deck run with the kit's extra
+rules are still to come, each a start of its own early in a session.
 
 RTL freeze: commit d838d52. The RTL was last frozen at c3925e3; the faults
 above reopened it.
 
 ## Targets and results
 
-The figures below come from sign-off's checks on run rtl-22 (RTL of commit
-d838d52, flow of commit a85b310), run one group at a time with `--only`,
-and from the project's checks on the same layout, unless the row names
-another run. Rows of rtl-21 describe the RTL of c3925e3 and have not been
-measured again.
+The figures below come from the whole sign-off run on run rtl-24 (RTL of
+commit d838d52, flow of commit 1dec006, run on commit dd1e65a) and from the
+project's checks on the same layout, unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | not run on rtl-22; rtl-21 (old RTL): SIGNOFF PASS, 30 checks | `make signoff` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, 4 have nothing to judge, clocks fails on port skew in shift (0.957 ns against 0.6, 179 registers; pending) | `signoff run`, rtl-24 |
 | Release run | SIGNOFF PASS with the release bars | not run since rtl-19: SIGNOFF PASS, 31 checks, 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
-| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, commit e04869b |
-| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 74 to 81 s of runs in sign-off's bench check beside other work (over the budget) | sign-off's bench check, commits e04869b and b4a3247 |
+| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, rtl-24 run |
+| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 75 s of runs in the whole run (over the budget) | sign-off's bench check, rtl-24 run |
 | Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 8; fails in the known-miss case `first_pair_holds`, outside the runs (see Open) | bench |
-| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, commit e04869b |
-| Core clock | 8.0 ns, slow corner | +0.077 ns setup (func, mbist) | sign-off slack check, rtl-23 |
-| Scan shift | 20 ns | +2.423 ns setup, scan_en included | sign-off slack check, rtl-23 |
-| Hold | every mode and corner | fails: -0.046 ns (slow), -0.042 (typical), -0.043 (fast) on 7 to 12 `west_tdata` inputs, in func, mbist and shift (sign-off slack check, rtl-22); with the closing stage's hold margin at 0.15 ns, +0.012, +0.003 and -0.009 ns, 2 endpoints missing at the fast corner (rtl-23) | sign-off slack check, rtl-22 and rtl-23 |
-| Static IR drop | 2% at 1.25 x peak | 0.945% (VDD, 11.3 mV) and 1.112% (VSS, 13.3 mV) at the full-rate peak of 267.3 mW, against 1.6% at peak; rtl-21 at the same window 1.893% | sign-off power and ir checks, rtl-22 |
-| Grid current | 0.336 of the DC limit at peak | passes at the full-rate peak: Metal1 0.317 (VDD, corridor top) and 0.267 (VSS), Via1 to Via4 0.170, Metal5 0.282, TopVia1 0.160 | `make check-grid-current` on the same run |
-| Memory BIST power | below the workload's | not run on rtl-22; rtl-21: 162.8 mW against the workload's mean of 204.7 mW | `make bist-power` |
-| Clock nets above last stage | 2 x minimum width | fails: 2,811.9 of 1,252,572.1 um narrower, on 2,466 of 5,136 nets, every one of them ruled | `make check-clock-width`, rtl-22 |
-| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-22 |
-| Coverage | 90% of lines and branches | 97.72% and 96.45% | sign-off's coverage check, RTL of d838d52 with the bench of e04869b |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open); seed 2 27 of 30 and 18 of 20 (survivors 1, 18, 20, 90 and 110 not answered) | sign-off's mutant check, commit 89a9567 and (seed 2) fe40392, same RTL and bench |
-| Gate level | every run, synthesized and final | not run on rtl-22; rtl-21: 24 of 24 | sign-off |
-| Equivalence | proved | sign-off's equiv and rtl checks pass on rtl-22 (6 of 6, 7 of 7); the finished netlist of rtl-23 is equal to the RTL | sign-off, rtl-22; `make equivalence`, rtl-23 |
-| Scan chains | flush | 18 chains, 2,589 shift cycles | `make scan-flush`, rtl-23 |
-| Control outputs after reset | known | 1,647 cycles | `make reset-x`, rtl-23 |
+| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, rtl-24 run |
+| Core clock | 8.0 ns, slow corner | +0.077 ns setup (func, mbist) | sign-off slack check, rtl-24 |
+| Scan shift | 20 ns | +2.423 ns setup, scan_en included | sign-off slack check, rtl-24 |
+| Hold | every mode and corner | +0.112 ns (slow), +0.056 (typical), +0.031 (fast), in func, mbist and shift | sign-off slack check, rtl-24 |
+| Static IR drop | 2% at 1.25 x peak | 0.95% (VDD, 11.4 mV) and 1.113% (VSS, 13.4 mV) at the full-rate peak of 267.4 mW, against 1.6% at peak | sign-off power and ir checks, rtl-24 |
+| Grid current | 0.336 of the DC limit at peak | passes at the full-rate peak: Metal1 0.319 (VDD, corridor top) and 0.268 (VSS), Via1 to Via4 0.170, Metal5 0.282, TopVia1 0.161 | `make check-grid-current` on the same run |
+| Memory BIST power | below the workload's | 162.3 mW, 0.61 of the workload's 267.4 mW at peak | BIST power run and `make check-bist-power`, rtl-24 |
+| Clock nets above last stage | 2 x minimum width | fails: 2,787.0 of 1,252,763.4 um narrower, on 2,501 of 5,136 nets, every one of them ruled | `make check-clock-width`, rtl-24 |
+| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-24 |
+| Coverage | 90% of lines and branches | 97.72% and 96.45% | sign-off's coverage check, rtl-24 run |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 19 of 20 (survivors 5 and 24 proved, 10 and 93 open); seed 2 27 of 30 and 18 of 20 (survivors 1, 18, 20, 90 and 110 not answered) | sign-off's mutant check, rtl-24 run (default draw) and commit fe40392 (seed 2), same RTL and bench |
+| Gate level | every run, synthesized and final | 24 of 24 | sign-off, rtl-24 |
+| Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the hold repair's netlist is equivalent to the RTL | sign-off, rtl-24; `make equivalence`, rtl-24 |
+| Scan chains | flush | 18 chains, 2,589 shift cycles | `make scan-flush`, rtl-24 |
+| Control outputs after reset | known | 1,647 cycles | `make reset-x`, rtl-24 |
 | Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of d838d52 |
-| DRC, LVS | clean | not run on rtl-22; rtl-21: 0 markers of 590 rules, 13 of 13 | sign-off |
-| Views | Liberty within 25 ps of flat timing | not renewed for rtl-22; `views/` holds rtl-21's | `make update-views` |
-| Cells | about 173,000 | sign-off's size check passes on rtl-22 | sign-off size check |
-| Utilization | 62% at freeze | 67% finished (8,023,395 um2 of cells and macros) | finish area report, rtl-22 |
+| DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes | sign-off, rtl-24 |
+| Views | Liberty within 25 ps of flat timing | 13.7 ps (slow), 9.5 (typical), 10.6 (fast) | `make check-views`, rtl-24 |
+| Cells | about 173,000 | 178,114 after synthesis, sign-off's size check passes | sign-off size check, rtl-24 |
+| Utilization | 62% at freeze | 67.3% finished (sign-off's figure) | sign-off, rtl-24 |
 | Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2, unchanged | floorplan |
 
 Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
@@ -133,7 +136,7 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 - Clock wires: the closing stage gives the double rule to the nets that
   its read-register buffers leave above the last stage (rtl-21).
 
-## Closed on the repaired RTL (rtl-22)
+## Closed on the repaired RTL (rtl-22 to rtl-24)
 
 - RTL faults: each of these has a bench case that fails on the RTL of
   22ef86c and passes now (doc/verification.rst): a later fragment lost when
@@ -161,30 +164,35 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   all of them.
 - Landing check: it runs sign-off's coverage with the function checks, and
   judges the router's rules on the final DEF.
+- Hold: the `west_tdata` inputs into the ingress's spare registers, whose
+  clock arrives behind their own clock gate, missed hold by up to 0.046 ns
+  on rtl-22 and by 0.009 ns at the fast corner on rtl-23, because the
+  closing stage times both corners in one session. The hold repair on the
+  routed database times each corner alone and padded 39 ends on rtl-24
+  (`runs/signoff_rtl24.rst`); sign-off's slack check passes 60 of 60 items.
+- Crossings in shift: the raw resets reach the flops through the
+  synchronizers' bypass in shift, where both are held high; they have an
+  entry of their own for that mode, and sign-off's crossing check passes 8
+  of 8 items on rtl-24.
+- Views: renewed from rtl-24's layout, each corner's Liberty view written in
+  a session of its own, and within 13.7 ps of flat timing (`make
+  check-views`).
 
 ## Open
 
-- Sign-off of the repaired design: no whole sign-off run, release run or
-  deck run with the kit's extra rules has been made on it. rtl-22 passed
-  sign-off's size, structure, equiv, rtl, antenna, placement, grid, macros,
-  power, ir, parasitics, electrical and corners checks, and failed slack
-  (hold, below) and crossings in shift (below); its clocks, sdc,
-  constrained, exceptions, routing, levels and goals checks had not ended
-  when this was written, and DRC, LVS, gate level, coverage, the BIST power
-  and the views were not run on it (`runs/signoff_rtl22.rst`). The whole
-  run needs well over three hours alone, and the deck run as long again
-  with 44 GB (`runs/decks_rtl20.rst`).
-- Hold on rtl-22: seven to twelve `west_tdata` inputs into the ingress's
-  spare registers miss hold by up to 0.046 ns in every mode and corner, where
-  their register's clock arrives 0.51 ns after the tree's mean. The closing
-  stage repaired hold to 0.05 ns in its own view, 0.1 ns above the finished
-  layout's. At 0.15 ns (commit fe40392, run rtl-23) sign-off's slack check
-  passes 57 of 60 items, and two endpoints still miss by 9 ps at the fast
-  corner (`west_tdata[30]`), for a repair on the routed layout.
-- Crossings in shift: with `scan_en` no longer held there, sign-off found
-  5,750 paths from the raw resets through the synchronizers' bypass on
-  rtl-22. They now have an entry of their own for shift, where both resets
-  are held high (commit 54300ce); the check has not run again.
+- Port skew in shift: sign-off's clocks check fails one item on rtl-24. With
+  `scan_en` timed as an input in shift, every scan flop lies on a port
+  path, and 179 of the 40,398 such registers stand more than 0.6 ns (3% of
+  the 20 ns period) from the tree's mean at the slow corner, worst 0.957 ns
+  at `u_memories.u_ssn_0.port_a_data[20]`. They are SRAM read registers
+  whose clock the closing stage delays so that each macro leads its read
+  registers. Their `scan_en` paths are timed with that latency and meet
+  setup and hold, and func and mbist pass the same rule. The item stands in
+  `signoff/pending`; the whole run is therefore `SIGNOFF FAIL` as recorded,
+  and would read `SIGNOFF OPEN` now.
+- Release run and deck run: neither has been made on the repaired design.
+  The deck run with the kit's extra rules needs over three hours and 44 GB
+  alone (`runs/decks_rtl20.rst`).
 - Commit latency: `first_pair_holds` is the one known miss, a case that
   stands outside the sign-off runs and fails on this RTL. The tracker's own
   first-pair assertion fires once the leftover records of a 1,472-byte
@@ -203,11 +211,11 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   to Metal5 over the block against 35%, and 0% on TopMetal2, which is left
   to the chip. The 800 um window rules failed 48, 28, 12 and 2 windows on
   Metal2 to Metal5, which more fill in the block would mend; not done.
-- Bench time: the twelve runs take 74 to 81 s in sign-off's bench check
+- Bench time: the twelve runs take 74 to 81 s in sign-off's bench check (75 s in the whole run on rtl-24)
   beside other work, against the 40 s budget, and the simulator's build of
   the project's own bench takes about 28 minutes on a loaded machine.
-- Clock wire width: 2,811.9 um of clock wire above the last stage is below
-  twice the least width on rtl-22, every such net carrying the rule, where
+- Clock wire width: 2,787.0 um of clock wire above the last stage is below
+  twice the least width on rtl-24, every such net carrying the rule, where
   another net's wire runs on the next track (`runs/clock_width_stage.rst`).
 - Congestion: global routing reports 4,648 congested gcells on rtl-22
   (2,670 on rtl-20), because channel S is too small for the stream
@@ -241,7 +249,7 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   checks at a time, recorded in `runs/signoff.csv`) and the BIST power run,
   and then the BIST power, clock-width, TopMetal2, grid-current, views,
   scan-flush and reset checks. It exits with an error while any of them
-  fails, and so it does today, because check-clock-width fails (Open). On
+  fails, and so it does today, because the whole run fails on the clocks item and check-clock-width fails (Open). On
   commit 7292687, with rtl-21's layout already built, the whole run took
   199 minutes and the target 3 h 34 min; the summed memory of the run's
   processes peaked at 41.9 GB, its main process alone at up to 25 GB, with
@@ -287,5 +295,5 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - [doc/layout.rst](doc/layout.rst): outline and grid derivations
 - [doc/power_grid.rst](doc/power_grid.rst): the grid report
 - [doc/releases.rst](doc/releases.rst): the release record
-- [runs/](runs/): the run table and records; `runs/signoff_rtl21.rst` has
+- [runs/](runs/): the run table and records; `runs/signoff_rtl24.rst` has
   the last whole sign-off run, `runs/signoff_rtl19.rst` release 1.0's
