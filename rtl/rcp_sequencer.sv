@@ -850,9 +850,9 @@ module rcp_sequencer
     // deliverable, and where an opened message is held
     // An unordered message above the point whose stream row already holds another open
     // message gets a row of its own, since its first fragment is delivered at once.
-    // The tracker flags records at the point in commit order, not in this stage's packet
-    // order, so a first fragment may be flagged while the association's slot still holds
-    // an open message. Its message then takes a row of its own as well.
+    // A first fragment flagged at the point finds the association's slot still open only when
+    // the open message's fragments do not carry consecutive TSNs. Its message then takes a row
+    // of its own as well.
     if (fresh && record.first) begin
       if (!record.last) begin
         if (row_hit && (ordered || !row_slot_valid)) begin
@@ -889,7 +889,9 @@ module rcp_sequencer
     new_row = (parks & ~row_hit) | (can_deliver & (holder == HOLDER_NEW_ROW));
     new_packet_row = parks & ~(packet_row_valid & ~record.packet_first);
 
-    // A record at the cumulative point reserved no room at commit. It claims what it needs
+    // A record flagged at the cumulative point reserved no room at commit. The tracker flags
+    // one only when every lower TSN comes ahead of it in packet order, so it needs room only
+    // when the peer skips an SSN or breaks a message's TSN run. It claims what it needs
     // for a cycle first, so that the tracker grants none of it, and then takes it only where
     // no record in flight holds it; otherwise the chunk is discarded. Nothing that the record
     // needs changes while it waits, so the claims of the last cycle stand for its needs.

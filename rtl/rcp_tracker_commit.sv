@@ -138,6 +138,17 @@ module rcp_tracker_commit
   logic [1:0][8:0] operand_tsn;
   logic [1:0][RECORD_W-1:0] operand_entry;
   logic [1:0] operand_last;
+  logic [1:0][9:0] operand_order;
+  logic [1:0][PACKET_W-1:0] operand_packet;
+  logic [1:0] operand_first_pair;
+  logic [1:0] operand_passed;
+  logic [1:0][9:0] operand_passed_tsn;
+  logic [1:0][SLOT_W-1:0] operand_passed_slot;
+
+  // packets passed by later first pairs, by packet number
+  logic [PACKETS-1:0] passed_valid;
+  logic [PACKETS-1:0][9:0] passed_tsn;
+  logic [PACKETS-1:0][SLOT_W-1:0] passed_slot;
 
   // c2 results
   logic [1:0][255:0] next_window;
@@ -280,6 +291,15 @@ module rcp_tracker_commit
     operand_entry[1] <= lane[1].entry;
     operand_last[0] <= lane[0].packet_last;
     operand_last[1] <= lane[1].packet_last;
+    for (int j = 0; j < 2; j++) begin
+      operand_order[j] <= lane[j].tsn[9:0];
+      operand_packet[j] <= lane[j].packet;
+      operand_passed[j] <= passed_valid[lane[j].packet];
+      operand_passed_tsn[j] <= passed_tsn[lane[j].packet];
+      operand_passed_slot[j] <= passed_slot[lane[j].packet];
+    end
+    operand_first_pair[0] <= lane[0].packet_first;
+    operand_first_pair[1] <= lane[1].packet_first | (lane[0].packet_first & (lane[1].packet == lane[0].packet));
   end
 
   // classes that only choose between duplicate and beyond
@@ -318,6 +338,39 @@ module rcp_tracker_commit
   assign room_first = (entries_margin >= signed'(13'(first_need))) & (rows_margin >= signed'(13'(first_need))) & (packets_margin >= signed'(13'(first_need)));
   assign room_second = (entries_margin >= signed'(13'(second_need))) & (rows_margin >= signed'(13'(second_need))) & (packets_margin >= signed'(13'(second_need)));
 
+  // lower TSNs of later packets ahead of a record
+  // A packet's row holds the lowest new TSN that a later packet's first pair of its slot
+  // committed after the packet's own first pair. A remaining record at the point above that
+  // TSN reaches the sequencer ahead of the lower TSN, so it may have to park there. It is
+  // judged by room and counted like a record above the point, and is refused without room.
+  // The low ten bits are compared, since the new records of one slot span less than 512 TSNs.
+  function automatic logic below(logic [9:0] value, logic [9:0] limit);
+    logic [9:0] step;
+    step = value - limit;
+    return step[9];
+  endfunction
+
+  logic [1:0] lane_new;
+  logic [1:0] pass_lane;
+  logic pass_first_lower;
+  logic [9:0] pass_order;
+  logic [SLOT_W-1:0] pass_slot;
+  logic [PACKET_W-1:0] pass_packet;
+  logic pass_last_valid;
+  logic [9:0] pass_last_order;
+  logic [SLOT_W-1:0] pass_last_slot;
+  logic [PACKET_W-1:0] pass_last_packet;
+  logic [1:0] passed_low;
+
+  // The table was read in C1, and the first pairs of the last cycle's C2 are added here.
+  for (genvar j = 0; j < 2; j++) begin : g_passed
+    logic last_hit;
+    assign last_hit = pass_last_valid & (pass_last_slot == unit_slot[j]) & (pass_last_packet != operand_packet[j]);
+    assign passed_low[j] = ~operand_first_pair[j]
+                           & ((operand_passed[j] & below(operand_passed_tsn[j], operand_order[j]))
+                              | (last_hit & below(pass_last_order, operand_order[j])));
+  end
+
   // first unit, both lanes of one slot
   rcp_tracker_update #(
     .LANES(2)
@@ -335,6 +388,7 @@ module rcp_tracker_commit
     .room_first(room_first),
     .room_second(room_second),
     .counted_before(1'b0),
+    .passed(passed_low),
     .window_next(next_window[0]),
     .point_next(next_point[0]),
     .point_after_first(point_after_first),
@@ -363,6 +417,7 @@ module rcp_tracker_commit
     .room_first(room_first),
     .room_second(room_second),
     .counted_before(pair_counted[0]),
+    .passed(passed_low[1]),
     .window_next(next_window[1]),
     .point_next(next_point[1]),
     .point_after_first(single_after_first),
@@ -373,6 +428,69 @@ module rcp_tracker_commit
     .beyond(single_beyond),
     .counted(single_counted)
   );
+
+  // new records of first pairs in this cycle, of one packet at most
+  assign lane_new[0] = pair_new[0];
+  assign lane_new[1] = operand_merged ? pair_new[1] : single_new[0];
+  assign pass_lane = operand_valid & operand_first_pair & lane_new;
+  assign pass_first_lower = ~below(operand_order[1], operand_order[0]);
+  assign pass_order = (pass_lane[0] & (~pass_lane[1] | pass_first_lower)) ? operand_order[0] : operand_order[1];
+  assign pass_slot = pass_lane[0] ? unit_slot[0] : unit_slot[1];
+  assign pass_packet = pass_lane[0] ? operand_packet[0] : operand_packet[1];
+
+  // A packet's first record clears its row when it is taken in C1, ahead of the C2 writes
+  // of first pairs that were taken before it. The row compares are made for both lanes
+  // from registers, and the new records of C2 only choose between them.
+  logic [PACKETS-1:0] passed_clear;
+  logic [PACKETS-1:0] passed_hit;
+  logic [PACKETS-1:0] passed_lower;
+
+  always_comb begin
+    for (int p = 0; p < PACKETS; p++) begin
+      logic [1:0] match;
+      logic [1:0] lower;
+      for (int j = 0; j < 2; j++) begin
+        match[j] = (passed_slot[p] == unit_slot[j]) & (operand_packet[j] != PACKET_W'(p));
+        lower[j] = below(operand_order[j], passed_tsn[p]);
+      end
+      passed_clear[p] = (take[0] & lane[0].packet_first & (lane[0].packet == PACKET_W'(p)))
+                        | (take[1] & lane[1].packet_first & (lane[1].packet == PACKET_W'(p)));
+      passed_hit[p] = pass_lane[0] ? match[0] : (pass_lane[1] & match[1]);
+      passed_lower[p] = ~passed_valid[p] | ((pass_lane[0] & (~pass_lane[1] | pass_first_lower)) ? lower[0] : lower[1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_valid <= '0;
+      passed_slot <= '0;
+      pass_last_valid <= 1'b0;
+    end else if (clear_state) begin
+      passed_valid <= '0;
+      pass_last_valid <= 1'b0;
+    end else begin
+      pass_last_valid <= pass_lane != 2'b00;
+      for (int p = 0; p < PACKETS; p++) begin
+        if (passed_clear[p]) begin
+          passed_valid[p] <= 1'b0;
+          passed_slot[p] <= (take[0] & lane[0].packet_first & (lane[0].packet == PACKET_W'(p))) ? lane[0].slot : lane[1].slot;
+        end else if (passed_hit[p]) begin
+          passed_valid[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_last_order <= pass_order;
+    pass_last_slot <= pass_slot;
+    pass_last_packet <= pass_packet;
+    for (int p = 0; p < PACKETS; p++) begin
+      if (!passed_clear[p] && passed_hit[p] && passed_lower[p]) begin
+        passed_tsn[p] <= pass_order;
+      end
+    end
+  end
 
   // c3 lane registers
   logic [1:0] late_valid;
@@ -424,21 +542,21 @@ module rcp_tracker_commit
     late_wrap_offset[1] <= operand_offset[1][9:0];
     late_lane_point[0] <= unit_point[0];
     late_new[0] <= pair_new[0];
-    late_at_point[0] <= pair_at_point[0];
+    late_at_point[0] <= pair_at_point[0] & ~passed_low[0];
     late_refused[0] <= pair_refused[0];
     late_duplicate[0] <= pair_duplicate[0];
     late_beyond[0] <= pair_beyond[0];
     if (operand_merged) begin
       late_lane_point[1] <= point_after_first;
       late_new[1] <= pair_new[1];
-      late_at_point[1] <= pair_at_point[1];
+      late_at_point[1] <= pair_at_point[1] & ~passed_low[1];
       late_refused[1] <= pair_refused[1];
       late_duplicate[1] <= pair_duplicate[1];
       late_beyond[1] <= pair_beyond[1];
     end else begin
       late_lane_point[1] <= unit_point[1];
       late_new[1] <= single_new[0];
-      late_at_point[1] <= single_at_point[0];
+      late_at_point[1] <= single_at_point[0] & ~passed_low[1];
       late_refused[1] <= single_refused[0];
       late_duplicate[1] <= single_duplicate[0];
       late_beyond[1] <= single_beyond[0];
@@ -529,5 +647,17 @@ module rcp_tracker_commit
 
   assert property (@(posedge clk) disable iff (!rst_n) unit_valid[0] |-> (10'(next_point[0] - unit_point[0]) <= 10'd257));
   assert property (@(posedge clk) disable iff (!rst_n) unit_valid[1] |-> (10'(next_point[1] - unit_point[1]) <= 10'd256));
+
+  // first pairs of one cycle belong to one packet, and a first pair never commits ahead of a
+  // remaining record of its own slot in the same cycle
+  assert property (@(posedge clk) disable iff (!rst_n) pass_lane == 2'b11 |-> operand_packet[0] == operand_packet[1]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   operand_valid == 2'b11 && operand_first_pair == 2'b01 && unit_slot[0] == unit_slot[1] |-> 1'b0);
+
+  // a remaining record reads the row that its own packet's first record cleared
+  for (genvar j = 0; j < 2; j++) begin : g_passed_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     operand_valid[j] && !operand_first_pair[j] |-> operand_passed_slot[j] == unit_slot[j]);
+  end
 
 endmodule

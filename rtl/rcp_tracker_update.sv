@@ -14,6 +14,7 @@ module rcp_tracker_update #(
   input  logic room_first,
   input  logic room_second,
   input  logic counted_before,
+  input  logic [LANES-1:0] passed,
   output logic [255:0] window_next,
   output logic [9:0] point_next,
   output logic [9:0] point_after_first,
@@ -160,12 +161,13 @@ module rcp_tracker_update #(
   assign in_window_0 = valid[0] & near[0] & (distance[0] >= 13'sd1) & (distance[0] <= 13'sd256);
   assign point_0 = valid[0] & near[0] & (distance[0] == 13'sd1);
   assign candidate_0 = in_window_0 & ~received[0];
-  assign is_new[0] = candidate_0 & (point_0 | (counted_before ? room_second : room_first));
+  // a record at the point that a later packet passed is judged by room like one above it
+  assign is_new[0] = candidate_0 & ((point_0 & ~passed[0]) | (counted_before ? room_second : room_first));
   assign refused[0] = candidate_0 & ~is_new[0];
   assign at_point[0] = point_0;
   assign duplicate[0] = valid[0] & (behind[0] | (near[0] & (distance[0] <= 13'sd0)) | (in_window_0 & received[0]));
   assign beyond[0] = valid[0] & (far[0] | (near[0] & (distance[0] > 13'sd256)));
-  assign counted[0] = is_new[0] & ~point_0;
+  assign counted[0] = is_new[0] & (~point_0 | passed[0]);
   assign first_at_point = is_new[0] & point_0;
   assign point_after_first = first_at_point ? point_first : point;
 
@@ -199,11 +201,11 @@ module rcp_tracker_update #(
 
     assign candidate_1 = normal_1 | late_new_1;
     assign at_point[1] = normal_1 ? (first_at_point ? frontier_1 : point_1) : (late_point_1 & gapless[1]);
-    assign is_new[1] = candidate_1 & (at_point[1] | ((counted_before | counted[0]) ? room_second : room_first));
+    assign is_new[1] = candidate_1 & ((at_point[1] & ~passed[1]) | ((counted_before | counted[0]) ? room_second : room_first));
     assign refused[1] = candidate_1 & ~is_new[1];
     assign duplicate[1] = valid[1] & (behind[1] | (near[1] & (distance[1] <= 13'sd0)) | (in_window_1 & (received[1] | (same_tsn & is_new[0]))));
     assign beyond[1] = valid[1] & (far[1] | (near[1] & (distance[1] > 13'sd512)) | (late_1 & ~late_new_1));
-    assign counted[1] = is_new[1] & ~at_point[1];
+    assign counted[1] = is_new[1] & (~at_point[1] | passed[1]);
 
     // the point moves over one run of received TSNs, or over two when the pair fills the first gap too
     assign start_second = is_new[1] & normal_1 & point_1;
