@@ -346,16 +346,22 @@ Each record above the cumulative point that has committed and not yet been
 decided by the sequencer counts as one entry, one stream row and one packet
 row, and a new chunk above the point is committed only if all three have room
 for it after them. Other new chunks above the point are refused: they are
-neither acknowledged nor delivered, and the peer sends them again. A new chunk
-at the cumulative point (``d = 1`` when it commits; a later packet's first pair
-can commit ahead of an earlier packet's remaining records) is always committed.
-If it has to park (an ordered chunk whose SSN is not yet its stream's expected
-one), or opens a message that needs a stream row, it takes only room that no
-record in flight has counted. When there is
-none, it is discarded: it stays acknowledged, is never delivered, and counts
-in ``chunk_refused`` as well as in ``chunk_new``. Later chunks of its stream
-then wait for an SSN that will not come, until the association is invalidated
-or set again.
+neither acknowledged nor delivered, and the peer sends them again.
+
+A new chunk at the cumulative point (``d = 1`` when it commits) is judged and
+counted in the same way when it is one of its packet's remaining chunks and a
+later packet's first pair of the same association has already committed a new
+chunk with a lower TSN (first-pair priority). The sequencer takes such a chunk
+ahead of that lower TSN, so it may have to park. Every other new chunk at the
+cumulative point is committed without a room check. When the fragments of each
+message carry consecutive TSNs and each stream's SSNs have no gap, it is
+delivered at once and needs no room. If it has to park all the same (an
+ordered chunk whose SSN is not yet its stream's expected one), or opens a
+message that needs a stream row, it takes only room that no record in flight
+has counted. When there is none, it is discarded: it stays acknowledged, is
+never delivered, and counts in ``chunk_refused`` as well as in ``chunk_new``.
+Later chunks of its stream then wait for an SSN that will not come, until the
+association is invalidated or set again.
 
 East payload frames
 -------------------

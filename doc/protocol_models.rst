@@ -289,10 +289,11 @@ point are those with an offset of 2 or more from it.
    store entry linked into its stream's chain, so a stream can hold several
    open messages. The stream table row holds the head and tail of the chain.
    The models apply records in TSN order, so only one message can be open at
-   the point. The RTL flags records at the point in commit order, and a first
-   fragment flagged so while the slot still holds an open message opens its
-   message in a row of its own, as above the point; the models do not cover
-   this.
+   the point. The RTL flags a record at the point only when no later packet's
+   first pair committed a lower TSN ahead of it, so it too meets the records at
+   the point in TSN order. A record that such a first pair passed is judged as
+   one above the point (Interface, Reorder resources); the models do not cover
+   first-pair priority.
 #. Anything else parks in its stream's chain, kept in TSN order.
 #. A parked chunk is released as soon as rules 3 and 4 allow it. After a
    delivery on a stream, its chain is walked from the head, and chunks are
