@@ -121,13 +121,30 @@ module rcp_tracker_slots
     end
   end
 
-  // a snapshot of a slot that is not overtaken covers all that the slot has committed, so an
-  // ack it still owes is dropped, or it would reach the sack builder after that sack and count again
+  // A snapshot of a slot that is not overtaken covers all that the slot has committed up to and
+  // including this cycle, since its file read follows in the next cycle. The ack it still owes is
+  // dropped, even one that this cycle's commits raise, or it would reach the sack builder after
+  // that sack's clear and make the association due again. The gap it shows is the slot's nonzero
+  // bit after this cycle's write-back, which that bit holds one cycle later.
   logic [CONTEXT_ENTRIES-1:0] covered;
+  logic cover_late_valid;
+  logic [SLOT_W-1:0] cover_late_slot;
+  logic [CONTEXT_ENTRIES-1:0] covered_late;
 
   always_comb begin
     for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
       covered[s] = cover_valid & (cover_slot == SLOT_W'(s));
+      covered_late[s] = cover_late_valid & (cover_late_slot == SLOT_W'(s));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cover_late_valid <= 1'b0;
+      cover_late_slot <= '0;
+    end else begin
+      cover_late_valid <= cover_valid & ~clear_state;
+      cover_late_slot <= cover_slot;
     end
   end
 
@@ -222,7 +239,7 @@ module rcp_tracker_slots
         duplicate_next = duplicate[s];
         committed = 1'b0;
 
-        if (chosen[s] | covered[s]) begin
+        if (chosen[s]) begin
           packets_next = '0;
           duplicate_next = 1'b0;
         end
@@ -260,19 +277,21 @@ module rcp_tracker_slots
 
         pins[s] <= pins_next;
         pending[s] <= pending_next;
-        packets[s] <= packets_next;
-        duplicate[s] <= duplicate_next;
+        packets[s] <= covered[s] ? 2'd0 : packets_next;
+        duplicate[s] <= duplicate_next & ~covered[s];
         partial[s] <= partial_next[s];
         newest_done[s] <= newest_done_next[s];
 
         // no record older than the newest committed packet waits
-        if (committed & ~overtaken[s] & ((packets_next != '0) | duplicate_next)) begin
+        if (covered[s]) begin
+          ack_pending[s] <= 1'b0;
+        end else if (committed & ~overtaken[s] & ((packets_next != '0) | duplicate_next)) begin
           ack_pending[s] <= 1'b1;
-        end else if (chosen[s] | covered[s]) begin
+        end else if (chosen[s]) begin
           ack_pending[s] <= 1'b0;
         end
 
-        if (chosen[s] | covered[s]) begin
+        if (chosen[s] | covered_late[s]) begin
           gap_open[s] <= nonzero[s];
         end
 
