@@ -63,6 +63,11 @@ module rcp_tracker_slots
   logic [CONTEXT_ENTRIES-1:0] newest_done_next;
   logic [CONTEXT_ENTRIES-1:0][1:0] whole_here;
   logic [CONTEXT_ENTRIES-1:0] behind;
+  logic [CONTEXT_ENTRIES-1:0] oldest_duplicate;
+  logic [CONTEXT_ENTRIES-1:0] newer_duplicate;
+  logic [CONTEXT_ENTRIES-1:0] oldest_duplicate_next;
+  logic [CONTEXT_ENTRIES-1:0] newer_duplicate_next;
+  logic [CONTEXT_ENTRIES-1:0] whole_duplicate;
 
   // verdict effects
   logic unpin_at_verdict;
@@ -106,6 +111,88 @@ module rcp_tracker_slots
           newest_done_next[s] = 1'b1;
         end
       end
+    end
+  end
+
+  // duplicates by packet
+  // A duplicate counts toward a sack only once its packet is whole, so that a sack built between
+  // two records of a packet leaves the reason with that packet. A remaining record belongs to the
+  // oldest packet that is partly committed and a first record to the newest one. Newer packets
+  // share one bit, which the next oldest takes over when the oldest finishes. The count of
+  // partly committed packets is taken from the register, so no adder lies on these paths.
+  logic pair_second;
+
+  assign pair_second = commit_valid[1] & ~commit_first[1] & start_lane[0] & ~commit_last[0];
+
+  always_comb begin
+    for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
+      logic [1:0] here;
+      logic [1:0] copy;
+      logic [4:1] at_least;
+      logic opened;
+      logic finished;
+      logic empty;
+      logic two_open;
+      logic three_open;
+      logic oldest;
+      logic newer;
+      logic whole;
+
+      for (int j = 0; j < 2; j++) begin
+        here[j] = commit_valid[j] & (commit_slot[j] == SLOT_W'(s));
+        copy[j] = here[j] & commit_duplicate[j];
+      end
+      for (int k = 1; k <= 4; k++) begin
+        at_least[k] = partial[s] >= 6'(k);
+      end
+      oldest = oldest_duplicate[s];
+      newer = newer_duplicate[s];
+      whole = 1'b0;
+
+      // lane 0, with the second record of its pair
+      opened = here[0] & commit_first[0] & ~start_whole[0];
+      finished = here[0] & ~commit_first[0] & commit_last[0];
+      if (here[0] & commit_first[0]) begin
+        if (start_whole[0]) begin
+          whole = copy[0] | (pair_second & copy[1]);
+        end else if (~at_least[1]) begin
+          oldest = copy[0] | (pair_second & copy[1]);
+        end else begin
+          newer = newer | copy[0] | (pair_second & copy[1]);
+        end
+      end else if (here[0]) begin
+        oldest = oldest | copy[0];
+        if (commit_last[0]) begin
+          whole = oldest;
+          oldest = at_least[2] & newer;
+          newer = at_least[3] & newer;
+        end
+      end
+
+      // lane 1, counted after lane 0
+      empty = ~opened & (finished ? ~at_least[2] : ~at_least[1]);
+      two_open = opened ? at_least[1] : (finished ? at_least[3] : at_least[2]);
+      three_open = opened ? at_least[2] : (finished ? at_least[4] : at_least[3]);
+      if (here[1] & commit_first[1]) begin
+        if (commit_last[1]) begin
+          whole = whole | copy[1];
+        end else if (empty) begin
+          oldest = copy[1];
+        end else begin
+          newer = newer | copy[1];
+        end
+      end else if (here[1] & ~pair_second) begin
+        oldest = oldest | copy[1];
+        if (commit_last[1]) begin
+          whole = whole | oldest;
+          oldest = two_open & newer;
+          newer = three_open & newer;
+        end
+      end
+
+      oldest_duplicate_next[s] = oldest;
+      newer_duplicate_next[s] = newer;
+      whole_duplicate[s] = whole;
     end
   end
 
@@ -216,6 +303,8 @@ module rcp_tracker_slots
       nonzero <= '0;
       partial <= '0;
       newest_done <= '0;
+      oldest_duplicate <= '0;
+      newer_duplicate <= '0;
     end else if (clear_state) begin
       occupied <= '0;
       pins <= '0;
@@ -225,6 +314,8 @@ module rcp_tracker_slots
       ack_pending <= '0;
       partial <= '0;
       newest_done <= '0;
+      oldest_duplicate <= '0;
+      newer_duplicate <= '0;
     end else begin
       for (int s = 0; s < CONTEXT_ENTRIES; s++) begin
         logic [5:0] pins_next;
@@ -262,11 +353,9 @@ module rcp_tracker_slots
             if (commit_last[j]) begin
               pins_next = pins_next - 6'd1;
             end
-            if (commit_duplicate[j]) begin
-              duplicate_next = 1'b1;
-            end
           end
         end
+        duplicate_next = duplicate_next | whole_duplicate[s];
 
         // a packet counts toward a sack once its last record has committed
         for (int j = 0; j < 2; j++) begin
@@ -281,11 +370,13 @@ module rcp_tracker_slots
         duplicate[s] <= duplicate_next & ~covered[s];
         partial[s] <= partial_next[s];
         newest_done[s] <= newest_done_next[s];
+        oldest_duplicate[s] <= oldest_duplicate_next[s];
+        newer_duplicate[s] <= newer_duplicate_next[s];
 
-        // no record older than the newest committed packet waits
+        // a whole packet is owed an ack and no record older than the newest committed packet waits
         if (covered[s]) begin
           ack_pending[s] <= 1'b0;
-        end else if (committed & ~overtaken[s] & ((packets_next != '0) | duplicate_next)) begin
+        end else if (committed & ~overtaken[s] & ((|whole_here[s]) | ((packets[s] != '0) & ~chosen[s]))) begin
           ack_pending[s] <= 1'b1;
         end else if (chosen[s]) begin
           ack_pending[s] <= 1'b0;
@@ -345,6 +436,7 @@ module rcp_tracker_slots
   for (genvar s = 0; s < CONTEXT_ENTRIES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) (pins[s] <= 6'(PACKETS)) & (pending[s] <= 7'(RECORDS)));
     assert property (@(posedge clk) disable iff (!rst_n) (partial[s] <= 6'(PACKETS)) & ((partial[s] == '0) | (pending[s] != '0)));
+    assert property (@(posedge clk) disable iff (!rst_n) (duplicate[s] -> (packets[s] != '0)) & ((partial[s] == '0) -> ~oldest_duplicate[s]) & ((partial[s] <= 6'd1) -> ~newer_duplicate[s]));
   end
 
 endmodule
