@@ -461,6 +461,11 @@ A SACK becomes due for an association (RFC 9260, section 6.2) when:
   DATA packet that no SACK has covered yet; the SACK becomes due no earlier than
   half that time and no later than that time.
 
+A packet takes part in these conditions once its last DATA chunk has
+committed, and a duplicate among its chunks counts with it then. While three
+or more packets of one association are partly committed, a duplicate in one
+of the newer ones may already count with the packet before it.
+
 A SACK that is due leaves within 200 cycles when the south link is ready, no
 other association's SACK is due and nothing older waits for commit. SACKs due
 for several associations leave one at a time, the n-th within 200 + 30 n
@@ -471,9 +476,13 @@ that association still waits for its commit, so a SACK never shows a gap that
 only the block's own commit order made. The builder reads the window when it
 builds the chunk, and one SACK covers every reason due at that time. A built
 SACK is sent unchanged, even when it waits behind a south link that is not
-ready, and the due conditions above count from the build: a packet whose
-chunks commit after the window was read is not covered by that SACK and
-counts toward the next one.
+ready, and the due conditions above count from the build. The SACK covers
+exactly the packets whose last chunk committed before the window was read,
+up to the cycle just before the read. A packet that a build splits is shown
+in part, makes no SACK due with the chunks that committed before the read,
+and counts toward the next SACK once it is whole. Every SACK is therefore
+made due by a packet that no earlier SACK covered, so at most one SACK leaves
+for each DATA packet.
 
 Configuration
 -------------
