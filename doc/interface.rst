@@ -462,9 +462,11 @@ A SACK becomes due for an association (RFC 9260, section 6.2) when:
   half that time and no later than that time.
 
 A packet takes part in these conditions once its last DATA chunk has
-committed, and a duplicate among its chunks counts with it then. While three
-or more packets of one association are partly committed, a duplicate in one
-of the newer ones may already count with the packet before it.
+committed, and a duplicate among its chunks counts with it then. The block
+keeps one duplicate flag for all packets of an association that are partly
+committed behind the oldest one. A duplicate in one of them therefore also
+counts with the others, and with each packet that starts while the flag is
+kept, until at most one packet is left partly committed.
 
 A SACK that is due leaves within 200 cycles when the south link is ready, no
 other association's SACK is due and nothing older waits for commit. SACKs due
