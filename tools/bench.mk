@@ -1,5 +1,5 @@
 # top-level testbench, local runs
-BENCH_DIR := build/bench
+BENCH_DIR := build/bench$(if $(CONTEXT_ENTRIES),_entries_$(CONTEXT_ENTRIES))
 BENCH_THREADS := 4
 BENCH_TIMEOUT := 300
 VERILATOR := verilator
@@ -23,14 +23,31 @@ BENCH_CELLS := tb/cells/sg13g2_slgcp_1.v
 
 BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
+# CONTEXT_ENTRIES (8 to 40) sizes the context file of a local build. The bench
+# may not override the design's parameters, so the build compiles a copy of
+# the top whose default is changed, in place of rtl/rcp.sv. Empty gives the
+# RTL's own size, which the runs of design.json test.
+BENCH_TOP_RTL := $(filter %/$(shell jq -r .top design.json).sv,$(BENCH_RTL))
+BENCH_SIZED := $(BENCH_DIR)/$(notdir $(BENCH_TOP_RTL))
+BENCH_SOURCES := $(if $(CONTEXT_ENTRIES),$(patsubst $(BENCH_TOP_RTL),$(BENCH_SIZED),$(BENCH_RTL)),$(BENCH_RTL))
+
+$(BENCH_SIZED): $(BENCH_TOP_RTL) tools/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	@[ "$(CONTEXT_ENTRIES)" -ge 8 ] && [ "$(CONTEXT_ENTRIES)" -le 40 ] || \
+		{ echo "CONTEXT_ENTRIES must be 8 to 40, not $(CONTEXT_ENTRIES)"; exit 1; }
+	@sed -E 's/(parameter int CONTEXT_ENTRIES = )[0-9]+/\1$(CONTEXT_ENTRIES)/' $< > $@.new
+	@grep -q 'parameter int CONTEXT_ENTRIES = $(CONTEXT_ENTRIES)$$' $@.new || \
+		{ echo "no CONTEXT_ENTRIES default in $<"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 .PHONY: bench bench-build bench-poppy bench-known-miss bench-unit-checks
 
-$(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
+$(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml $(if $(CONTEXT_ENTRIES),$(BENCH_SIZED))
 	@mkdir -p $(BENCH_DIR)
 	@[ -n "$(BENCH_TOP)" ] && jq -e '.bench.plusargs | length > 0' design.json > /dev/null
 	@{ echo "+define+FUNCTIONAL"; \
 	for dir in $(BENCH_INCLUDES); do echo "-I$$dir"; done; \
-	for file in $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_SRAMS); do echo "$$file"; done; \
+	for file in $(BENCH_SOURCES) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_SRAMS); do echo "$$file"; done; \
 	} > $@.new
 	@for file in $$(grep -v '^[+-]' $@.new); do \
 		[ -f "$$file" ] || { echo "missing bench source $$file"; rm -f $@.new; exit 1; }; done
@@ -43,7 +60,7 @@ $(BENCH_DIR)/files.f: design.json tools/bench.mk signoff/rcp_common.toml
 # machine shared with a layout run and two sign-off runs.
 BENCH_SPLIT := --output-split-cfuncs 1000 --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1
 
-$(BENCH_BIN): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
+$(BENCH_BIN): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style $(BENCH_SPLIT) \
 		--timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
 		--Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -o $(BENCH_TOP) \
@@ -109,7 +126,7 @@ UNIT_CHECKS := proofs/mutants/unit_checks.sv
 UNIT_DIR := build/bench_units
 UNIT_BIN := $(UNIT_DIR)/obj/$(BENCH_TOP)
 
-$(UNIT_BIN): $(BENCH_DIR)/files.f $(UNIT_CHECKS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
+$(UNIT_BIN): $(BENCH_DIR)/files.f $(UNIT_CHECKS) $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_CELLS) $(BENCH_SRAMS)
 	@mkdir -p $(UNIT_DIR)
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style $(BENCH_SPLIT) \
 		--timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f $(UNIT_CHECKS) \
