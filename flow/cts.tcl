@@ -11,6 +11,73 @@ source flow/report.tcl
 set_thread_count $::env(PNR_THREADS)
 estimate_parasitics -placement
 
+# clock gates across macro rows
+# A gate whose registers lie in two channels has its gated tree routed
+# through the gaps between the macros, which the tree builder takes as
+# straight wires. On run rtl-25 each odd-half gate of the record store
+# clocked about 46 registers in channel T and 21 in channel S, and routing
+# put them up to 1.4 ns after the mean clock arrival. Such a gate gets a
+# copy in each further channel, which clocks that channel's registers.
+# Registers in the corridor, east of it, or between the macros of a row
+# stay on the gate.
+source $build/floorplan_vars.tcl
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc channel_of {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    if {$x >= $::corridor_x0} { return "" }
+    if {$y < $::channel_s_top} { return S }
+    if {$y >= $::channel_t_bottom && $y < $::channel_t_top} { return T }
+    if {$y >= $::channel_p_bottom} { return P }
+    return ""
+}
+set copied {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set groups [dict create]
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set channel [channel_of [$iterm getInst]]
+        if {$channel ne ""} { dict lappend groups $channel $iterm }
+    }
+    if {[dict size $groups] < 2} continue
+    set home [channel_of $inst]
+    if {![dict exists $groups $home]} {
+        set home [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+            [concat {*}[dict map {channel pins} $groups { llength $pins }]]] 0]
+    }
+    dict for {channel pins} $groups {
+        if {$channel eq $home} continue
+        set copy [odb::dbInst_create $block $master "[$inst getName]_$channel"]
+        foreach name {CLK GATE SCE} {
+            [$copy findITerm $name] connect [[$inst findITerm $name] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$channel"]
+        $net setSigType [$gated getSigType]
+        [$copy findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $copy setPlacementStatus PLACED
+        lappend copied "[$inst getName] $channel [llength $pins]"
+    }
+}
+global_connect
+detailed_placement
+puts "cts: [llength $copied] clock gate copies for registers in another channel"
+foreach line $copied { puts "cts: copy $line" }
+
 # clock trees
 # the kit's fanout limit of 8 binds the tree too. SRAM clock pins are sinks
 # of the same tree as the flops, so that both are balanced together.
