@@ -46,14 +46,20 @@ CTS_SINK_SLEW := 0.125
 CTS_LEAF_SPAN := 150
 
 # supply stacks in the corridor's busiest rows (flow/supply_stacks.tcl)
-# The transmit bus's port buffers in the corridor's top rows, and its
-# repeaters in the rows about y = 1,708 um, draw several times the block's
-# mean current: on rtl-18 the rails there carried 0.63 and 0.33 of the
-# LEF's DC limit against the bar of 0.336. In each band (y0:y1, um) the
+# The transmit bus's port buffers in the corridor's top rows, its repeaters
+# in the rows about y = 1,708 um, its first stage at the bottom of channel P
+# and its output drivers at the bottom of channel S draw several times the
+# block's mean current: on rtl-18 the rails there carried 0.63 and 0.33 of
+# the LEF's DC limit against the bar of 0.336, and on rtl-25 the top rail
+# beside the corridor 0.463 and the first stage's rails 0.374. In each band
+# (y0:y1, um, and a pitch where it differs from STACK_PITCH) the
 # routed-repair stage gives each TopMetal1 strap within STACK_REACH um of
-# the corridor a finger on each side, and a rail stack every STACK_PITCH um
-# under them, and routes the band's nets again around the stacks.
-STACK_BANDS := 2816:2847 1693:1724
+# the corridor a finger on each side, and a rail stack every pitch um under
+# them, and routes the band's nets again around the stacks. The top band
+# reaches past the core, so that its fingers take in the top rails, and
+# has a stack every 1.2 um, since its port buffers still put 0.35 of the
+# limit on the rail between stacks 2.4 um apart.
+STACK_BANDS := 2800:2854:1.2 2231:2392 1693:1815 231:262
 STACK_REACH := 175
 STACK_PITCH := 2.4
 

@@ -9,16 +9,18 @@
 # outside the corridor, whose vertical tracks the bus's own wires fill, and
 # drew still more current along the rails to them (trial stacks-1).
 #
-# So in each band of rows in STACK_BANDS (y0:y1 in um), the 30 um between
+# So in each band of rows in STACK_BANDS (y0:y1 in um, and the stack pitch
+# as a third field where it differs from STACK_PITCH), the 30 um between
 # each pair of TopMetal1 straps within STACK_REACH um of the corridor hold
 # four fingers, of the two rails in turn, so that each rail has TopMetal1
 # at least every 20 um. A VSS strap's fingers join it by an arm at the
 # band's top and a VDD strap's by one at the band's bottom, each arm
 # crossing the other rail's fingers, which stop short of it. Every rail of
-# the strap's net in the band gets a rail stack (Metal1 to TopMetal1) every
-# STACK_PITCH um under the strap and its fingers. The signal wires in the
-# bands are taken off, and the incremental routers route those nets again
-# around the stacks.
+# the strap's net in the band gets a rail stack (Metal1 to TopMetal1) at
+# every pitch under the strap and its fingers. A strap that ends inside a
+# band, as at the core's top, is drawn on to the band's top. The signal
+# wires in the bands are taken off, and the incremental routers route those
+# nets again around the stacks.
 #
 # Procedures: supply_stacks_add before global_route -start_incremental,
 # supply_stacks_nets for the nets whose wires go.
@@ -33,7 +35,6 @@ proc supply_stacks_add {build} {
     source $build/floorplan_vars.tcl
     set reach_x0 [supply_stacks_dbu [expr {$corridor_x0 - $::env(STACK_REACH)}]]
     set reach_x1 [supply_stacks_dbu [expr {$corridor_x1 + $::env(STACK_REACH)}]]
-    set pitch [supply_stacks_dbu $::env(STACK_PITCH)]
     set finger_gap [supply_stacks_dbu 2.5]
     set arm_height [supply_stacks_dbu 3.0]
     # a VDD strap and the next VSS strap stand 40 um apart (flow/pdn.tcl)
@@ -99,7 +100,8 @@ proc supply_stacks_add {build} {
     set straps 0
     set stacks 0
     foreach band $::env(STACK_BANDS) {
-        lassign [split $band :] band_y0 band_y1
+        lassign [split $band :] band_y0 band_y1 band_pitch
+        set pitch [supply_stacks_dbu [expr {$band_pitch eq "" ? $::env(STACK_PITCH) : $band_pitch}]]
         set band_y0 [supply_stacks_dbu $band_y0]
         set band_y1 [supply_stacks_dbu $band_y1]
         lappend ::supply_stacks_areas [list [expr {$reach_x0 - $rail_distance}] $band_y0 \
@@ -115,7 +117,7 @@ proc supply_stacks_add {build} {
                     if {$layer eq $topmetal1 && [$sbox getDX] < [$sbox getDY] && [$sbox getDX] <= [supply_stacks_dbu 10.5] \
                             && [$sbox xMin] >= $reach_x0 && [$sbox xMax] <= $reach_x1 \
                             && [$sbox yMin] < $band_y0 && [$sbox yMax] > $band_y0} {
-                        lappend strap_boxes [list $swire [$sbox xMin] [$sbox xMax] [expr {min([$sbox yMax], $band_y1)}]]
+                        lappend strap_boxes [list $swire [$sbox xMin] [$sbox xMax] [$sbox yMax]]
                     } elseif {$layer eq $metal1 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
                         set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
                         if {$y >= $band_y0 && $y <= $band_y1} { lappend rails [list [$sbox xMin] $y [$sbox xMax]] }
@@ -123,7 +125,15 @@ proc supply_stacks_add {build} {
                 }
             }
             foreach strap $strap_boxes {
-                lassign $strap swire x0 x1 y1
+                lassign $strap swire x0 x1 strap_y1
+                # a strap that ends inside the band is drawn on to the band's
+                # top, above the core where the band reaches past it, so
+                # that the VSS arm clears the top rails and the VDD fingers
+                # reach them
+                set y1 $band_y1
+                if {$strap_y1 < $band_y1} {
+                    odb::dbSBox_create $swire $topmetal1 $x0 [expr {$strap_y1 - $arm_height}] $x1 $band_y1 STRIPE
+                }
                 set width [expr {$x1 - $x0}]
                 # a multiple of 10 nm, so that the stacks at the fingers' centers stay on the grid
                 set finger_width [expr {($rail_distance - $width - 5 * $finger_gap) / 40 * 10}]
