@@ -101,7 +101,10 @@ and counts in ``chunk_refused``, and the ports show it by a tag-done
 descriptor that leaves it out while it is still parked. The model accepts such
 a discard only for a chunk that its stream could not yet take, and a read of
 ``chunk_new`` may count the discarded chunk or not, since the Interface
-specification does not say.
+specification does not say. The case ``point_after_first_pair`` sends only
+legal traffic, in which no SSN is skipped, and there the model reports every
+such discard as an error, because the peer never sends an acknowledged chunk
+again.
 
 The bench never sends a TSN again while its first copy is open, and never sends
 a TSN whose outcome would depend on an open chunk, so every other outcome is
@@ -1480,6 +1483,13 @@ there is picked up without an edit. A run
 passes as sign-off judges it: its last line of its own is ``BENCH PASS``, with
 no ``BENCH FAIL``, error or failed assertion. The logs are kept under
 build/bench/logs.
+
+The bench runs the context file at the RTL's own size, eight entries.
+``CONTEXT_ENTRIES=N`` (8 to 40) on make's command line builds it under
+build/bench_entries_N instead, with a copy of the top whose default size is
+N, since the bench may not override the design's parameters. Any of the
+targets above takes it, for example ``make bench-known-miss
+CONTEXT_ENTRIES=40``.
 
 Results
 -------

@@ -7,6 +7,10 @@ class rcp_model;
   // the window has been still this long when a SACK is judged as exact
   int quiet_cycles = 300;
 
+  // The block may discard an acknowledged chunk at the point when a peer skips an SSN. Cases
+  // that send only legal traffic clear this, and every such discard is then an error.
+  bit point_discards_allowed = 1;
+
   // registers
   bit [31:0] a_rwnd = A_RWND_RESET;
   bit [31:0] a_rwnd_before = A_RWND_RESET;
@@ -800,6 +804,11 @@ class rcp_model;
   function void discard_at_point(rcp_record r);
     if (trace)
       $display("trace %0d: discarded at the point %s", cycle, r.name());
+    if (!point_discards_allowed) begin
+      error($sformatf("%s was acknowledged, and tag %0d was done without it while it waited for its turn",
+                      r.name(), r.packet.tag), "acknowledged chunks discarded");
+      return;
+    end
     r.discarded = 1;
     r.point_discarded = 1;
     r.refused_why = $sformatf("discarded at the point at cycle %0d", cycle);
@@ -1329,7 +1338,7 @@ class rcp_model;
       bit [31:0] tsn = e.verified + k;
       rcp_record r;
       if (!e.received.exists(tsn))
-        return $sformatf("acknowledges TSN %0d, which was not received", tsn);
+        return $sformatf("acknowledges TSN %0d, which %s", tsn, unreceived(e, tsn));
       r = e.received[tsn];
       if (r.arrival > prefix_arrival)
         prefix_arrival = r.arrival;
@@ -1346,7 +1355,7 @@ class rcp_model;
         bit [31:0] tsn = s.cumulative + k;
         rcp_record r;
         if (!e.received.exists(tsn))
-          return $sformatf("gap block %0d acknowledges TSN %0d, which was not received", i, tsn);
+          return $sformatf("gap block %0d acknowledges TSN %0d, which %s", i, tsn, unreceived(e, tsn));
         r = e.received[tsn];
         if (r.arrival > newest)
           newest = r.arrival;
@@ -1390,6 +1399,13 @@ class rcp_model;
     if (quiet)
       stat_sack_exact++;
     return "";
+  endfunction
+
+  function string unreceived(rcp_epoch e, bit [31:0] tsn);
+    for (int i = records.size() - 1; i >= 0; i--)
+      if (records[i].epoch == e && records[i].tsn == tsn && records[i].outcome == CHUNK_REFUSED)
+        return $sformatf("was %s", records[i].refused_why);
+    return "was not received";
   endfunction
 
   function bit shows(rcp_sack s, bit [31:0] tsn);

@@ -2438,3 +2438,69 @@
       wait_ready();
     end
   endtask
+
+  // point_after_first_pair: association 30 parks 63 one-chunk packets behind its lost TSN 5001,
+  // which leaves one packet row free. Association 9 then sends TSN 101 to 109 without 105, and
+  // 105 and 110 in the next two packets, so that 105 commits ahead of 106 and 107 and those two
+  // reach the point while they must still park. They are acknowledged and must be delivered.
+  task automatic point_after_first_pair_case();
+    rcp_peer held = new(9'd30, 32'h0E62_0001, 32'h0E62_0002, 32'd5000, 100, 2);
+    rcp_peer o = new(9'd9, 32'h0E63_0001, 32'h0E63_0002, 32'd100, 300, 8);
+    rcp_chunk lost;
+    rcp_chunk list[$];
+    rcp_packet packets[$];
+    rcp_packet parked[$];
+    int mark;
+    int refused = 0;
+    bit [31:0] counted;
+    model.point_discards_allowed = 0;
+    set_context(held);
+    set_context(o);
+    mark = model.delivered_log.size();
+
+    lost = chunk_at(held, 5001, 0, 0, 0, 1, 1, 4);
+    for (int ssn = 1; ssn <= 63; ssn++) begin
+      parked.push_back(held.one(chunk_at(held, 32'd5001 + 32'(ssn), 0, ssn, 0, 1, 1, 4), $sformatf("SSN %0d", ssn)));
+      send(parked[ssn - 1], ssn == 1 ? 0 : 20);
+    end
+
+    list.push_back(chunk_at(o, 101, 3, 0, 1, 1, 1));
+    list.push_back(chunk_at(o, 102, 3, 0, 0, 1, 1));
+    list.push_back(chunk_at(o, 103, 3, 1, 0, 1, 1));
+    list.push_back(chunk_at(o, 104, 0, 0, 1, 1, 0));
+    list.push_back(chunk_at(o, 106, 0, 0, 1, 0, 0));
+    list.push_back(chunk_at(o, 107, 0, 0, 1, 0, 1));
+    list.push_back(chunk_at(o, 108, 1, 0, 0, 1, 1));
+    list.push_back(chunk_at(o, 109, 3, 2, 0, 1, 0));
+    packets.push_back(o.packet(list, "P1, TSN 101 to 109 without 105"));
+    packets.push_back(o.one(chunk_at(o, 105, 0, 0, 1, 0, 0), "P2, TSN 105"));
+    packets.push_back(o.one(chunk_at(o, 110, 3, 2, 0, 0, 1), "P3, TSN 110"));
+    foreach (packets[i])
+      send(packets[i]);
+    request(rcp_packet::request(OP_READ_COUNTER, next_id(), 16'(CNT_CHUNK_REFUSED)));
+    counted = model.read_value[CNT_CHUNK_REFUSED];
+    $display("point_after_first_pair: P1 taken in cycles %0d to %0d, P2 in %0d, P3 in %0d",
+             packets[0].first_cycle, packets[0].last_cycle, packets[1].last_cycle, packets[2].last_cycle);
+
+    send(held.one(lost, "TSN 5001"), 300);
+    quiet(200);
+    check_order(o.assoc, mark, '{104, 105, 106, 107}, "point_after_first_pair, stream 0", 0);
+    check_order(held.assoc, mark, '{5001, 5002, 5003, 5004, 5005, 5006, 5007, 5008, 5009, 5010, 5011, 5012, 5013,
+                                    5014, 5015, 5016, 5017, 5018, 5019, 5020, 5021, 5022, 5023, 5024, 5025, 5026,
+                                    5027, 5028, 5029, 5030, 5031, 5032, 5033, 5034, 5035, 5036, 5037, 5038, 5039,
+                                    5040, 5041, 5042, 5043, 5044, 5045, 5046, 5047, 5048, 5049, 5050, 5051, 5052,
+                                    5053, 5054, 5055, 5056, 5057, 5058, 5059, 5060, 5061, 5062, 5063, 5064},
+                "point_after_first_pair, association 30");
+    check_finished(packets, "point_after_first_pair");
+
+    // 106 and 107 must be delivered, so chunk_refused may count only other chunks shown refused
+    foreach (model.records[k]) begin
+      rcp_record r = model.records[k];
+      if (r.epoch.assoc inside {held.assoc, o.assoc} && r.outcome == CHUNK_REFUSED)
+        if (!(r.epoch.assoc == o.assoc && r.tsn inside {106, 107}))
+          refused++;
+    end
+    if (counted != 32'(refused))
+      model.error($sformatf("point_after_first_pair: chunk_refused read %0d after P1 to P3, but %0d chunks other than 106 and 107 were refused",
+                            counted, refused));
+  endtask

@@ -322,6 +322,7 @@
       "init_with_data": init_with_data_case();
       "control_rate": control_rate_case();
       "reset_during_bist": reset_during_bist_case();
+      "point_after_first_pair": point_after_first_pair_case();
       default: ;
     endcase
     end_test();
@@ -362,6 +363,7 @@
       "init_with_data": run_case("init_with_data", 3000);
       "control_rate": run_case("control_rate", 4000);
       "reset_during_bist": run_case("reset_during_bist", 34000);
+      "point_after_first_pair": run_case("point_after_first_pair", 8000);
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
