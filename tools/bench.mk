@@ -112,12 +112,13 @@ bench-poppy: $(BENCH_DIR)/files.f
 		--timescale $(BENCH_TIMESCALE) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy,poppy,none)
 
 # A known miss is a case of its own outside design.json, so sign-off never runs
-# it, and this target fails while one of them fails.
-KNOWN_MISS :=
+# it, and this target fails while one of them fails. Further plusargs of an
+# entry follow its test name after colons (random:seed=3).
+KNOWN_MISS := point_after_first_pair
 
 bench-known-miss: $(if $(KNOWN_MISS),$(BENCH_BIN))
 	@echo "known misses of this RTL (Verification, Known misses): $(or $(KNOWN_MISS),none)"
-	$(if $(KNOWN_MISS),$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS)))
+	$(if $(KNOWN_MISS),$(call bench_runs,$(BENCH_BIN),verilator,none,printf '+test=%s\n' $(KNOWN_MISS) | sed 's/:/ +/g'))
 
 # The unit checks read signals inside the design, which the sign-off bench
 # must not do, so they are built into a bench of their own. Every run must
