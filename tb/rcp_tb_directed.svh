@@ -2504,3 +2504,51 @@
       model.error($sformatf("point_after_first_pair: chunk_refused read %0d after P1 to P3, but %0d chunks other than 106 and 107 were refused",
                             counted, refused));
   endtask
+
+  // sack_snapshot_commit: TSN 102 opens a gap and TSN 101 closes it, so that the SACK snapshot
+  // meets the commit of 101. The packets come 9 cycles apart first, as in the case that found
+  // the fault, and then 1 to 24 cycles apart. Each pair must give exactly one SACK with
+  // cumulative TSN ack 102 and no gap block, after at most one that shows the gap.
+  task automatic sack_snapshot_commit_case();
+    rcp_peer peer = new(9'd7, 32'h5ACF_0001, 32'h5ACF_0002, 32'd100, 0, 4);
+    int spacings[$] = '{9};
+    for (int spacing = 1; spacing <= 24; spacing++)
+      if (spacing != 9)
+        spacings.push_back(spacing);
+    foreach (spacings[n]) begin
+      rcp_packet gap;
+      rcp_packet fill;
+      int opened = 0;
+      int closed = 0;
+      string what = $sformatf("sack_snapshot_commit, TSN 101 %0d cycles after TSN 102", spacings[n]);
+      set_context(peer);
+      gap = peer.one(chunk_at(peer, 102, 1, 1, 0, 1, 1, 4), "TSN 102");
+      fill = peer.one(chunk_at(peer, 101, 1, 0, 0, 1, 1, 4), "TSN 101");
+      send(gap);
+      send(fill, spacings[n] - 1);
+      drain();
+      await_cycle(fill.last_cycle + COMMIT_LIMIT + 2 * SACK_LIMIT);
+      quiet(100);
+      if (n == 0)
+        $display("sack_snapshot_commit: TSN 102 taken in cycle %0d, TSN 101 in cycle %0d", gap.last_cycle, fill.last_cycle);
+      // one SACK may show the gap before TSN 101 comes, and exactly one must show it closed
+      foreach (model.sack_log[i]) begin
+        rcp_sack sack = model.sack_log[i];
+        if (sack.assoc != peer.assoc || sack.cycle <= gap.last_cycle)
+          continue;
+        if (sack.cumulative == 102 && sack.blocks == 0) begin
+          closed++;
+          if (closed > 1)
+            model.error($sformatf("%s: SACK number %0d with cum 102 at cycle %0d, and no packet since the first",
+                                  what, closed, sack.cycle));
+        end else if (sack.cumulative == 100 && sack.blocks == 1 && sack.start[0] == 2 && sack.stop[0] == 2 &&
+                     opened == 0 && closed == 0)
+          opened++;
+        else
+          model.error($sformatf("%s: SACK at cycle %0d has cum %0d and %0d gap blocks, after %0d with cum 100 and %0d with cum 102",
+                                what, sack.cycle, sack.cumulative, sack.blocks, opened, closed));
+      end
+      if (closed == 0)
+        model.error($sformatf("%s: no SACK with cum 102", what));
+    end
+  endtask

@@ -323,6 +323,7 @@
       "control_rate": control_rate_case();
       "reset_during_bist": reset_during_bist_case();
       "point_after_first_pair": point_after_first_pair_case();
+      "sack_snapshot_commit": sack_snapshot_commit_case();
       default: ;
     endcase
     end_test();
@@ -364,6 +365,7 @@
       "control_rate": run_case("control_rate", 4000);
       "reset_during_bist": run_case("reset_during_bist", 34000);
       "point_after_first_pair": run_case("point_after_first_pair", 8000);
+      "sack_snapshot_commit": run_case("sack_snapshot_commit", 24000);
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
