@@ -100,7 +100,8 @@
       "+test=sack",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+    "+test=sack_snapshot_commit"
     ]
   },
   "spec": "doc/interface.rst",
