@@ -229,13 +229,14 @@ bridges                   10 um, TopVia1 arrays of 12 x 9 cuts        Metal5
 SRAM straps               4 um, every 20 um over each macro            Metal5
 strap fingers             10 um, 2.5 um to each side of a strap       TopMetal1
                           within 175 um of the corridor, in the
-                          bands y = 2,816 to 2,847 um and 1,693 to
-                          1,724 um
+                          bands y = 2,800 to 2,854 um, 2,231 to
+                          2,392 um, 1,693 to 1,815 um and 231 to
+                          262 um
 rails                     0.44 um, the cells' own                     Metal1
 rail via stacks           one cut of Via1 to Via4, two of TopVia1     Metal2 to Metal5
                           at the straps; in the bands, one of
                           TopVia1 every 2.4 um under strap and
-                          fingers
+                          fingers, every 1.2 um in the top band
 ========================  ==========================================  ================
 
 Trunk. Each tap feeds a fifth of the block, 41.7 mA at 1.25 times peak,
@@ -301,6 +302,19 @@ tracks are full of the bus's wires, the stacks are placed at the
 routed-repair stage, which routes the bands' nets again around them
 (``flow/supply_stacks.tcl``, ``runs/grid_current.rst``). Each stack takes
 one Metal2 and one Metal4 track at its rail, one in five there.
+
+On rtl-25 the top band's VDD rail at y = 2,842.56 um, which its fingers did
+not reach because the VSS arm stood above it, carried 0.463 of the limit
+beside the strap at x = 3,790 um, and the rails of stage 1 at the bottom of
+channel P 0.374. The top band now runs from 2,800 to 2,854 um, above the
+core's top edge, and its straps are drawn on to its top, so that the VSS
+arm stands above the top rails and the VDD fingers reach them; it has a
+stack every 1.2 um, because the port buffers there are packed closer than
+the fingers. Three more bands cover stage 1 (y = 2,231 to 2,392 um), the
+repeaters' rows up to channel T's top (1,693 to 1,815 um) and the bottom
+rows of channel S under the corridor (231 to 262 um). On rtl-25's routed
+layout the worst Metal1 item then fell to 0.29 of the limit (trial
+grid-2 in ``runs/runs.csv``).
 
 The estimated drop at peak is about 6 mV (0.5%) against 19.2 mV. No
 TopMetal2 is drawn in the block; the taps are the chip's. Their points,
@@ -378,6 +392,18 @@ fanout limit. This gives the read data that much more time and the macro's
 input hold that much more margin, while macros and flops stay within the
 skew limit. The macros whose inputs lack the slack keep the place that the
 builder gave them.
+
+A clock gate whose registers lie in two channels would have its gated
+tree cross a macro row through the gaps between the macros, which the tree
+builder takes as a straight wire. On run rtl-25 each odd-half gate of the
+record store clocked about 46 registers in channel T and 21 in channel S,
+and the routed trees put them up to 1.37 ns after the mean clock arrival at
+the slow corner, where scan shift allows 0.6 ns. Before the tree is built,
+each such gate therefore gets a copy in each further channel (S, T or P),
+placed among that channel's registers, which it then clocks; registers in
+the corridor, east of it or between the macros of a row stay on the gate.
+The copies have the gate's own inputs, so they are the same enable to the
+equivalence checks.
 
 Every clock net above the last buffer stage, that is every clock net that
 drives no register or macro, is routed at twice the minimum width and

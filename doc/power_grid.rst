@@ -6,8 +6,8 @@ TopMetal2 through five taps per rail along the block's east-west center line.
 Under the taps each rail has one TopMetal1 trunk, and TopMetal1 straps run
 north and south from the trunks over the whole core. Metal5 straps cross the
 SRAMs to their Metal4 supply pins, and the standard-cell rails on Metal1 are
-tied to the TopMetal1 straps by via stacks. In two bands of rows of the
-pass-through corridor, whose cells draw several times the block's mean
+tied to the TopMetal1 straps by via stacks. In four bands of rows around
+the pass-through corridor, whose cells draw several times the block's mean
 current, the straps have TopMetal1 fingers and the rails many more stacks.
 The gaps between the macros of the two edge rows, which no strap of one
 rail may cross, are kept free of cells. The block draws no TopMetal2. The grid is built by ``flow/pdn.tcl``, the
@@ -38,21 +38,25 @@ rail via stacks        Via1 to     one cut of Via1 to Via4 (two of     13,763, 1
                                    TopVia1
 =====================  ==========  ==================================  ===============
 
-The supply stacks come on top, in the rows at y = 2,816 to
-2,847 um (the top of the core, where the ``txbus_in`` port buffers and the
-``tx_clk`` root stand) and y = 1,693 to 1,724 um (the bus's repeaters
-between the first and the second stage), over x = 3,650 to 4,200 um:
+The supply stacks come on top, over x = 3,650 to 4,200 um, in the rows
+at y = 2,800 to 2,854 um (the top of the core, where the ``txbus_in`` port
+buffers and the ``tx_clk`` root stand; the band's straps run on above the
+core to its top), 2,231 to 2,392 um (the bus's first stage at the bottom
+of channel P), 1,693 to 1,815 um (the bus's repeaters between the first
+and the second stage, up to channel T's top) and 231 to 262 um (the bottom
+rows of channel S). The counts are those of the layout of run rtl-26:
 
 =====================  ==========  ==================================  ===============
 Part                   Layer       Size                                Count (both rails)
 =====================  ==========  ==================================  ===============
-fingers                TopMetal1   4.37 um, four between a VDD and a   28 straps
+fingers                TopMetal1   4.37 um, four between a VDD and a   56 straps
                                    VSS strap, of the two rails in
                                    turn, 2.5 um apart; VSS fingers
                                    joined by a 3 um arm at the band's
                                    top, VDD fingers at its bottom
-band rail stacks       Via1 to     one cut of each, every 2.4 um       574
-                       TopVia1     under straps, one under each finger
+band rail stacks       Via1 to     one cut of each, every 2.4 um       4,736
+                       TopVia1     under straps, one under each finger;
+                                   every 1.2 um in the top band
 =====================  ==========  ==================================  ===============
 
 The taps are the sources of the drop analysis. They lie on the trunks'
