@@ -100,8 +100,7 @@
       "+test=sack",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-    "+test=sack_snapshot_commit"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1549,6 +1549,10 @@
     // first_pair_holds, after a reset
     start(cycle + 9000);
     first_pair_holds_case();
+
+    // sack_snapshot_commit, after a reset
+    start(cycle + 24000);
+    sack_snapshot_commit_case();
     end_test();
   endtask
 
