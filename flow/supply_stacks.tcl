@@ -163,6 +163,25 @@ proc supply_stacks_add {build} {
                 odb::dbSBox_create $swire $topmetal1 [expr {$x0 - $reach}] $arm_y0 [expr {$x1 + $reach}] $arm_y1 STRIPE
                 incr straps
                 set existing [expr {($x0 + $x1) / 2}]
+                # where the band's pitch is below the default, the grid's own
+                # stack under the strap, two TopVia1 cuts wide, gives way to
+                # the band's single-cut ones, since at 1.2 um beside it their
+                # TopVia1 cuts and Metal5 pads broke the spacing rules
+                set replace [expr {$pitch < [supply_stacks_dbu $::env(STACK_PITCH)]}]
+                if {$replace} {
+                    set replaced {}
+                    foreach rail $rails {
+                        set y [lindex $rail 1]
+                        if {$y - $top_reach >= $band_y0 && $y + $top_reach <= $y1} { lappend replaced $y }
+                    }
+                    foreach grid_swire [$net getSWires] {
+                        foreach sbox [$grid_swire getWires] {
+                            if {![$sbox isVia]} continue
+                            lassign [$sbox getViaXY] via_x via_y
+                            if {$via_x == $existing && $via_y in $replaced} { odb::dbSBox_destroy $sbox }
+                        }
+                    }
+                }
                 foreach piece $pieces {
                     lassign $piece px0 py0 px1 py1
                     set center [expr {($px0 + $px1) / 2}]
@@ -172,7 +191,7 @@ proc supply_stacks_add {build} {
                         if {$y - $top_reach < $py0 || $y + $top_reach > $py1} continue
                         for {set step -$steps} {$step <= $steps} {incr step} {
                             set x [expr {$center + $step * $pitch}]
-                            if {$x == $existing || $x < $rx0 || $x > $rx1} continue
+                            if {($x == $existing && !$replace) || $x < $rx0 || $x > $rx1} continue
                             foreach via $stack_vias {
                                 odb::dbSBox_create $swire $via $x $y STRIPE
                             }
