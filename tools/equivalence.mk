@@ -35,6 +35,7 @@ equivalence: finish
 		> $(EQUIV_WORK)/reference.log 2>&1 || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
 
 	@cp $(EQUIV_CANDIDATE) $(EQUIV_WORK)/inputs/netlist.v
+	@python3 scripts/fold_gate_copies.py $(EQUIV_WORK)/inputs/netlist.v
 	@for port in $(EQUIV_REMOVED_PORTS); do \
 		perl -0pi -e "s/^(module\s+$(RCP_TOP)\s*\([^;]*?)\b$$port\b\s*,\s*/\$$1/m or s/^(module\s+$(RCP_TOP)\s*\([^;]*?)\s*,\s*$$port\b/\$$1/m or die; \
 			s/^(\s*)output(\s+\[[^\]]*\])?\s+$$port\s*;/\$$1wire\$$2 $$port;/m or die" $(EQUIV_WORK)/inputs/netlist.v || \
