@@ -368,13 +368,10 @@ mode ``shift`` and capture by ``func``. The mode ``shift`` also times the fall
 of ``scan_en`` after the last shift edge: it must reach every scan flop and
 clock gate of both domains before the capture edge, with 8 ns of the 20 ns
 period outside the block, and it keeps a hold check against the last shift
-edge. Its budget counts from the tree's mean arrival. The flops below some
-clock gates of the record store and of the sequencer's rows, whose gated
-trees the router detoured, are clocked up to 1.37 ns after that mean at the
-slow corner (run rtl-25; 317 flops more than 0.6 ns after it, the bar that
-sign-off holds port registers to), and the ``scan_en`` paths into them are
-timed with that latency. The SRAM read registers stay within 0.35 ns of
-the mean. In operation and during the memory
+edge. Its budget counts from the tree's mean arrival, and every scan flop
+is clocked within 0.6 ns of that mean at each corner, the bar that sign-off
+holds port registers to (run rtl-26: at most 0.590 ns after it at the slow
+corner). In operation and during the memory
 BIST, ``test_mode`` and ``scan_en`` must be held at 0.
 
 ``make scan-flush`` traces every chain in the final netlist and shifts a

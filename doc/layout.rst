@@ -402,8 +402,12 @@ the slow corner, where scan shift allows 0.6 ns. Before the tree is built,
 each such gate therefore gets a copy in each further channel (S, T or P),
 placed among that channel's registers, which it then clocks; registers in
 the corridor, east of it or between the macros of a row stay on the gate.
-The copies have the gate's own inputs, so they are the same enable to the
-equivalence checks.
+A copy takes the gate's own enable and test enable. Sign-off's
+equivalence checks take it as the gate's enable; the project's equivalence
+job folds each copy back into its gate after checking that its clock,
+enable and test enable come from the gate's nets through buffers and
+inverters alone (``scripts/fold_gate_copies.py``), since the checker finds
+no relation for the registers on a copy's clock otherwise.
 
 Every clock net above the last buffer stage, that is every clock net that
 drives no register or macro, is routed at twice the minimum width and

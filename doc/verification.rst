@@ -1812,12 +1812,36 @@ Known misses
 
 A known miss is a case that fails on the RTL and is kept out of design.json,
 so that sign-off does not run it. ``make bench-known-miss`` runs each one
-alone and fails while any of them fails. None is left on this RTL, and the
-target prints ``none``. Every case of the bench stands in one of the twelve
-runs and passes.
+alone and fails while any of them fails. One is left on this RTL,
+``point_after_first_pair``.
 
-``first_pair_holds``, a known miss until the commit lanes were mended,
-now runs in ``review`` (alone with ``+test=first_pair_holds``). With the delayed-ACK time at 16 cycles, fifteen
+``point_after_first_pair`` (Interface, Delivery order and Reorder
+resources). Association 30 parks 63 one-chunk packets behind its lost TSN
+5001, so that 63 of the 64 packet rows are in use. Association 9's packet
+P1 then carries 101 to 104 and 106 to 109, and P2 (105) and P3 (110) follow
+in the next cycles, so that first-pair priority commits 105 ahead of P1's
+106 and 107, which then stand at the cumulative point behind a lower TSN
+that the sequencer has not yet decided. The case asks for 106 and 107 to
+be delivered right after 105 and for no acknowledged chunk to be
+discarded. The tracker now judges such a chunk by the room that no record
+in flight has counted: it commits 106 and refuses 107 to 110, which are
+neither acknowledged nor delivered (the SACK's cumulative TSN ack is 106),
+so the peer must send them again. No acknowledged chunk is discarded, but
+the case sends each chunk once and fails (``stream 0: delivered TSNs 104
+105 106``, at cycle 2,414 of ``make bench-known-miss`` on commit c01e628).
+Delivering 107 as well needs a packet row counted once for each packet in
+flight rather than for each record, or a chunk at the point that may take
+the room that the later first pair counted, which is safe only while that
+first pair is decided after the lower TSN; neither is built.
+
+``sack_snapshot_commit`` runs at the end of ``review``, after a reset, and
+alone with ``+test=sack_snapshot_commit``: association 7 takes TSN 102 and
+then 101, 1 to 24 cycles later, so that the SACK snapshot meets the commit
+of 101; each pair must give exactly one SACK with cumulative TSN ack 102,
+after at most one that shows the gap.
+
+``first_pair_holds`` runs in ``review`` (alone with
+``+test=first_pair_holds``). With the delayed-ACK time at 16 cycles, fifteen
 cold associations (110 to 124) and then 100 to 105 send a packet each. In
 each of three rounds association 100 then sends a maximum packet of 73
 minimum chunks, 102 to 105 send one chunk each, and 101 sends 40 one-beat
