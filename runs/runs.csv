@@ -89,3 +89,25 @@ rtl-25,rtl 27c7b60,eco,-0.108,-3.753,1.205,0.094,,,,,signoff_rtl25.rst
 rtl-25,rtl 27c7b60,finish,-0.021,-0.084,1.289,0.151,,,8180589,68,signoff_rtl25.rst
 clock-size-1,rtl 27c7b60,hold_eco,-0.048,-0.048,,-0.162,,,,,signoff_rtl25.rst
 rtl-25,rtl 27c7b60,hold_eco,0.013,0.0,1.349,0.118,,0,,,signoff_rtl25.rst
+clock-repair-1,rtl 27c7b60,global_route,,,,,6403,,,,signoff_rtl26.rst
+clock-repair-1,rtl 27c7b60,route,-0.530,-2.838,1.436,0.002,,,,,signoff_rtl26.rst
+clock-repair-1,rtl 27c7b60,eco,-0.202,-3.763,1.157,0.093,,,,,signoff_rtl26.rst
+clock-repair-1,rtl 27c7b60,finish,-0.087,-0.878,1.296,0.152,,,,,signoff_rtl26.rst
+clock-first-1,rtl 27c7b60,global_route,,,,,6403,,,,signoff_rtl26.rst
+gate-copy-1,rtl 27c7b60,cts,0.333,0.0,1.251,0.100,,,,,signoff_rtl26.rst
+gate-copy-1,rtl 27c7b60,route,-0.872,-1.864,1.470,0.043,,,,,signoff_rtl26.rst
+gate-copy-1,rtl 27c7b60,eco,-0.035,-0.035,1.260,0.092,,,,,signoff_rtl26.rst
+gate-copy-1,rtl 27c7b60,finish,-0.284,-0.668,1.528,0.150,,,,,signoff_rtl26.rst
+gate-copy-1,rtl 27c7b60,hold_eco,-0.121,-0.222,1.644,0.133,,,,,signoff_rtl26.rst
+gate-copy-2,rtl 27c7b60,route,-0.516,-0.882,1.469,0.035,,,,,signoff_rtl26.rst
+gate-copy-2,rtl 27c7b60,eco,-0.195,-4.780,1.325,0.090,,,,,signoff_rtl26.rst
+gate-copy-2,rtl 27c7b60,finish,-0.363,-55.618,1.510,0.150,,,,,signoff_rtl26.rst
+bands-1,rtl 27c7b60,eco,-0.108,-3.753,1.205,0.094,,,,,signoff_rtl26.rst
+bands-1,rtl 27c7b60,finish,-0.046,-0.139,1.319,0.151,,,,,signoff_rtl26.rst
+bands-2,rtl 27c7b60,finish,-0.027,-0.100,1.290,0.151,,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,cts,0.357,0.0,1.222,0.100,,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,global_route,,,,,5346,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,route,-2.625,-48.637,1.515,0.043,,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,eco,-0.008,-0.013,1.279,0.084,,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,finish,0.020,0.0,1.436,0.150,,,,,signoff_rtl26.rst
+rtl-26,rtl 1899799,hold_eco,0.062,0.0,1.456,0.111,,0,,,signoff_rtl26.rst

@@ -10,7 +10,7 @@ clock. It is one flat level, `rcp`, with 24 SRAMs.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run rtl-25 (`make layout-image-routed`).
+The picture is the routed layout of run rtl-26 (`make layout-image-routed`).
 
 **Release 1.0: SIGNOFF PASS on run rtl-19.** The whole sign-off run of the
 layout of run rtl-19 (RTL of commit c3925e3, flow of commit 7e95d6f),
@@ -39,76 +39,72 @@ reorder rows never used, a control chunk costing the west port 28 cycles,
 the macros' BIST enable falling right after an access under a core reset,
 and a due SACK starved by context fills). rtl-21 is therefore not released.
 
-**Run rtl-25: the repaired RTL, SIGNOFF FAIL on the clocks check.** The RTL
-of commit 27c7b60 mends each of those faults, the first-pair commit latency
-behind a long packet's leftover records (`first_pair_holds`) among them:
-the commit lanes take lane 0 whenever a record waits there, and a fill or
-borrow holds only lane 1 of another slot. Each mend has a bench case that
-fails on the RTL of 22ef86c and passes now, and no known miss is left
-(`doc/verification.rst`). The same layout carries the constraint and flow
-changes: `scan_en` is timed in the shift mode and has arcs in the timing
-views, every clock net that drives a stage of the tree gets the
-double-width rule and the width check measures them all, the power check
-and the grid are judged at the full-rate peak in place of the workload's
-mean (`runs/peak_power.rst`), and the landing check runs coverage and
-judges the router's rules on the final DEF. Run rtl-25 (flow of commit
-bbcac24) is the first layout of this RTL: its repairs price cell area lower,
-the closing stage clocks no SRAM read register more than 0.35 ns after the
-registers' mean, and the repair on the routed database, which times each
-corner alone for hold, also repairs setup at the slow corner and clocks
-its last near misses later by one buffer (`runs/signoff_rtl25.rst`). The
-whole sign-off run on it (commit b213bbc, 167 minutes, recorded in
-`runs/signoff.csv`) passes 29 checks, and four have nothing to judge. It
-ends in `SIGNOFF FAIL` on the clocks check: in shift, where `scan_en` is
-timed as an input and every scan flop lies on a port path, 317 flops below
-clock gates of the record store and the sequencer's rows stand up to
-1.366 ns from the tree's mean against 0.6 ns at the slow corner (166 at the
-typical and 78 at the fast corner), because the router detoured their gated
-trees; and the pending row that rtl-24's run left for this rule had lost the
-space after its key, so it matched nothing. The row is mended and covers
-the three corners, but no run has read it yet (Open). Two of the project's
-own layout checks fail on rtl-25 and stand in `signoff/pending`: the
-clock-wire width and, new on this layout, the grid current on five VDD
-Metal1 places beside the corridor. The release run and the deck run with
-the kit's extra rules are still to come, each a start of its own early in
-a session.
+**Run rtl-26: SIGNOFF FAIL on the clocks and electrical checks.** The RTL of
+commit 27c7b60 left three faults: an acknowledged chunk at the cumulative
+point could be discarded when a later packet's first pair had committed a
+lower TSN ahead of it, a SACK snapshot that met a commit made the
+association due again with nothing new, and a build between two records
+of a packet gave that packet a second SACK. The tracker now judges such a
+chunk by room at commit and refuses it when there is none, a snapshot takes
+in the commits of its own lookup cycle, and only a whole packet raises an
+acknowledgement (Interface, Reorder resources and South link). The cases
+`sack_snapshot_commit` (in `review`) and `sack_split_packet` fail on
+27c7b60 and pass now; `point_after_first_pair` still fails, because the
+repaired tracker refuses 107 to 110 rather than deliver 107 right after
+105, and stays a known miss (doc/verification.rst, Known misses). Run
+rtl-26 (flow of commit 3bd9642) is the layout of this RTL. The tree stage
+gives a clock gate whose registers lie in two channels a copy in each
+further channel, which ends the detoured gated trees that failed the
+port-skew rule on rtl-25, and the corridor's supply-stack bands now also
+cover the bus's first stage, its repeaters' rows and channel S's bottom
+rows, with the top band reaching past the core (`runs/signoff_rtl26.rst`).
+The whole sign-off run on it (commit 52f5e4c, 3 h 32 min, recorded in
+`runs/signoff.csv`) passes 28 checks, four have nothing to judge, and two
+fail. Clocks: in shift every flop now lies within 0.590 ns of the mean
+(limit 0.6), but in func and mbist 14 of the 2,013 port registers, the SACK
+queue's words (`u_sack.u_queue.u_words`), stand up to 0.590 ns after the
+mean against 0.5, behind a branch of the tree whose `sg13g2_buf_2` and
+`sg13g2_buf_4` drive about 1 mm of wire each. Electrical: at the slow
+corner the clock pins A_CLK and A_BIST_CLK of `u_memories.u_sack_1.u_macro`
+see 0.631 ns of slew against the macro's limit of 0.595 ns. The project's
+grid-current check now passes; the clock-wire width stays a listed miss.
 
 RTL freeze: commit 27c7b60. The RTL was last frozen at c3925e3; the faults
 above reopened it.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run on run rtl-25 (RTL of
-commit 27c7b60, flow of commit bbcac24, run on commit b213bbc) and from the
-project's checks on the same layout, unless the row names another run.
+The figures below come from the whole sign-off run on run rtl-26 (flow of
+commit 3bd9642, run on commit 52f5e4c) and from the project's checks on the
+same layout, unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, 4 have nothing to judge, clocks fails on port skew in shift at three corners (1.366 ns against 0.6 at slow, 317 registers; pending) and on the old pending row's key | `signoff run`, rtl-25 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, 4 have nothing to judge; clocks fails on port skew in func and mbist (0.590 ns against 0.5, 14 registers), electrical on the slew at `u_sack_1`'s clock pins (0.631 ns against 0.595) | `signoff run`, rtl-26 |
 | Release run | SIGNOFF PASS with the release bars | not run since rtl-19: SIGNOFF PASS, 31 checks, 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
 | Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, rtl-25 run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 54 s of runs in the whole run (over the budget) | sign-off's bench check, rtl-25 run |
+| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 58 s of runs in the whole run (over the budget) | sign-off's bench check, rtl-26 run |
 | Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 8, `first_pair_holds` included | sign-off's bench check, rtl-25 run |
 | SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, rtl-25 run |
-| Core clock | 8.0 ns, slow corner | +0.013 ns setup (func, mbist) | sign-off slack check, rtl-25 |
-| Scan shift | 20 ns | +1.500 ns setup, scan_en included | sign-off slack check, rtl-25 |
-| Hold | every mode and corner | +0.322 ns (slow), +0.224 (typical), +0.118 (fast), in func, mbist and shift | sign-off slack check, rtl-25 |
-| Static IR drop | 2% at 1.25 x peak | 1.131% (VDD, 13.6 mV) and 1.415% (VSS, 17.0 mV) at the full-rate peak of 268.2 mW, against 1.6% at peak | sign-off power and ir checks, rtl-25 |
-| Grid current | 0.336 of the DC limit at peak | fails: VDD Metal1 0.463 on the top rail west of the corridor, five items over; VSS Metal1 0.284, Via1 to Via4 0.216, Metal5 0.273, TopVia1 0.156 | `make check-grid-current` on the same run |
-| Memory BIST power | below the workload's | 162.5 mW, 0.61 of the workload's 268.2 mW at peak | BIST power run and `make check-bist-power`, rtl-25 |
-| Clock nets above last stage | 2 x minimum width | fails: 3,223.9 of 1,261,115.2 um narrower, on 2,475 of 5,037 nets, every one of them ruled | `make check-clock-width`, rtl-25 |
-| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-25 |
-| Coverage | 90% of lines and branches | 97.62% and 96.05% | sign-off's coverage check, rtl-25 run |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 27 of 30 and 17 of 20 (survivors 5 and 24 proved, 10, 93, 94 and 109 open); seed 2 not drawn on this RTL | sign-off's mutant check, rtl-25 run |
-| Gate level | every run, synthesized and final | 24 of 24 | sign-off, rtl-25 |
-| Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the routed-database repair's netlist is equivalent to the RTL | sign-off, rtl-25; `make equivalence`, rtl-25 |
-| Scan chains | flush | 18 chains, 2,589 shift cycles | `make scan-flush`, rtl-25 |
-| Control outputs after reset | known | 1,647 cycles | `make reset-x`, rtl-25 |
-| Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of 27c7b60 |
-| DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes | sign-off, rtl-25 |
-| Views | Liberty within 25 ps of flat timing | 13.2 ps (slow), 11.5 (typical), 12.3 (fast) | `make check-views`, rtl-25 |
-| Cells | about 173,000 | 177,631 after synthesis, sign-off's size check passes | sign-off size check, rtl-25 |
-| Utilization | 62% at freeze | 67.8% finished (sign-off's figure) | sign-off, rtl-25 |
+| Core clock | 8.0 ns, slow corner | +0.062 ns setup (func, mbist) | sign-off slack check, rtl-26 |
+| Scan shift | 20 ns | +1.644 ns setup, scan_en included; port skew 0.590 ns against 0.6 | sign-off slack and clocks checks, rtl-26 |
+| Hold | every mode and corner | +0.266 ns (slow), +0.189 (typical), +0.111 (fast), in func, mbist and shift | sign-off slack check, rtl-26 |
+| Static IR drop | 2% at 1.25 x peak | 1.468% (17.6 mV, the worse rail) at the full-rate peak of 270.1 mW | sign-off power and ir checks, rtl-26 |
+| Grid current | 0.336 of the DC limit at peak | passes: VDD Metal1 0.328 in the repeaters' band, VSS Metal1 0.250, vias 0.142, Metal5 0.267 | `make check-grid-current` on the same run |
+| Memory BIST power | below the workload's | 165.4 mW, 0.61 of the workload's 270.1 mW at peak | BIST power run and `make check-bist-power`, rtl-26 |
+| Clock nets above last stage | 2 x minimum width | fails: 2,593.3 of 1,112,906.0 um narrower, on 2,571 of 5,217 nets, every one of them ruled | `make check-clock-width`, rtl-26 |
+| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-26 |
+| Coverage | 90% of lines and branches | 97.59% and 96.04% | sign-off's coverage check, rtl-26 run |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% (survivors 5, 10, 20, 24 of all; 93, 94, 109 of control; 20, in the tracker's first-pair operand, is new); seed 2 not drawn | sign-off's mutant check, rtl-26 run |
+| Gate level | every run, synthesized and final | 24 of 24 | sign-off, rtl-26 |
+| Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the routed-database repair's netlist is EQUIVALENT to the RTL with the clock gate copies folded | sign-off, rtl-26; `make equivalence`, rtl-26 |
+| Scan chains | flush | not run on rtl-26; 18 chains, 2,589 shift cycles on rtl-25 | `make scan-flush`, rtl-25 |
+| Control outputs after reset | known | passes | `make reset-x`, rtl-26 |
+| Unit checks | hold on the RTL | not finished on this RTL in the session; 12 of 12 on the reorder-room mend alone | `make bench-unit-checks` |
+| DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes; router check of the final DEF clean | sign-off, rtl-26; `make check-route` |
+| Views | Liberty within 25 ps of flat timing | not checked on rtl-26 (13.2 / 11.5 / 12.3 ps on rtl-25) | `make check-views`, rtl-25 |
+| Cells | about 173,000 | 184,912 after synthesis, sign-off's size check passes | sign-off size check, rtl-26 |
+| Utilization | 62% at freeze | not read for rtl-26 (67.8% on rtl-25) | sign-off, rtl-25 |
 | Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2, unchanged | floorplan |
 
 Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
@@ -189,6 +185,22 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   a session of its own, and within 13.7 ps of flat timing (`make
   check-views`).
 
+## Closed on rtl-26
+
+- Acknowledged chunk at the cumulative point: a chunk at the point that a
+  later packet's first pair passed with a lower TSN reserves room at commit
+  or is refused, so no acknowledged chunk of legal traffic is discarded
+  (`point_after_first_pair` still fails on its delivery of 107; Open).
+- SACKs: no second SACK after a snapshot that meets a commit
+  (`sack_snapshot_commit`, in `review`), and at most one SACK for each
+  packet (`sack_split_packet`, passing alone on commit b30b540's RTL and
+  added to `review` after the whole run).
+- Port skew in shift: the tree stage's clock gate copies keep every flop
+  within 0.6 ns of the mean at each corner (0.590 ns at slow, sign-off's
+  figure; 1.366 ns on rtl-25).
+- Grid current: `make check-grid-current` passes on rtl-26, worst VDD
+  Metal1 0.328 of the DC limit against 0.336 (0.463 on rtl-25).
+
 ## Closed on rtl-25 (RTL of 27c7b60)
 
 - Commit latency: `first_pair_holds` passes in the `review` run. The
@@ -204,23 +216,29 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 
 ## Open
 
-- Port skew in shift: sign-off's clocks check fails on rtl-25 at all three
-  corners. With `scan_en` timed as an input in shift, every scan flop lies
-  on a port path, and 317 of the 40,398 such registers stand more than
-  0.6 ns (3% of the 20 ns period) from the tree's mean at the slow corner,
-  worst 1.366 ns at `u_front.u_queue.u_store.g_entry[46].odd_value[22]`. They
-  lie below clock gates of the record store and the sequencer's rows, whose
-  gated trees the router took around macro rows and congested channels at up
-  to 7.9 times their pins' half-perimeter. Their `scan_en` paths are timed
-  with that latency and meet setup and hold, and func and mbist pass the
-  same rule. The pending row that rtl-24's run left for this rule had lost
-  the space after its key and matched nothing, so the recorded run is
-  `SIGNOFF FAIL`; the row is mended and covers the three corners, and no
-  run has read it yet.
-- Grid current: `make check-grid-current` fails on rtl-25 on five VDD
-  Metal1 places beside the corridor (worst 0.463 of the DC limit against
-  0.336), where cells of this layout stand out of reach of the corridor's
-  rail stacks (pending; 0.319 on rtl-24).
+- Port skew in func and mbist: 14 registers of the SACK queue's words
+  stand 0.590 ns after the mean at the slow corner against 0.5 ns
+  (sign-off's clocks check), behind a weakly driven branch of the tree
+  (`clkbuf_13_93_0_clk`, `sg13g2_buf_2` on 970 um of wire with 0.46 ns of
+  slew). Not mended; sizing those two buffers on the routed database is
+  the next step, judged by hold at every corner.
+- SRAM clock pin slew: sign-off's electrical check fails on rtl-26 at the
+  slow corner in func, mbist and shift: the clock pins A_CLK and A_BIST_CLK
+  of `u_memories.u_sack_1.u_macro` see 0.631 ns of slew against the
+  macro's limit of 0.595 ns (0.382 ns at the typical corner). The tree
+  stage moved that macro's clock pins up the tree to clock it 0.40 ns
+  early, and no stage repairs or judges a macro clock pin's slew against its
+  Liberty limit; the stage clock reports print it (`worst sram clock pin
+  slew`). Not mended, so the whole run of rtl-26 ends in `SIGNOFF FAIL`.
+- Fault of the reorder room: in `point_after_first_pair` the repaired
+  tracker commits 106 and refuses 107 to 110 when association 30 holds 63
+  of the 64 packet rows, so the message 104 to 107 is delivered only after
+  the peer sends 107 again, where the case asks for 107 right after 105. It
+  stays a known miss (doc/verification.rst, Known misses).
+- Bench cases not in the whole run: `sack_split_packet` joined `review`
+  after the run on commit 52f5e4c; the random forms of the three faults
+  (descriptor stalls with parked chunks, a 256-TSN window of 51-chunk
+  packets in shuffled order) are not written.
 - Release run and deck run: neither has been made on the repaired design.
   The deck run with the kit's extra rules needs over three hours and 44 GB
   alone (`runs/decks_rtl20.rst`).
@@ -235,14 +253,14 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   to Metal5 over the block against 35%, and 0% on TopMetal2, which is left
   to the chip. The 800 um window rules failed 48, 28, 12 and 2 windows on
   Metal2 to Metal5, which more fill in the block would mend; not done.
-- Bench time: the twelve runs took 54 s in the whole run on rtl-25 beside
+- Bench time: the twelve runs took 58 s in the whole run on rtl-26 beside
   other work, against the 40 s budget, and the simulator's build of the
   project's own bench takes about 28 minutes on a loaded machine.
-- Clock wire width: 3,223.9 um of clock wire above the last stage is below
-  twice the least width on rtl-25, every such net carrying the rule, where
+- Clock wire width: 2,593.3 um of clock wire above the last stage is below
+  twice the least width on rtl-26 (on 2,571 of 5,217 nets), every such net carrying the rule, where
   another net's wire runs on the next track (`runs/clock_width_stage.rst`).
-- Congestion: global routing reports 8,238 congested gcells on rtl-25
-  (4,648 on rtl-22), most in channel S, which is too small for the stream
+- Congestion: global routing reports 5,346 congested gcell edges on rtl-26
+  (8,238 on rtl-25, 4,648 on rtl-22), most in channel S, which is too small for the stream
   sequencer that the placer spreads over five zones. A larger channel S is a
   change of the floorplan.
 - Clock structure: the tree is the tree builder's own; a designed trunk
@@ -273,7 +291,7 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   checks at a time, recorded in `runs/signoff.csv`) and the BIST power run,
   and then the BIST power, clock-width, TopMetal2, grid-current, views,
   scan-flush and reset checks. It exits with an error while any of them
-  fails, and so it does today, because the whole run fails on the clocks check and check-clock-width and check-grid-current fail (Open). On
+  fails, and so it does today, because the whole run fails on the clocks and electrical checks and check-clock-width fails (Open). On
   commit 7292687, with rtl-21's layout already built, the whole run took
   199 minutes and the target 3 h 34 min; the summed memory of the run's
   processes peaked at 41.9 GB, its main process alone at up to 25 GB, with
@@ -292,8 +310,8 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   and needs well over three hours (`runs/decks_rtl20.rst`).
 - `make macro-leads` reports each SRAM port's clock lead over its read
   registers on the finished layout.
-- `make bench-known-miss` runs each known-miss case alone; none is left
-  on this RTL, and it prints `none`.
+- `make bench-known-miss` runs each known-miss case alone; one is left on
+  this RTL, `point_after_first_pair`, so it fails.
 - `make mutant-proofs` runs the module proofs of the mutant survivors of
   the RTL of commit c3925e3, each with a broken variant that must fail; it
   passes at commit 22ef86c, and on the current RTL three of its patches no
@@ -318,5 +336,5 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - [doc/layout.rst](doc/layout.rst): outline and grid derivations
 - [doc/power_grid.rst](doc/power_grid.rst): the grid report
 - [doc/releases.rst](doc/releases.rst): the release record
-- [runs/](runs/): the run table and records; `runs/signoff_rtl25.rst` has
+- [runs/](runs/): the run table and records; `runs/signoff_rtl26.rst` has
   the last whole sign-off run, `runs/signoff_rtl19.rst` release 1.0's
