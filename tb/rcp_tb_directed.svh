@@ -2556,3 +2556,52 @@
         model.error($sformatf("%s: no SACK with cum 102", what));
     end
   endtask
+
+  // sack_split_packet: a duplicate of TSN 1000 and then 50 chunks that leave 1001 out and carry
+  // copies of 1000, 999 and 998 at indexes 15, 30 and 45. A SACK built while the second packet's
+  // records commit must not let its later duplicates and gaps make another SACK, so the two
+  // packets get two SACKs at most. TSN 1001 comes afterwards.
+  task automatic sack_split_packet_case();
+    rcp_peer peer = new(9'd3, 32'h5AD0_0001, 32'h5AD0_0002, 32'd1000, 0, 16);
+    rcp_chunk list[$];
+    rcp_chunk withheld;
+    rcp_packet first;
+    rcp_packet second;
+    bit [15:0] ssn[int];
+    int count = 0;
+    int tsn = 1002;
+    set_context(peer);
+    first = peer.one(rcp_chunk::data(32'd1000, 0, 0, 0, 1, 1, 40), "duplicate of TSN 1000");
+    withheld = chunk_at(peer, 1001, 0, 0, 0, 1, 1, 8);
+    for (int i = 0; i < 50; i++)
+      if (i % 15 == 0 && i > 0)
+        list.push_back(rcp_chunk::data(32'(1000 - (i / 15 - 1)), 0, 0, 0, 1, 1, 8));
+      else begin
+        int stream = 1 + (tsn - 1002) % 15;
+        if (!ssn.exists(stream))
+          ssn[stream] = 0;
+        list.push_back(chunk_at(peer, 32'(tsn), stream, ssn[stream], 0, 1, 1, 8));
+        ssn[stream]++;
+        tsn++;
+      end
+    second = peer.packet(list, "TSN 1002 to 1048 with three copies");
+    send(first);
+    send(second);
+    drain();
+    await_cycle(second.last_cycle + COMMIT_LIMIT + 2 * SACK_LIMIT);
+    quiet(100);
+    $display("sack_split_packet: first packet taken from cycle %0d, second in cycles %0d to %0d",
+             first.first_cycle, second.first_cycle, second.last_cycle);
+    foreach (model.sack_log[i])
+      if (model.sack_log[i].assoc == peer.assoc && model.sack_log[i].cycle >= first.first_cycle) begin
+        count++;
+        $display("sack_split_packet: SACK at cycle %0d, cum %0d, %0d gap blocks, first block %0d to %0d",
+                 model.sack_log[i].cycle, model.sack_log[i].cumulative, model.sack_log[i].blocks,
+                 model.sack_log[i].start[0], model.sack_log[i].stop[0]);
+      end
+    if (count > 2)
+      model.error($sformatf("sack_split_packet: %0d SACKs for two packets", count));
+    send(peer.one(withheld, "TSN 1001"));
+    quiet(100);
+    check_last_sack(peer.assoc, 1048, 0, "sack_split_packet after TSN 1001");
+  endtask

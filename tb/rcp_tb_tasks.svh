@@ -324,6 +324,7 @@
       "reset_during_bist": reset_during_bist_case();
       "point_after_first_pair": point_after_first_pair_case();
       "sack_snapshot_commit": sack_snapshot_commit_case();
+      "sack_split_packet": sack_split_packet_case();
       default: ;
     endcase
     end_test();
@@ -366,6 +367,7 @@
       "reset_during_bist": run_case("reset_during_bist", 34000);
       "point_after_first_pair": run_case("point_after_first_pair", 8000);
       "sack_snapshot_commit": run_case("sack_snapshot_commit", 24000);
+      "sack_split_packet": run_case("sack_split_packet", 4000);
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish();
