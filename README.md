@@ -100,7 +100,7 @@ same layout, unless the row names another run.
 | Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the routed-database repair's netlist is EQUIVALENT to the RTL with the clock gate copies folded | sign-off, rtl-26; `make equivalence`, rtl-26 |
 | Scan chains | flush | not run on rtl-26; 18 chains, 2,589 shift cycles on rtl-25 | `make scan-flush`, rtl-25 |
 | Control outputs after reset | known | passes | `make reset-x`, rtl-26 |
-| Unit checks | hold on the RTL | not finished on this RTL in the session; 12 of 12 on the reorder-room mend alone | `make bench-unit-checks` |
+| Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of rtl-26 |
 | DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes; router check of the final DEF clean | sign-off, rtl-26; `make check-route` |
 | Views | Liberty within 25 ps of flat timing | not checked on rtl-26 (13.2 / 11.5 / 12.3 ps on rtl-25) | `make check-views`, rtl-25 |
 | Cells | about 173,000 | 184,912 after synthesis, sign-off's size check passes | sign-off size check, rtl-26 |
@@ -193,8 +193,8 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   (`point_after_first_pair` still fails on its delivery of 107; Open).
 - SACKs: no second SACK after a snapshot that meets a commit
   (`sack_snapshot_commit`, in `review`), and at most one SACK for each
-  packet (`sack_split_packet`, passing alone on commit b30b540's RTL and
-  added to `review` after the whole run).
+  packet (`sack_split_packet`, which passes alone with
+  `+test=sack_split_packet` on this RTL and is in no run yet).
 - Port skew in shift: the tree stage's clock gate copies keep every flop
   within 0.6 ns of the mean at each corner (0.590 ns at slow, sign-off's
   figure; 1.366 ns on rtl-25).
@@ -235,10 +235,12 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   of the 64 packet rows, so the message 104 to 107 is delivered only after
   the peer sends 107 again, where the case asks for 107 right after 105. It
   stays a known miss (doc/verification.rst, Known misses).
-- Bench cases not in the whole run: `sack_split_packet` joined `review`
-  after the run on commit 52f5e4c; the random forms of the three faults
+- Bench cases not in the whole run: `sack_split_packet` passes alone but is
+  in no run yet, and a bench-wide check of one SACK for each packet and the
+  random forms of the three faults
   (descriptor stalls with parked chunks, a 256-TSN window of 51-chunk
-  packets in shuffled order) are not written.
+  packets in shuffled order) stand on an unmerged bench branch, not run on
+  the mended RTL.
 - Release run and deck run: neither has been made on the repaired design.
   The deck run with the kit's extra rules needs over three hours and 44 GB
   alone (`runs/decks_rtl20.rst`).
