@@ -51,6 +51,46 @@ foreach net [$block getNets] {
 set_clock_uncertainty -setup [expr {0.20 + $::env(TX_SETUP_MARGIN) - $::env(FINISH_SETUP_MARGIN)}] [get_clocks tx_clk]
 set_clock_uncertainty -hold [expr {0.05 + $::env(TX_HOLD_MARGIN) - $::env(FINISH_HOLD_MARGIN)}] [get_clocks tx_clk]
 
+# tree buffers on slow nets
+# The tree stage sizes its buffers on estimated wires. On run rtl-26 a
+# sg13g2_buf_2 on 970 um of extracted wire gave its net 0.46 ns of slew at
+# the slow corner and clocked 14 flops of the SACK queue 0.59 ns after the
+# mean, and another gave u_sack_1's clock pins 0.63 ns, over the macro's
+# 0.595 ns. A tree buffer whose net has a pin over CLOCK_NET_SLEW ns at the
+# slow corner takes the next size, in up to three rounds.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized {}
+foreach round {1 2 3} {
+    set round_resized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst_slew 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst_slew} { set worst_slew $slew }
+        }
+        if {$driver eq "" || $worst_slew <= $::env(CLOCK_NET_SLEW)} continue
+        set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+            puts [format "finish: %s left at %.3f ns of slew (%s)" [$net getName] $worst_slew [[$driver getMaster] getName]]
+            continue
+        }
+        set larger [lindex $buffer_sizes [expr {$size + 1}]]
+        replace_cell [get_cells [$driver getName]] $larger
+        lappend resized [format "%s to %s (%.3f ns)" [$driver getName] $larger $worst_slew]
+        incr round_resized
+    }
+    if {!$round_resized} break
+}
+puts "finish: [llength $resized] tree buffers sized up for slew: [join $resized {, }]"
+
 # closing repair
 # the metal fill is taken off for the repair and drawn again after it.
 foreach fill [$block getFills] {
