@@ -15,7 +15,12 @@
 #   HOLD_ECO_STEP=apply
 #       puts one delay cell on each listed end whose setup slack at the slow
 #       corner leaves room for it, then repairs setup at the slow corner to
-#       SETUP_ECO_MARGIN ns, routes the changed nets, and fills again.
+#       SETUP_ECO_MARGIN ns, routes the changed nets, and fills again
+#       (hold_eco_first).
+#   HOLD_ECO_STEP=setup
+#       times that layout on its own extracted parasitics at the slow
+#       corner and, where it misses setup, repairs setup once more in the
+#       same way (hold_eco).
 #
 # The setup repair: on run rtl-25 the closing stage left 12 ends of the
 # sequencer's row flags at up to -0.019 ns on the extracted slow corner,
@@ -31,7 +36,9 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set build $::env(BUILD_DIR)
 set step $::env(HOLD_ECO_STEP)
-set corner [expr {$step eq "apply" ? "slow" : $::env(HOLD_ECO_CORNER)}]
+set corner [expr {$step eq "find" ? $::env(HOLD_ECO_CORNER) : "slow"}]
+set source [expr {$step eq "setup" ? "hold_eco_first" : "finish"}]
+set result [expr {$step eq "setup" ? "hold_eco" : "hold_eco_first"}]
 set margin $::env(HOLD_ECO_MARGIN)
 
 set cell_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -46,7 +53,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_lib.lib
 foreach macro $::env(MACROS) {
     read_liberty $sram/lib/${macro}_$macro_lib.lib
 }
-read_db $build/finish.odb
+read_db $build/$source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/layout_sdc.tcl
@@ -105,7 +112,7 @@ if {$step eq "find"} {
     exit 0
 }
 
-if {$step ne "apply"} { error "hold_eco: no step called $step" }
+if {$step ni {apply setup}} { error "hold_eco: no step called $step" }
 
 # ends and the delay that each needs
 # The need is the margin less the worst hold slack over the corners. The
@@ -114,12 +121,12 @@ if {$step ne "apply"} { error "hold_eco: no step called $step" }
 # takes it only where its slow setup slack keeps HOLD_ECO_SETUP_ROOM ns
 # beside it. An end that needs more, or has no room, is reported and left.
 set hold [dict create]
-foreach listed {fast typ slow} {
+foreach listed [expr {$step eq "apply" ? {fast typ slow} : {}}] {
     dict for {pin slack} [read_list $build/hold_eco_$listed.txt] {
         if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} { dict set hold $pin $slack }
     }
 }
-set setup [read_list $build/hold_eco_setup.txt]
+set setup [expr {$step eq "apply" ? [read_list $build/hold_eco_setup.txt] : [dict create]}]
 set delay_cell sg13g2_dlygate4sd1_1
 set most_need 0.07
 set padded {}
@@ -136,11 +143,23 @@ dict for {pin slack} $hold {
 }
 
 # the slow corner's extracted parasitics, for the setup repair
-read_spef $build/finish_slow.spef
+read_spef $build/${source}_slow.spef
 source flow/layout_sdc.tcl
 set_propagated_clock [all_clocks]
 source $::env(PNR_SETTINGS)
-report_clock_slacks $build/hold_eco_before_setup.rpt
+report_clock_slacks $build/${source}_extracted_slack.rpt
+
+# a first round that meets setup on its own extraction is kept as it is
+if {$step eq "setup"} {
+    set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+    if {$worst >= 0.0} {
+        puts [format "hold_eco: the first round's extracted slow setup is %+.4f ns, no second round" $worst]
+        file copy -force $build/hold_eco_first.odb $build/hold_eco.odb
+        file copy -force $build/hold_eco_first.def $build/hold_eco.def
+        exit 0
+    }
+    puts [format "hold_eco: the first round's extracted slow setup is %+.4f ns, second round" $worst]
+}
 
 # the closing stage's cells and nets, to reroute only what changes
 proc net_terminals {net} {
@@ -251,5 +270,5 @@ foreach end $left {
 }
 puts "hold_eco: [llength $padded] ends padded, [llength $left] left"
 
-write_db $build/hold_eco.odb
-write_def $build/hold_eco.def
+write_db $build/$result.odb
+write_def $build/$result.def

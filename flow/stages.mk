@@ -316,7 +316,7 @@ HOLD_ECO_CORNERS := fast typ slow
 $(RCP_BUILD)/hold_eco.stamp: $(RCP_BUILD)/finish_extract.stamp flow-force
 	$(call content_stamp,$< $(SDC_FILES) flow/dont_use.tcl flow/layout_sdc.tcl flow/report.tcl flow/hold_eco.tcl $(PNR_SETTINGS),$(HOLD_ECO_MARGIN) $(HOLD_ECO_SETUP_ROOM) $(SETUP_ECO_MARGIN) $(SETUP_SKEW_LIMIT) $(PNR_THREADS))
 
-$(RCP_BUILD)/hold_eco.def: $(RCP_BUILD)/hold_eco.stamp $(RCP_BUILD)/finish.def $(RCP_BUILD)/finish.spef
+$(RCP_BUILD)/hold_eco_first.def: $(RCP_BUILD)/hold_eco.stamp $(RCP_BUILD)/finish.def $(RCP_BUILD)/finish.spef
 	@rm -f $(foreach corner,$(HOLD_ECO_CORNERS),$(RCP_BUILD)/hold_eco_$(corner).txt) $(RCP_BUILD)/hold_eco_setup.txt
 	@for corner in $(HOLD_ECO_CORNERS); do \
 		echo "hold_eco: ends at the $$corner corner"; \
@@ -324,7 +324,21 @@ $(RCP_BUILD)/hold_eco.def: $(RCP_BUILD)/hold_eco.stamp $(RCP_BUILD)/finish.def $
 			> $(RCP_BUILD)/hold_eco_$$corner.log 2>&1 || { tail -30 $(RCP_BUILD)/hold_eco_$$corner.log; exit 1; }; \
 		grep '^hold_eco: ' $(RCP_BUILD)/hold_eco_$$corner.log; \
 	done
-	$(call run_stage,hold_eco,$(RCP_TOP),HOLD_ECO_STEP=apply $(FLOW_ENV) $(PNR_RUN) flow/hold_eco.tcl)
+	$(call run_stage,hold_eco_first,$(RCP_TOP),HOLD_ECO_STEP=apply $(FLOW_ENV) $(PNR_RUN) flow/hold_eco.tcl)
+	@grep '^hold_eco: ' $(RCP_BUILD)/hold_eco_first.log
+
+$(RCP_BUILD)/hold_eco_first.odb: $(RCP_BUILD)/hold_eco_first.def
+
+# the first round's repairs of setup time the changed nets on global-route
+# estimates, so the round is extracted and judged again at the slow corner
+$(RCP_BUILD)/hold_eco_first_extract.stamp: $(RCP_BUILD)/hold_eco.stamp flow-force
+	$(call content_stamp,$< flow/extract.tcl,$(RCX_RULES) $(RC_SCALE_SLOW) $(RC_SCALE_FAST))
+
+$(RCP_BUILD)/hold_eco_first.spef: $(RCP_BUILD)/hold_eco_first_extract.stamp $(RCP_BUILD)/hold_eco_first.def
+	$(call open_extraction,hold_eco_first_extract,hold_eco_first)
+
+$(RCP_BUILD)/hold_eco.def: $(RCP_BUILD)/hold_eco.stamp $(RCP_BUILD)/hold_eco_first.def $(RCP_BUILD)/hold_eco_first.spef
+	$(call run_stage,hold_eco,$(RCP_TOP),HOLD_ECO_STEP=setup $(FLOW_ENV) $(PNR_RUN) flow/hold_eco.tcl)
 	@grep '^hold_eco: ' $(RCP_BUILD)/hold_eco.log
 
 $(RCP_BUILD)/hold_eco.odb: $(RCP_BUILD)/hold_eco.def
