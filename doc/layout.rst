@@ -27,8 +27,9 @@ Target            Script                        Result in ``build/rcp``
 ``fill``          ``flow/fill.tcl``             ``fill.json``, ``fill.odb``, ``fill.def``
 (extract)         ``flow/extract.tcl``          ``fill.spef``
 ``finish``        ``flow/finish.tcl``           ``finish.odb``, ``finish.def``
-``hold-eco``      ``flow/hold_eco.tcl``         ``finish.spef``, ``hold_eco.odb``,
-                                                ``hold_eco.def``
+``hold-eco``      ``flow/hold_eco.tcl``         ``finish.spef``, ``hold_eco_first.odb``,
+                                                ``hold_eco_first.spef``,
+                                                ``hold_eco.odb``, ``hold_eco.def``
 ``clock-width``   ``flow/clock_width.py``,      ``final.def``, ``clock_width_stage.rpt``
                   ``flow/clock_width_antenna``
                   ``.tcl``
@@ -69,9 +70,20 @@ slow corner alone on the extracted parasitics and repairs setup to 0.05 ns
 (``SETUP_ECO_MARGIN``). A register still under that margin gets a buffer on
 its clock pin, where every path that it starts keeps 0.3 ns and its clock
 stays within 0.5 ns (``SETUP_SKEW_LIMIT``) of the registers' mean arrival.
-The changed nets are routed again and the layout filled again. The figures
-of run rtl-25 stand in ``runs/signoff_rtl25.rst``. The
-clock-width stage, the views and ``make equivalence`` read its layout.
+The changed nets are routed again and the layout filled again. That first
+round's setup repair times the nets that it changes on global-route
+estimates, so its layout is extracted again and timed at the slow corner.
+Where it misses setup there, a second round repairs setup in the same way
+on those parasitics (``hold_eco.def``), and otherwise the first round's
+layout is kept. The clock-width stage, the views and ``make equivalence``
+read the result.
+
+Before its repairs, the ``finish`` stage sizes up each tree buffer whose net
+has a pin over 0.3 ns of slew at the slow corner (``CLOCK_NET_SLEW``), in up
+to three rounds. The tree stage sizes its buffers on estimated wires, and
+on run rtl-26 a ``sg13g2_buf_2`` with 970 um of extracted wire held 14 flops
+of the SACK queue 0.59 ns after the mean arrival, and another net gave an
+SRAM's clock pins more slew than the macro's limit.
 
 Each repair of timing, from placement on, reads the tools' repair settings
 (``PNR_SETTINGS``), which price 1% of the period at 20% of cell area and run
