@@ -21,7 +21,7 @@ EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(RCP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: equivalence
-equivalence: finish
+equivalence: $(RCP_BUILD)/hold_eco.def
 	$(if $(EQUIV_BUILD),,$(error no build folder $(RCP_BUILD)))
 	@test -f $(EQUIV_BUILD)/synth_stages/hints.lec || { echo "equivalence: synthesis left no stages in $(RCP_BUILD)"; exit 1; }
 	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/inputs
