@@ -5,6 +5,8 @@
 # two lanes side by side, the function lane's output kept in
 # build/ci/function.log and printed after the layout lane. A step of either
 # lane that leaves no result, because its lane was stopped, counts as failed.
+# The layout lane stops at the final DEF and its checks; the GDS is streamed
+# by make finish and judged by the whole sign-off.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -31,8 +33,7 @@ run_lane() {
 
 tools_steps=(tools=tools-check)
 function_steps=(function=function reset=reset-x proofs=mutant-proofs-current units=bench-unit-checks)
-layout_steps=(place=place early=early floorplan=check-floorplan route=finish routed=check-route \
-    equivalence=equivalence)
+layout_steps=(place=place early=early floorplan=check-floorplan routed=check-route equivalence=equivalence)
 
 run_lane tools "${tools_steps[@]}"
 
