@@ -20,8 +20,10 @@ EQUIV_CANDIDATE = $(or $(EQUIV_NETLIST),$(RCP_BUILD)/$(EQUIV_STAGE).v)
 EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(RCP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
+# the build folder is set by the flow's include, which comes later
 .PHONY: equivalence
-equivalence: $(RCP_BUILD)/hold_eco.def
+.SECONDEXPANSION:
+equivalence: $$(RCP_BUILD)/hold_eco.def
 	$(if $(EQUIV_BUILD),,$(error no build folder $(RCP_BUILD)))
 	@test -f $(EQUIV_BUILD)/synth_stages/hints.lec || { echo "equivalence: synthesis left no stages in $(RCP_BUILD)"; exit 1; }
 	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/inputs
