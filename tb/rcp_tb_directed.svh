@@ -1332,6 +1332,11 @@
     open_slot_case();
     two_unordered_case();
     point_without_room_case();
+    final_checks();
+
+    // point_after_first_pair, after a reset
+    start(cycle + 8000);
+    point_after_first_pair_case();
     end_test();
   endtask
 
@@ -1788,6 +1793,11 @@
     sack_meets_due_case();
     sack_behind_fills_case(96, "sack_behind_many_fills");
     sack_back_to_back_case();
+    final_checks();
+
+    // sack_split_packet, after a reset
+    start(cycle + 4000);
+    sack_split_packet_case();
     end_test();
   endtask
 
@@ -2446,7 +2456,10 @@
   // point_after_first_pair: association 30 parks 63 one-chunk packets behind its lost TSN 5001,
   // which leaves one packet row free. Association 9 then sends TSN 101 to 109 without 105, and
   // 105 and 110 in the next two packets, so that 105 commits ahead of 106 and 107 and those two
-  // reach the point while they must still park. They are acknowledged and must be delivered.
+  // reach the point while they may have to park. The block may refuse any of them for lack of
+  // room, but every chunk that a SACK acknowledges must be delivered, since the peer never sends
+  // it again. Every chunk that the SACKs leave out is sent again, as the peer does after its
+  // retransmission timer, and must then be delivered.
   task automatic point_after_first_pair_case();
     rcp_peer held = new(9'd30, 32'h0E62_0001, 32'h0E62_0002, 32'd5000, 100, 2);
     rcp_peer o = new(9'd9, 32'h0E63_0001, 32'h0E63_0002, 32'd100, 300, 8);
@@ -2454,13 +2467,16 @@
     rcp_chunk list[$];
     rcp_packet packets[$];
     rcp_packet parked[$];
+    bit resent[bit [31:0]];
+    longint from;
     int mark;
+    int rounds = 0;
     int refused = 0;
-    bit [31:0] counted;
     model.point_discards_allowed = 0;
     set_context(held);
     set_context(o);
     mark = model.delivered_log.size();
+    from = cycle;
 
     lost = chunk_at(held, 5001, 0, 0, 0, 1, 1, 4);
     for (int ssn = 1; ssn <= 63; ssn++) begin
@@ -2481,14 +2497,12 @@
     packets.push_back(o.one(chunk_at(o, 110, 3, 2, 0, 0, 1), "P3, TSN 110"));
     foreach (packets[i])
       send(packets[i]);
-    request(rcp_packet::request(OP_READ_COUNTER, next_id(), 16'(CNT_CHUNK_REFUSED)));
-    counted = model.read_value[CNT_CHUNK_REFUSED];
+    drain();
     $display("point_after_first_pair: P1 taken in cycles %0d to %0d, P2 in %0d, P3 in %0d",
              packets[0].first_cycle, packets[0].last_cycle, packets[1].last_cycle, packets[2].last_cycle);
 
     send(held.one(lost, "TSN 5001"), 300);
     quiet(200);
-    check_order(o.assoc, mark, '{104, 105, 106, 107}, "point_after_first_pair, stream 0", 0);
     check_order(held.assoc, mark, '{5001, 5002, 5003, 5004, 5005, 5006, 5007, 5008, 5009, 5010, 5011, 5012, 5013,
                                     5014, 5015, 5016, 5017, 5018, 5019, 5020, 5021, 5022, 5023, 5024, 5025, 5026,
                                     5027, 5028, 5029, 5030, 5031, 5032, 5033, 5034, 5035, 5036, 5037, 5038, 5039,
@@ -2497,17 +2511,67 @@
                 "point_after_first_pair, association 30");
     check_finished(packets, "point_after_first_pair");
 
-    // 106 and 107 must be delivered, so chunk_refused may count only other chunks shown refused
-    foreach (model.records[k]) begin
-      rcp_record r = model.records[k];
-      if (r.epoch.assoc inside {held.assoc, o.assoc} && r.outcome == CHUNK_REFUSED)
-        if (!(r.epoch.assoc == o.assoc && r.tsn inside {106, 107}))
-          refused++;
+    // retransmissions
+    for (int round = 0; round < 4; round++) begin
+      rcp_chunk again[$];
+      string text = "";
+      await_still();
+      probe(o);
+      quiet(100);
+      foreach (o.sent[tsn])
+        if (!acknowledged(o.assoc, tsn, from)) begin
+          again.push_back(o.sent[tsn]);
+          resent[tsn] = 1;
+          text = {text, $sformatf(" %0d", tsn)};
+        end
+      if (again.size() == 0)
+        break;
+      $display("point_after_first_pair: the SACKs leave out TSN%s, sent again", text);
+      send(o.packet(again, "retransmission"));
+      quiet(100);
+      rounds++;
     end
-    if (counted != 32'(refused))
-      model.error($sformatf("point_after_first_pair: chunk_refused read %0d after P1 to P3, but %0d chunks other than 106 and 107 were refused",
-                            counted, refused));
+
+    // each TSN once, and the message of stream 0 in fragment order
+    foreach (o.sent[tsn]) begin
+      int count = 0;
+      for (int i = mark; i < model.delivered_log.size(); i++)
+        if (model.delivered_log[i].epoch.assoc == o.assoc && model.delivered_log[i].tsn == tsn)
+          count++;
+      if (!acknowledged(o.assoc, tsn, from))
+        model.error($sformatf("point_after_first_pair: no SACK acknowledges TSN %0d after %0d retransmissions", tsn, rounds));
+      else if (count != 1)
+        model.error($sformatf("point_after_first_pair: TSN %0d was acknowledged %s and delivered %0d times",
+                              tsn, resent.exists(tsn) ? "after it was sent again" : "without being sent again", count));
+    end
+    check_order(o.assoc, mark, '{104, 105, 106, 107}, "point_after_first_pair, stream 0", 0);
+
+    // every refusal counted
+    read_counter(CNT_CHUNK_REFUSED);
+    foreach (model.records[k])
+      if (model.records[k].epoch.assoc inside {held.assoc, o.assoc} && model.records[k].outcome == CHUNK_REFUSED)
+        refused++;
+    if (model.read_value[CNT_CHUNK_REFUSED] != 32'(refused))
+      model.error($sformatf("point_after_first_pair: chunk_refused read %0d, but %0d chunks were refused",
+                            model.read_value[CNT_CHUNK_REFUSED], refused));
   endtask
+
+  // whether a SACK of the association since a cycle acknowledges the TSN, at or below its
+  // cumulative TSN ack or inside one of its gap blocks
+  function automatic bit acknowledged(bit [8:0] assoc, bit [31:0] tsn, longint from);
+    foreach (model.sack_log[i]) begin
+      rcp_sack sack = model.sack_log[i];
+      int offset = int'(tsn - sack.cumulative);
+      if (sack.assoc != assoc || sack.cycle < from)
+        continue;
+      if (offset <= 0)
+        return 1;
+      for (int b = 0; b < sack.blocks; b++)
+        if (offset >= int'(sack.start[b]) && offset <= int'(sack.stop[b]))
+          return 1;
+    end
+    return 0;
+  endfunction
 
   // sack_snapshot_commit: TSN 102 opens a gap and TSN 101 closes it, so that the SACK snapshot
   // meets the commit of 101. The packets come 9 cycles apart first, as in the case that found
