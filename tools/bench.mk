@@ -114,7 +114,7 @@ bench-poppy: $(BENCH_DIR)/files.f
 # A known miss is a case of its own outside design.json, so sign-off never runs
 # it, and this target fails while one of them fails. Further plusargs of an
 # entry follow its test name after colons (random:seed=3).
-KNOWN_MISS := point_after_first_pair
+KNOWN_MISS :=
 
 bench-known-miss: $(if $(KNOWN_MISS),$(BENCH_BIN))
 	@echo "known misses of this RTL (Verification, Known misses): $(or $(KNOWN_MISS),none)"
