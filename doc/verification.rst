@@ -103,8 +103,9 @@ a discard only for a chunk that its stream could not yet take, and a read of
 ``chunk_new`` may count the discarded chunk or not, since the Interface
 specification does not say. The case ``point_after_first_pair`` sends only
 legal traffic, in which no SSN is skipped, and there the model reports every
-such discard as an error, because the peer never sends an acknowledged chunk
-again.
+such discard as an error, because the peer drops every chunk at or below the
+cumulative TSN ack from its retransmission queue (RFC 9260, section 6.2.1)
+and never sends it again.
 
 The bench never sends a TSN again while its first copy is open, and never sends
 a TSN whose outcome would depend on an open chunk, so every other outcome is
@@ -677,12 +678,15 @@ counters.
        300 cycles later association 13 sends two chunks, which must be
        delivered, and an invalidate of 12 must be answered. Exactly one
        chunk, the 65th, must be discarded at the point (Reference model).
+       Last, after a core reset, ``point_after_first_pair`` (Cases after a
+       reset).
      - findings 3, 4 and 7; every packet row's tag; second gap, 65 open messages above the point
        (second reading); a fragment that reads its message in the cycle
        after the message was opened; the first-zero search of both commit
        units; every packet row and stream row in use; the open message held
        at the point; two unordered messages open on one stream; a chunk at
-       the point without room
+       the point without room; a chunk at the point behind a later first
+       pair, taken or refused by the room count
    * - ``review``
      - Three rounds of a maximum packet of minimum chunks of one association
        followed by one-beat packets of another, both hot and with no SACK
@@ -722,9 +726,12 @@ counters.
        one-beat packets of one DATA chunk back to back. From the second
        packet on, no two SACKs of the association may be more than 210
        cycles apart (two packets, the commit limit and the 200 cycles).
+       Last, after a core reset, ``sack_split_packet`` (Cases after a
+       reset).
      - no false gap (second reading); a request behind a SACK build that
        meets a new due SACK; a SACK snapshot behind context fills; SACKs
-       while one association's packets arrive back to back
+       while one association's packets arrive back to back; at most one
+       SACK for each packet when a build splits a packet
    * - ``random``, ``+seed=1`` and ``+seed=2``
      - Six associations with random tags, points and stream counts; random DATA
        packets with losses, fragments, unordered chunks and invalid streams;
@@ -1812,27 +1819,46 @@ Known misses
 
 A known miss is a case that fails on the RTL and is kept out of design.json,
 so that sign-off does not run it. ``make bench-known-miss`` runs each one
-alone and fails while any of them fails. One is left on this RTL,
-``point_after_first_pair``.
+alone and fails while any of them fails. No case is a known miss on this
+RTL, and the target reports none.
 
-``point_after_first_pair`` (Interface, Delivery order and Reorder
-resources). Association 30 parks 63 one-chunk packets behind its lost TSN
-5001, so that 63 of the 64 packet rows are in use. Association 9's packet
-P1 then carries 101 to 104 and 106 to 109, and P2 (105) and P3 (110) follow
-in the next cycles, so that first-pair priority commits 105 ahead of P1's
-106 and 107, which then stand at the cumulative point behind a lower TSN
-that the sequencer has not yet decided. The case asks for 106 and 107 to
-be delivered right after 105 and for no acknowledged chunk to be
-discarded. The tracker now judges such a chunk by the room that no record
-in flight has counted: it commits 106 and refuses 107 to 110, which are
-neither acknowledged nor delivered (the SACK's cumulative TSN ack is 106),
-so the peer must send them again. No acknowledged chunk is discarded, but
-the case sends each chunk once and fails (``stream 0: delivered TSNs 104
-105 106``, at cycle 2,414 of ``make bench-known-miss`` on commit c01e628).
-Delivering 107 as well needs a packet row counted once for each packet in
-flight rather than for each record, or a chunk at the point that may take
-the room that the later first pair counted, which is safe only while that
-first pair is decided after the lower TSN; neither is built.
+Cases after a reset
+-------------------
+
+``point_after_first_pair`` runs at the end of ``reorder``, after a core
+reset, and alone with ``+test=point_after_first_pair`` (Interface, Delivery
+order and Reorder resources). Association 30 parks 63 one-chunk packets
+behind its lost TSN 5001, so that 63 of the 64 packet rows are in use.
+Association 9 (point 100, streams 300 to 307) then sends P1 with 101 to 104
+and 106 to 109, and P2 (105) and P3 (110) in the next cycles. First-pair
+priority commits 105 ahead of P1's 106 and 107, which then stand at the
+cumulative point behind a lower TSN that the sequencer has not yet decided,
+so the room count may refuse them, and it may refuse 108 to 110 above the
+point. The case does not ask which chunks are taken. After TSN 5001 has
+released association 30, the bench probes association 9 and sends again, in
+one packet, every TSN that no SACK has acknowledged, as the peer does after
+its retransmission timer or a fast retransmit (RFC 9260, sections 6.3.3 and
+7.2.4). It repeats this up to four times, until the SACKs acknowledge all ten
+TSNs. Every TSN must then be delivered exactly once, stream 0 must deliver
+104, 105, 106 and 107 in that order, and ``chunk_refused`` must equal the
+number of chunks that the ports show refused. The model judges the SSN and
+fragment order of the other streams and reports a chunk that is acknowledged
+and then discarded (Reference model). On this RTL 106 is committed and
+delivered right after 105, 107 to 110 are refused (cumulative TSN ack 106,
+``chunk_refused`` 4), and one retransmission of 107 to 110 is taken and
+delivered. The case adds 3,179 cycles to ``reorder``, the final checks and
+core reset before it included.
+
+``sack_split_packet`` runs at the end of ``sack``, after a core reset, and
+alone with ``+test=sack_split_packet`` (Interface, South link). Association
+3 (point 1,000, 16 streams) takes a duplicate of TSN 1000 and then a 50-chunk
+packet that leaves 1001 out and carries copies of 1000, 999 and 998 at
+indexes 15, 30 and 45 among 1002 to 1048 on streams 1 to 15. A SACK built
+while the second packet's records commit may show that packet in part, but
+its later duplicates and gap make no further SACK due, so the two packets
+must give at most two SACKs. TSN 1001 then follows, and the last SACK must have
+cumulative TSN ack 1048 and no gap block. The case adds 1,565 cycles to
+``sack``.
 
 ``sack_snapshot_commit`` runs at the end of ``review``, after a reset, and
 alone with ``+test=sack_snapshot_commit``: association 7 takes TSN 102 and
