@@ -978,7 +978,7 @@ condition that the bench's unit checks hold (Unit checks), and mutant 19 of
 seed 2 is proved on a reduced March and argued at full size (Equivalent
 mutants, below). The check itself could not show any of them on the whole
 block. Mutant 17 of seed 2 stays open: only
-``first_pair_holds``, a known miss outside the runs, reaches it. Mutant 9 was run with the bench of commit
+``first_pair_holds``, at that time a known miss outside the runs, reaches it. Mutant 9 was run with the bench of commit
 1b4902f.
 
 On the RTL of commit 27c7b60, whose commit lanes changed, the whole
@@ -1094,7 +1094,7 @@ Seed-2 draw:
        taken as received, and the input never opens again.
    * - 17
      - ``u_front.u_queue.verdict_room`` stuck at 1
-     - open, argued; caught only by the known miss ``first_pair_holds``
+     - open, argued; caught only by ``first_pair_holds``, then a known miss
      - no run fails. The mutant differs from the RTL only while the queue
        holds four first pairs. The queue grows only in a cycle in which the
        lanes stop, and every other cycle moves each waiting pair up one place,
@@ -1253,8 +1253,8 @@ default draw catches 27 of 30 mutants (90 %) and 19 of 20 in control logic
        available, also in the fill-wait, context and snapshot-word states,
        and a second lane that holds another slot's record waits in those
        cycles. Only the timing of commits changes. The interface bounds it
-       only for a packet's first pair on a hit, which is the known miss
-       ``first_pair_holds`` on this RTL.
+       only for a packet's first pair on a hit, which ``first_pair_holds``
+       judges in ``review``.
 
 The older patches of ``make mutant-proofs`` no longer apply to this RTL.
 ``make mutant-proofs-current`` runs the proofs that do, ``default_m5`` and
