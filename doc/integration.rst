@@ -370,7 +370,7 @@ clock gate of both domains before the capture edge, with 8 ns of the 20 ns
 period outside the block, and it keeps a hold check against the last shift
 edge. Its budget counts from the tree's mean arrival, and every scan flop
 is clocked within 0.6 ns of that mean at each corner, the bar that sign-off
-holds port registers to (run rtl-26: at most 0.590 ns after it at the slow
+holds port registers to (run rtl-27: at most 0.420 ns after it at the slow
 corner). In operation and during the memory
 BIST, ``test_mode`` and ``scan_en`` must be held at 0.
 

@@ -111,3 +111,10 @@ rtl-26,rtl 1899799,route,-2.625,-48.637,1.515,0.043,,,,,signoff_rtl26.rst
 rtl-26,rtl 1899799,eco,-0.008,-0.013,1.279,0.084,,,,,signoff_rtl26.rst
 rtl-26,rtl 1899799,finish,0.020,0.0,1.436,0.150,,,,,signoff_rtl26.rst
 rtl-26,rtl 1899799,hold_eco,0.062,0.0,1.456,0.111,,0,,,signoff_rtl26.rst
+rtl-27,rtl 1899799,cts,0.357,0.0,1.222,0.100,,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,global_route,,,,,5346,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,route,-2.625,-48.637,1.515,0.043,,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,eco,-0.008,-0.013,1.279,0.084,,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,finish,0.020,0.0,1.436,0.150,,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,hold_eco_first,-0.096,-0.515,1.463,0.326,,,,,signoff_rtl27.rst
+rtl-27,rtl 1899799,hold_eco,0.060,0.0,1.464,0.109,,0,,,signoff_rtl27.rst

@@ -16,11 +16,11 @@ rcp,core_area_um2,1.20635e+07
 rcp,die_area_um2,1.22176e+07
 rcp,excepted_endpoints,12092
 rcp,exceptions,7
-rcp,hold_slack_ns,0.111232
+rcp,hold_slack_ns,0.109196
 rcp,max_delays_ns,34.4
 rcp,period_ns,8
-rcp,power_mw,270.132
-rcp,setup_slack_ns,0.0621
+rcp,power_mw,270.152
+rcp,setup_slack_ns,0.059785
 rcp,synth_cells,184888
 rcp,timed_endpoints,323667
-rcp,wire_length_um,2.26603e+07
+rcp,wire_length_um,2.26588e+07

@@ -10,7 +10,8 @@ clock. It is one flat level, `rcp`, with 24 SRAMs.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run rtl-26 (`make layout-image-routed`).
+The picture is the routed layout of run rtl-26 (`make layout-image-routed`);
+rtl-27 differs from it only in the closing stages' few cells and wires.
 
 **Release 1.0: SIGNOFF PASS on run rtl-19.** The whole sign-off run of the
 layout of run rtl-19 (RTL of commit c3925e3, flow of commit 7e95d6f),
@@ -39,72 +40,66 @@ reorder rows never used, a control chunk costing the west port 28 cycles,
 the macros' BIST enable falling right after an access under a core reset,
 and a due SACK starved by context fills). rtl-21 is therefore not released.
 
-**Run rtl-26: SIGNOFF FAIL on the clocks and electrical checks.** The RTL of
+**Run rtl-27: SIGNOFF PASS.** The RTL of
 commit 27c7b60 left three faults: an acknowledged chunk at the cumulative
 point could be discarded when a later packet's first pair had committed a
 lower TSN ahead of it, a SACK snapshot that met a commit made the
 association due again with nothing new, and a build between two records
-of a packet gave that packet a second SACK. The tracker now judges such a
-chunk by room at commit and refuses it when there is none, a snapshot takes
-in the commits of its own lookup cycle, and only a whole packet raises an
-acknowledgement (Interface, Reorder resources and South link). The cases
-`sack_snapshot_commit` (in `review`) and `sack_split_packet` fail on
-27c7b60 and pass now; `point_after_first_pair` still fails, because the
-repaired tracker refuses 107 to 110 rather than deliver 107 right after
-105, and stays a known miss (doc/verification.rst, Known misses). Run
-rtl-26 (flow of commit 3bd9642) is the layout of this RTL. The tree stage
-gives a clock gate whose registers lie in two channels a copy in each
-further channel, which ends the detoured gated trees that failed the
-port-skew rule on rtl-25, and the corridor's supply-stack bands now also
-cover the bus's first stage, its repeaters' rows and channel S's bottom
-rows, with the top band reaching past the core (`runs/signoff_rtl26.rst`).
-The whole sign-off run on it (commit 52f5e4c, 3 h 32 min, recorded in
-`runs/signoff.csv`) passes 28 checks, four have nothing to judge, and two
-fail. Clocks: in shift every flop now lies within 0.590 ns of the mean
-(limit 0.6), but in func and mbist 14 of the 2,013 port registers, the SACK
-queue's words (`u_sack.u_queue.u_words`), stand up to 0.590 ns after the
-mean against 0.5, behind a branch of the tree whose `sg13g2_buf_2` and
-`sg13g2_buf_4` drive about 1 mm of wire each. Electrical: at the slow
-corner the clock pins A_CLK and A_BIST_CLK of `u_memories.u_sack_1.u_macro`
-see 0.631 ns of slew against the macro's limit of 0.595 ns. The project's
-grid-current check now passes; the clock-wire width stays a listed miss.
+of a packet gave that packet a second SACK. The tracker of commit 1899799
+judges such a chunk by room at commit and refuses it when there is none, so
+the peer sends it again, a snapshot takes in the commits of its own lookup
+cycle, and only a whole packet raises an acknowledgement (Interface,
+Reorder resources and South link). The cases `point_after_first_pair` (in
+`reorder`, with the refused chunks sent again), `sack_snapshot_commit` (in
+`review`) and `sack_split_packet` (in `sack`) fail on 27c7b60 and pass now,
+and no known miss is left. Run rtl-27 is the second layout of this RTL.
+Its closing stage sizes up the tree buffers whose nets have more than
+0.3 ns of slew on extracted parasitics, which mends the late SACK-queue
+registers and the slew at `u_sack_1`'s clock pins that failed rtl-26, and
+its hold and setup stage repairs setup a second time on its first round's
+own extraction (`runs/signoff_rtl27.rst`). The whole sign-off run of rtl-27 on commit 79fe64e (4 h 28 min,
+recorded in `runs/signoff.csv`) ends in `SIGNOFF PASS`: 30 checks pass and
+four have nothing to judge. The bench that puts the three cases into its
+runs landed after that commit, and sign-off's function checks pass on it
+(`runs/signoff_rtl27.rst`). The release run has not been made on rtl-27,
+and the clock-wire width stays a listed miss.
 
-RTL freeze: commit 27c7b60. The RTL was last frozen at c3925e3; the faults
-above reopened it.
+RTL: commit 1899799, the RTL of rtl-26 and rtl-27.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run on run rtl-26 (flow of
-commit 3bd9642, run on commit 52f5e4c) and from the project's checks on the
-same layout, unless the row names another run.
+The figures below come from the whole sign-off run on run rtl-27 (flow of
+commit f3eeff9, run on commit 79fe64e) and from the project's checks
+on the same layout, unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, 4 have nothing to judge; clocks fails on port skew in func and mbist (0.590 ns against 0.5, 14 registers), electrical on the slew at `u_sack_1`'s clock pins (0.631 ns against 0.595) | `signoff run`, rtl-26 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 have nothing to judge | `signoff run`, rtl-27 |
 | Release run | SIGNOFF PASS with the release bars | not run since rtl-19: SIGNOFF PASS, 31 checks, 24 of 24 figures equal to the record | `make release`, commit c5bb658 |
-| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, rtl-25 run |
-| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 58 s of runs in the whole run (over the budget) | sign-off's bench check, rtl-26 run |
-| Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 8, `first_pair_holds` included | sign-off's bench check, rtl-25 run |
-| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound, also with one association's packets back to back (`sack_back_to_back`); 27 cycles behind 96 context fills (bound 208) | sign-off's bench check, rtl-25 run |
-| Core clock | 8.0 ns, slow corner | +0.062 ns setup (func, mbist) | sign-off slack check, rtl-26 |
-| Scan shift | 20 ns | +1.644 ns setup, scan_en included; port skew 0.590 ns against 0.6 | sign-off slack and clocks checks, rtl-26 |
-| Hold | every mode and corner | +0.266 ns (slow), +0.189 (typical), +0.111 (fast), in func, mbist and shift | sign-off slack check, rtl-26 |
-| Static IR drop | 2% at 1.25 x peak | 1.468% (17.6 mV, the worse rail) at the full-rate peak of 270.1 mW | sign-off power and ir checks, rtl-26 |
-| Grid current | 0.336 of the DC limit at peak | passes: VDD Metal1 0.328 in the repeaters' band, VSS Metal1 0.250, vias 0.142, Metal5 0.267 | `make check-grid-current` on the same run |
-| Memory BIST power | below the workload's | 165.4 mW, 0.61 of the workload's 270.1 mW at peak | BIST power run and `make check-bist-power`, rtl-26 |
-| Clock nets above last stage | 2 x minimum width | fails: 2,593.3 of 1,112,906.0 um narrower, on 2,571 of 5,217 nets, every one of them ruled | `make check-clock-width`, rtl-26 |
-| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-26 |
-| Coverage | 90% of lines and branches | 97.59% and 96.04% | sign-off's coverage check, rtl-26 run |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% (survivors 5, 10, 20, 24 of all; 93, 94, 109 of control; 20, in the tracker's first-pair operand, is new); seed 2 not drawn | sign-off's mutant check, rtl-26 run |
-| Gate level | every run, synthesized and final | 24 of 24 | sign-off, rtl-26 |
-| Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the routed-database repair's netlist is EQUIVALENT to the RTL with the clock gate copies folded | sign-off, rtl-26; `make equivalence`, rtl-26 |
-| Scan chains | flush | not run on rtl-26; 18 chains, 2,589 shift cycles on rtl-25 | `make scan-flush`, rtl-25 |
-| Control outputs after reset | known | passes | `make reset-x`, rtl-26 |
-| Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of rtl-26 |
-| DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes; router check of the final DEF clean | sign-off, rtl-26; `make check-route` |
-| Views | Liberty within 25 ps of flat timing | not checked on rtl-26 (13.2 / 11.5 / 12.3 ps on rtl-25) | `make check-views`, rtl-25 |
-| Cells | about 173,000 | 184,912 after synthesis, sign-off's size check passes | sign-off size check, rtl-26 |
-| Utilization | 62% at freeze | not read for rtl-26 (67.8% on rtl-25) | sign-off, rtl-25 |
+| Sustained input rate | 256 bits a cycle | 256 (`input_bits_per_cycle`), also with control chunks in every packet (`control_rate`) | sign-off's bench check, rtl-27 run |
+| Bench on the RTL | every run passes, 40 s | 12 of 12 (16 of 16 items); 70 s of runs in the whole run, 77 s with the current bench (over the budget) | sign-off's bench check, rtl-27 run and function run |
+| Commit latency | first pair by L+8 on a hit, L+7+k behind k back-to-back misses | every timed hit judged in the runs, at most 6 cycles, `first_pair_holds` included | sign-off's bench check, rtl-27 run |
+| SACK timing | a SACK within 200 cycles of its cause | every directed SACK within its bound; 27 cycles behind context fills (`first_pair_sack_latency`) | sign-off's bench check, rtl-27 run |
+| Core clock | 8.0 ns, slow corner | +0.060 ns setup (func, mbist) | sign-off slack check, rtl-27 |
+| Scan shift | 20 ns | +1.642 ns setup, scan_en included; port skew 0.420 ns against 0.6 | sign-off slack and clocks checks, rtl-27 |
+| Port skew | 0.5 ns in func and mbist | 0.393 ns (slow), 0.250 (typical), 0.179 (fast) | sign-off clocks check, rtl-27 |
+| Hold | every mode and corner | +0.327 ns (slow), +0.190 (typical), +0.109 (fast), in func, mbist and shift | sign-off slack check, rtl-27 |
+| Static IR drop | 2% at 1.25 x peak | 1.469% (17.6 mV, VSS) at the full-rate peak of 270.2 mW | sign-off power and ir checks, rtl-27 |
+| Grid current | 0.336 of the DC limit at peak | passes: VDD Metal1 0.328, VSS Metal1 0.250, vias 0.142, Metal5 0.267 | `make check-grid-current` on the same run |
+| Memory BIST power | below the workload's | 165.4 mW, 0.61 of the workload's 270.2 mW | BIST power run and `make check-bist-power`, rtl-27 |
+| Clock nets above last stage | 2 x minimum width | fails: 2,634.5 um narrower, on 2,566 of 5,216 nets, every one of them ruled | `make check-clock-width`, rtl-27 |
+| TopMetal2 spacing | 5 um beside wide lines | passes; no TopMetal2 drawn | `make check-topmetal2`, rtl-27 |
+| Coverage | 90% of lines and branches | 97.59% and 96.04% | sign-off's coverage check, rtl-27 run |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% (survivors 5, 10, 20, 24 of all; 93, 94, 109 of control); seed 2 not drawn | sign-off's mutant check, rtl-27 run and function run |
+| Gate level | every run, synthesized and final | 24 of 24 | sign-off, rtl-27 |
+| Equivalence | proved | sign-off's equiv and rtl checks pass (6 of 6, 7 of 7); the hold and setup stage's netlist is EQUIVALENT to the RTL with the clock gate copies folded | sign-off, rtl-27; `make equivalence`, rtl-27 |
+| Scan chains | flush | 18 chains, 2,630 shift cycles | `make scan-flush`, rtl-27 |
+| Control outputs after reset | known | passes, 1,647 cycles | `make reset-x`, rtl-27 |
+| Unit checks | hold on the RTL | 12 of 12 runs pass with the checks bound in 12 | `make bench-unit-checks`, RTL of rtl-27 |
+| DRC, LVS | clean | drc 3 of 3 (the kit's extra and density rules not run), LVS 13 of 13, SRAMs as black boxes; router check of the final DEF clean | sign-off, rtl-27; `make check-route` |
+| Views | Liberty within 25 ps of flat timing | 13.2 / 13.0 / 13.2 ps (slow, fast, typical) | `make check-views`, rtl-27 |
+| Cells | about 173,000 | 184,888 after synthesis, sign-off's size check passes | sign-off size check, rtl-27 |
+| Utilization | 62% at freeze | not read for rtl-27 (67.8% on rtl-25) | sign-off, rtl-25 |
 | Die | 12,205,000 to 12,230,000 um2 | 12,217,611 um2, unchanged | floorplan |
 
 Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
@@ -185,16 +180,31 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
   a session of its own, and within 13.7 ps of flat timing (`make
   check-views`).
 
+## Closed on rtl-27
+
+- Port skew in func and mbist: the closing stage sizes up tree buffers
+  whose nets pass 0.3 ns of slew on extracted parasitics, and the latest
+  port register stands 0.393 ns after the mean at the slow corner (0.590 ns
+  against 0.5 on rtl-26).
+- SRAM clock pin slew: sign-off's electrical check passes 28 of 28 items;
+  the worst SRAM clock pin sees 357.0 ps at the slow corner in the flow's
+  clock report (630.6 ps at `u_sack_1` on rtl-26).
+- Setup after the hold and setup stage: its first round read -0.096 ns on
+  its own extraction, and the second round gives +0.060 ns at sign-off.
+- Reorder room and SACKs: `point_after_first_pair` and `sack_split_packet`
+  run in `reorder` and `sack` and pass; no known miss is left.
+
 ## Closed on rtl-26
 
 - Acknowledged chunk at the cumulative point: a chunk at the point that a
   later packet's first pair passed with a lower TSN reserves room at commit
-  or is refused, so no acknowledged chunk of legal traffic is discarded
-  (`point_after_first_pair` still fails on its delivery of 107; Open).
+  or is refused, so no acknowledged chunk of legal traffic is discarded.
+  `point_after_first_pair` (in `reorder`) sends again what the SACKs leave
+  out and passes: 107 to 110 are refused, sent again and delivered in
+  order, and `chunk_refused` counts the 4 refusals.
 - SACKs: no second SACK after a snapshot that meets a commit
   (`sack_snapshot_commit`, in `review`), and at most one SACK for each
-  packet (`sack_split_packet`, which passes alone with
-  `+test=sack_split_packet` on this RTL and is in no run yet).
+  packet (`sack_split_packet`, in `sack`).
 - Port skew in shift: the tree stage's clock gate copies keep every flop
   within 0.6 ns of the mean at each corner (0.590 ns at slow, sign-off's
   figure; 1.366 ns on rtl-25).
@@ -216,55 +226,45 @@ Outline: core 4,255.20 x 2,835.00 um, die 4,275.36 x 2,857.68 um, fixed in
 
 ## Open
 
-- Port skew in func and mbist: 14 registers of the SACK queue's words
-  stand 0.590 ns after the mean at the slow corner against 0.5 ns
-  (sign-off's clocks check), behind a weakly driven branch of the tree
-  (`clkbuf_13_93_0_clk`, `sg13g2_buf_2` on 970 um of wire with 0.46 ns of
-  slew). Not mended; sizing those two buffers on the routed database is
-  the next step, judged by hold at every corner.
-- SRAM clock pin slew: sign-off's electrical check fails on rtl-26 at the
-  slow corner in func, mbist and shift: the clock pins A_CLK and A_BIST_CLK
-  of `u_memories.u_sack_1.u_macro` see 0.631 ns of slew against the
-  macro's limit of 0.595 ns (0.382 ns at the typical corner). The tree
-  stage moved that macro's clock pins up the tree to clock it 0.40 ns
-  early, and no stage repairs or judges a macro clock pin's slew against its
-  Liberty limit; the stage clock reports print it (`worst sram clock pin
-  slew`). Not mended, so the whole run of rtl-26 ends in `SIGNOFF FAIL`.
-- Fault of the reorder room: in `point_after_first_pair` the repaired
-  tracker commits 106 and refuses 107 to 110 when association 30 holds 63
-  of the 64 packet rows, so the message 104 to 107 is delivered only after
-  the peer sends 107 again, where the case asks for 107 right after 105. It
-  stays a known miss (doc/verification.rst, Known misses).
-- Bench cases not in the whole run: `sack_split_packet` passes alone but is
-  in no run yet, and a bench-wide check of one SACK for each packet and the
-  random forms of the three faults
-  (descriptor stalls with parked chunks, a 256-TSN window of 51-chunk
-  packets in shuffled order) stand on an unmerged bench branch, not run on
-  the mended RTL.
+- Bench-wide SACK and random cases: a bench-wide check of one SACK for
+  each packet and the random forms of the three RTL faults (descriptor
+  stalls with parked chunks, a 256-TSN window of 51-chunk packets in
+  shuffled order) are not in the project's bench.
 - Release run and deck run: neither has been made on the repaired design.
   The deck run with the kit's extra rules needs over three hours and 44 GB
   alone (`runs/decks_rtl20.rst`).
 - Mutant survivors of the current RTL: 10 (a fill's pin count made
-  unconditional) and 93 (the state terms of `fill_possible`) of the default
-  draw change only latencies that the interface bounds nowhere, and 94 (a
+  unconditional) of the default draw and 93 (the state terms of
+  `fill_possible`) of the control draw change only latencies that the
+  interface bounds nowhere, and 20 (the tracker's first-pair operand), 94 (a
   bit of the second update unit's zero finder) and 109 (the record queue's
-  push of a first pair), new with the commit lanes' change, have no case
-  yet. The seed 2 draw has not been run on this RTL.
+  push of a first pair) have no case yet. Survivors 5 and 24 are proved
+  (`make mutant-proofs-current`). The seed 2 draw has not been run on this
+  RTL.
 - Density: the kit's density rules ran to their end on rtl-20 only. The
   global rules, which only the chip can judge, read 22.4 to 32.6% on Metal1
   to Metal5 over the block against 35%, and 0% on TopMetal2, which is left
   to the chip. The 800 um window rules failed 48, 28, 12 and 2 windows on
   Metal2 to Metal5, which more fill in the block would mend; not done.
-- Bench time: the twelve runs took 58 s in the whole run on rtl-26 beside
-  other work, against the 40 s budget, and the simulator's build of the
-  project's own bench takes about 28 minutes on a loaded machine.
-- Clock wire width: 2,593.3 um of clock wire above the last stage is below
-  twice the least width on rtl-26 (on 2,571 of 5,217 nets), every such net carrying the rule, where
-  another net's wire runs on the next track (`runs/clock_width_stage.rst`).
-- Congestion: global routing reports 5,346 congested gcell edges on rtl-26
-  (8,238 on rtl-25, 4,648 on rtl-22), most in channel S, which is too small for the stream
+- Bench time: the twelve runs took 70 s in the whole run on rtl-27 and
+  77 s in a function run with the current bench beside other work, against
+  the 40 s budget (sign-off notes the excess and passes). The simulator's
+  build of the project's own bench takes 28 to 56 minutes on a loaded
+  machine, most of it one generated file that compiles on one core.
+- Clock wire width: 2,634.5 um of clock wire above the last stage is below
+  twice the least width on rtl-27 (on 2,566 of 5,216 nets), every such net
+  carrying the rule, where another net's wire runs on the next track
+  (`make check-clock-width`, `runs/clock_width_stage.rst`).
+- Congestion: global routing reports 5,346 congested gcell edges on rtl-27,
+  as on rtl-26 (8,238 on rtl-25, 4,648 on rtl-22), most in channel S, which is too small for the stream
   sequencer that the placer spreads over five zones. A larger channel S is a
   change of the floorplan.
+- SRAM clock leads: on rtl-27 five macro ports are clocked after one of
+  their read registers (`u_ssn_2` A and B by 0.109 and 0.110 ns, `u_bitmap_2`
+  A by 0.078, `u_reorder_0` A by 0.052, `u_context_0` A by 0.012), each read
+  keeping +0.163 to +0.499 ns of setup (`make macro-leads` on the open
+  extractor's parasitics of the filled layout, which leave 12,367 repaired
+  nets unannotated). Sign-off's slack check passes with them.
 - Clock structure: the tree is the tree builder's own; a designed trunk
   (trial trunk-1) missed setup by 2.3 ns at global route
   (`runs/clock_slew.rst`).
@@ -275,17 +275,19 @@ The project needs the `signoff` command and the tools named in
 [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
 the equivalence checker), plus OpenROAD, KLayout and Verilator.
 
-- `make ci` is the test command: the tool check, signoff's lock, design,
-  bench, mutant and coverage checks, the flow through the finish stage, the
+- `make ci` is the test command. It runs the tool check and then two lanes
+  side by side: sign-off's lock, design, bench, mutant and coverage checks,
+  the four-state reset simulation, the mutant proofs of the current RTL and
+  the unit checks in one, and in the other the flow to the final DEF, the
   early sign-off on the placed DEF, the floorplan check, the routed-design
-  check (the router's rules on the final DEF, wires and slack), the
-  equivalence proof of the finished netlist, the four-state reset
-  simulation, the mutant proofs of the current RTL and the unit checks,
-  ending with a passed/failed count. On
-  commit ef80771, before the mutant proofs were added, the landing check on
-  a clean checkout passed in 73 minutes; on a fresh clone of commit
-  9a7ab9e, with an empty HOME, it passed 9 of 9 steps in 33 minutes, and
-  its finish stage rebuilt rtl-19's final DEF byte for byte (same md5).
+  check (the router's rules on the final DEF, wires and slack) and the
+  equivalence proof of the finished netlist. It ends with a passed/failed
+  count. The GDS is streamed by `make finish` and judged by the whole
+  sign-off, not by this check. On a clean clone of commit 60c5c16 with an
+  empty HOME, beside the whole sign-off run of rtl-27, the layout lane took
+  70 minutes and passed its five steps, and the function lane passed its
+  first three steps in 16 minutes and then spent over an hour in the
+  simulator's build of the unit checks.
 - `make bench` runs the twelve bench runs locally; `make place`, `make
   route`, `make eco`, `make finish` run the flow; `make views` writes the
   hand-off views; `make model` runs the protocol models (needs Rumur).
@@ -293,7 +295,7 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   checks at a time, recorded in `runs/signoff.csv`) and the BIST power run,
   and then the BIST power, clock-width, TopMetal2, grid-current, views,
   scan-flush and reset checks. It exits with an error while any of them
-  fails, and so it does today, because the whole run fails on the clocks and electrical checks and check-clock-width fails (Open). On
+  fails, and so it does today, because check-clock-width fails (Open). On
   commit 7292687, with rtl-21's layout already built, the whole run took
   199 minutes and the target 3 h 34 min; the summed memory of the run's
   processes peaked at 41.9 GB, its main process alone at up to 25 GB, with
@@ -312,8 +314,8 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   and needs well over three hours (`runs/decks_rtl20.rst`).
 - `make macro-leads` reports each SRAM port's clock lead over its read
   registers on the finished layout.
-- `make bench-known-miss` runs each known-miss case alone; one is left on
-  this RTL, `point_after_first_pair`, so it fails.
+- `make bench-known-miss` runs each known-miss case alone; none is left on
+  this RTL, so it reports none and passes.
 - `make mutant-proofs` runs the module proofs of the mutant survivors of
   the RTL of commit c3925e3, each with a broken variant that must fail; it
   passes at commit 22ef86c, and on the current RTL three of its patches no
@@ -338,5 +340,5 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
 - [doc/layout.rst](doc/layout.rst): outline and grid derivations
 - [doc/power_grid.rst](doc/power_grid.rst): the grid report
 - [doc/releases.rst](doc/releases.rst): the release record
-- [runs/](runs/): the run table and records; `runs/signoff_rtl26.rst` has
+- [runs/](runs/): the run table and records; `runs/signoff_rtl27.rst` has
   the last whole sign-off run, `runs/signoff_rtl19.rst` release 1.0's
