@@ -284,10 +284,10 @@ the equivalence checker), plus OpenROAD, KLayout and Verilator.
   equivalence proof of the finished netlist. It ends with a passed/failed
   count. The GDS is streamed by `make finish` and judged by the whole
   sign-off, not by this check. On a clean clone of commit 60c5c16 with an
-  empty HOME, beside the whole sign-off run of rtl-27, the layout lane took
-  70 minutes and passed its five steps, and the function lane passed its
-  first three steps in 16 minutes and then spent over an hour in the
-  simulator's build of the unit checks.
+  empty HOME, beside the whole sign-off run of rtl-27, `.ci/run` passed 10
+  of 10 steps in 79 minutes. The layout lane took 70 minutes, and the
+  function lane 79, of which 63 went to the unit checks, most of them the
+  simulator's build of one generated file on one core.
 - `make bench` runs the twelve bench runs locally; `make place`, `make
   route`, `make eco`, `make finish` run the flow; `make views` writes the
   hand-off views; `make model` runs the protocol models (needs Rumur).
